@@ -11,6 +11,12 @@ foreach line [split $unconstrained "\n"] {
   if {![regexp {^\s+(\S+)$} $line -> pin]} {
     continue
   }
+  # An input port that drives nothing, such as an APB address or write-data bit that no register
+  # decodes, is listed once port budgets refer to the tree, but it ends no path.
+  set port [$block findBTerm $pin]
+  if {$port ne "NULL" && [$port getIoType] eq "INPUT" && [[$port getNet] getITermCount] == 0} {
+    continue
+  }
   set pins [get_pins -quiet [string map {[ \\[ ] \\]} $pin]]
   if {$pins eq {}} {
     lappend open_endpoints $pin

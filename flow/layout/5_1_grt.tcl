@@ -1,0 +1,13 @@
+source [file join [file dirname [info script]] corners.tcl]
+read_db $build_dir/4_cts.odb
+set ::clock_tree_built 1
+source $layout_dir/constraints.tcl
+set_propagated_clock [all_clocks]
+
+source $layout_dir/global_route.tcl
+source $layout_dir/checks.tcl
+set stage 5_1_grt
+source $layout_dir/stage_report.tcl
+
+write_db $build_dir/5_1_grt.odb
+write_def $build_dir/5_1_grt.def

@@ -1,0 +1,129 @@
+# CLOCK CELLS IN LVT
+# The tree is built of LVT cells, so the clock gates and the test clock mux that stand in it are
+# moved to their LVT twins first.
+set block [ord::get_db_block]
+set db [ord::get_db]
+foreach inst [$block getInsts] {
+  set master_name [[$inst getMaster] getName]
+  if {![regexp {^(ICGx\d+|AO22x2|INVx1)_ASAP7_75t_R$} $master_name -> function]} {
+    continue
+  }
+  if {$function ne "ICGx1" && ![string match *u_clock_mux* [$inst getName]]} {
+    continue
+  }
+  $inst swapMaster [$db findMaster ${function}_ASAP7_75t_L]
+}
+
+source $layout_dir/clock_gates.tcl
+
+# SRAM CLOCK PINS
+# The tree builder would give the SRAMs a tree of their own, clocked well before the registers. They
+# leave the clock net now and join the register tree once it is built.
+set sram_clock_pins {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} {
+    set pin [$inst findITerm clk]
+    lappend sram_clock_pins $pin
+    $pin disconnect
+  }
+}
+
+# TREE
+source $kit_dir/clock_trunk_rule.tcl
+set_routing_layers -signal $signal_layers
+set_wire_rc -clock -layer M5
+set_dont_use $dont_use_cells
+clock_tree_synthesis \
+  -root_buf BUFx24_ASAP7_75t_L \
+  -buf_list {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L} \
+  -sink_clustering_size 24 \
+  -sink_clustering_max_diameter 40 \
+  -max_skew 40 \
+  -apply_ndr none
+
+# SRAMS ON THE REGISTER TREE
+# Each SRAM gets a clock buffer of its own beside its clock pin, fed from the net above the nearest
+# leaf buffer of the free tree (the one behind no clock gate). A lightly loaded buffer is faster than
+# a leaf buffer with its registers, so the SRAMs are clocked a little before the registers, which
+# eases the SRAMs' hold and speeds the read into the tag compare.
+proc free_leaf_buffers {port_name} {
+  set block [ord::get_db_block]
+  set leaves {}
+  set pending [list [[$block findBTerm $port_name] getNet]]
+  while {$pending ne {}} {
+    set net [lindex $pending 0]
+    set pending [lrange $pending 1 end]
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} {
+        continue
+      }
+      set inst [$iterm getInst]
+      if {![regexp {^BUF} [[$inst getMaster] getName]]} {
+        continue
+      }
+      set output_net [[$inst findITerm Y] getNet]
+      set reaches_register 0
+      foreach load [$output_net getITerms] {
+        if {[$load isInputSignal] && [regexp {^SDFH|^DFF} [[[$load getInst] getMaster] getName]]} {
+          set reaches_register 1
+        }
+      }
+      if {$reaches_register} {
+        lappend leaves $inst
+      } else {
+        lappend pending $output_net
+      }
+    }
+  }
+  return $leaves
+}
+
+set leaf_buffers [free_leaf_buffers $clock_port]
+if {$leaf_buffers eq {}} {
+  error "no leaf buffer of the $clock_port tree drives a register"
+}
+set sram_buffer_master [$db findMaster BUFx8_ASAP7_75t_L]
+foreach pin $sram_clock_pins {
+  set box [$pin getBBox]
+  set pin_x [expr {([$box xMin] + [$box xMax]) / 2}]
+  set pin_y [expr {([$box yMin] + [$box yMax]) / 2}]
+  set best_buffer {}
+  set best_distance {}
+  foreach buffer $leaf_buffers {
+    lassign [$buffer getLocation] x y
+    set distance [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
+    if {$best_distance eq {} || $distance < $best_distance} {
+      set best_distance $distance
+      set best_buffer $buffer
+    }
+  }
+  set feed_net [[$best_buffer findITerm A] getNet]
+  set name [[$pin getInst] getName]
+  set buffer [odb::dbInst_create $block $sram_buffer_master clkbuf_sram_[string map {. _} $name]]
+  set net [odb::dbNet_create $block clknet_sram_[string map {. _} $name]]
+  $net setSigType CLOCK
+  [$buffer findITerm A] connect $feed_net
+  [$buffer findITerm Y] connect $net
+  $pin connect $net
+  set side [expr {[[$pin getInst] getOrient] eq "MY" ? 1 : -1}]
+  $buffer setLocation [expr {$pin_x + $side * 2000}] $pin_y
+  $buffer setPlacementStatus PLACED
+  puts "clock tree: $name/clk fed from [$feed_net getName], above [$best_buffer getName]"
+}
+detailed_placement
+estimate_parasitics -placement
+
+source $layout_dir/clock_trunk.tcl
+
+# TIMING AFTER THE TREE
+# The port budgets count from the mean arrival at the registers, which the constraints find once
+# the tree is built.
+set ::clock_tree_built 1
+read_sdc $sdc_file
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+repair_timing -setup -setup_margin 10
+repair_timing -hold -hold_margin 5
+detailed_placement
+check_placement
+global_connect
