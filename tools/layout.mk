@@ -1,4 +1,4 @@
-# LAYOUT THROUGH GLOBAL PLACEMENT
+# LAYOUT STAGES
 LAYOUT_DIR ?= $(BUILD)/layout
 LAYOUT_NETLIST ?= $(BUILD)/synth/snoop_filter.v
 LAYOUT_SDC ?= flow/constraints/snoop_filter.sdc
@@ -7,13 +7,20 @@ LAYPNR ?= laypnr
 OPENROAD ?= openroad
 export LAYOUT_DIR LAYOUT_NETLIST LAYOUT_SDC KIT_DIR
 
-LAYOUT_COMMON := flow/layout/settings.tcl flow/layout/setup.tcl flow/layout/constraints.tcl tools/layout.mk
+LAYOUT_COMMON := flow/layout/settings.tcl flow/layout/setup.tcl flow/layout/constraints.tcl
 STAMP_layout_floorplan := $(LAYOUT_COMMON) $(LAYOUT_SDC) flow/layout/1_floorplan.tcl \
   flow/layout/floorplan.tcl flow/layout/macros.tcl flow/layout/pins.tcl flow/layout/scan_swap.tcl
 STAMP_layout_power := $(LAYOUT_COMMON) $(LAYOUT_SDC) flow/layout/2_power.tcl \
   flow/layout/taps.tcl flow/layout/power.tcl
 STAMP_layout_place := $(LAYOUT_COMMON) $(LAYOUT_SDC) flow/layout/3_place.tcl \
   flow/layout/place.tcl flow/layout/scan_stitch.tcl flow/layout/checks.tcl flow/layout/report.tcl
+LAYOUT_ROUTED := flow/layout/settings.tcl flow/layout/corners.tcl flow/layout/constraints.tcl \
+  flow/layout/checks.tcl flow/layout/stage_report.tcl flow/layout/clock_trunk.tcl
+STAMP_layout_cts := $(LAYOUT_ROUTED) $(LAYOUT_SDC) flow/layout/4_cts.tcl flow/layout/cts.tcl flow/layout/clock_gates.tcl
+STAMP_layout_grt := $(LAYOUT_ROUTED) $(LAYOUT_SDC) flow/layout/5_1_grt.tcl flow/layout/global_route.tcl
+STAMP_layout_route := $(LAYOUT_ROUTED) $(LAYOUT_SDC) flow/layout/5_2_route.tcl flow/layout/detailed_route.tcl
+STAMP_layout_final := $(LAYOUT_ROUTED) $(LAYOUT_SDC) flow/layout/6_final.tcl flow/layout/final.tcl
+STAMP_layout_gds := flow/layout/gds_merge.py flow/layout/settings.tcl
 STAMP_layout_picture := flow/layout/picture.py tools/layout.mk
 STAMP_floorplan_check := scripts/check_floorplan.tcl flow/layout/settings.tcl tests/cases/floorplan_bad.sed tools/layout.mk
 
@@ -28,10 +35,15 @@ define run_layout_stage
 	  echo "$(1): constraint or endpoint fault in $(LAYOUT_DIR)/$(1).log"; exit 1; fi
 endef
 
-.PHONY: floorplan power place layout-picture floorplan-check early
+.PHONY: floorplan power place cts grt route final gds layout-picture floorplan-check early
 floorplan: $(LAYOUT_DIR)/1_floorplan.odb
 power: $(LAYOUT_DIR)/2_power.odb
 place: $(LAYOUT_DIR)/3_place.odb
+cts: $(LAYOUT_DIR)/4_cts.odb
+grt: $(LAYOUT_DIR)/5_1_grt.odb
+route: $(LAYOUT_DIR)/5_2_route.odb
+final: $(LAYOUT_DIR)/final.def
+gds: $(LAYOUT_DIR)/final.gds
 layout-picture: $(LAYOUT_DIR)/placed.png
 
 $(LAYOUT_DIR)/1_floorplan.odb: $(BUILD)/stamps/layout_floorplan.sum $(LAYOUT_NETLIST) $(KIT_DIR)/grade_record.txt
@@ -46,6 +58,35 @@ $(LAYOUT_DIR)/3_place.odb: $(BUILD)/stamps/layout_place.sum $(LAYOUT_DIR)/2_powe
 	@grep -E 'overflow|Overflow' $(LAYOUT_DIR)/3_place.log | tail -2
 
 $(LAYOUT_DIR)/3_place.def: $(LAYOUT_DIR)/3_place.odb
+
+$(LAYOUT_DIR)/4_cts.odb: $(BUILD)/stamps/layout_cts.sum $(LAYOUT_DIR)/3_place.odb
+	$(call run_layout_stage,4_cts)
+	@head -4 $(LAYOUT_DIR)/4_cts.rpt
+
+$(LAYOUT_DIR)/5_1_grt.odb: $(BUILD)/stamps/layout_grt.sum $(LAYOUT_DIR)/4_cts.odb
+	$(call run_layout_stage,5_1_grt)
+	@head -4 $(LAYOUT_DIR)/5_1_grt.rpt
+
+$(LAYOUT_DIR)/5_2_route.odb: $(BUILD)/stamps/layout_route.sum $(LAYOUT_DIR)/5_1_grt.odb
+	$(call run_layout_stage,5_2_route)
+	@grep -E 'DRT-0199|violations' $(LAYOUT_DIR)/5_2_route.log | tail -2
+
+$(LAYOUT_DIR)/final.def: $(BUILD)/stamps/layout_final.sum $(LAYOUT_DIR)/5_2_route.odb
+	$(call run_layout_stage,6_final)
+	@head -4 $(LAYOUT_DIR)/6_final.rpt
+
+# GDS MERGE
+# KLayout writes the GDS from the final DEF and the kit's cell layouts. The SRAMs have no layout in
+# the kit and stay black boxes.
+ASAP7_DIR := $(FLOW_HOME)/platforms/asap7
+GDS_LEFS := $(ASAP7_DIR)/lef/asap7_tech_1x_201209.lef $(foreach vt,R L SL,$(ASAP7_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
+  $(ASAP7_DIR)/lef/fakeram7_256x34.lef $(ASAP7_DIR)/lef/fakeram_256x64.lef
+GDS_CELLS := $(foreach vt,R L SL,$(ASAP7_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
+
+$(LAYOUT_DIR)/final.gds: $(BUILD)/stamps/layout_gds.sum $(LAYOUT_DIR)/final.def
+	$(PYTHON_EXE) flow/layout/gds_merge.py $(ASAP7_DIR)/KLayout/asap7.lyt $(LAYOUT_DIR)/final.def $@ snoop_filter \
+	  --lef $(GDS_LEFS) --gds $(GDS_CELLS) 2>&1 | tee $(LAYOUT_DIR)/gds_merge.log
+	@test -s $@ && grep -q '^gds merge: wrote' $(LAYOUT_DIR)/gds_merge.log
 
 $(LAYOUT_DIR)/placed.png: $(BUILD)/stamps/layout_picture.sum $(LAYOUT_DIR)/3_place.def
 	$(or $(PYTHON_EXE),python3) flow/layout/picture.py $(LAYOUT_DIR)/3_place.def $@
