@@ -69,7 +69,11 @@ set_max_transition 150 [current_design]
 set_max_transition -clock_path 60 [all_clocks]
 
 # PORT DRIVERS AND LOADS
-set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
+# The block's timing views are written without the drivers, because a driver on the clock port
+# would count into every arc of the view, and the parent's own cells drive the ports there.
+if {![info exists ::timing_view]} {
+  set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
+}
 set_load 5 [get_ports *]
 
 # PORT BUDGETS
@@ -133,18 +137,17 @@ if {$mode eq "func"} {
   set_false_path -hold -from $read_payload -to [get_clocks pclk]
 
   # SCAN LINKS BETWEEN THE DOMAINS
-  # One chain passes through the pclk registers, which shift on clk in shift mode. With scan_en
-  # held at 0 the timer drops these links, so only the flow, which leaves scan_en free, sees them.
-  # They carry nothing in functional mode and are bounded there like the other crossings.
-  if {$scan_en_free} {
-    set scan_inputs [get_pins -quiet -hierarchical */SI]
-    if {[llength $scan_inputs] > 0} {
-      set_max_delay 1176 -ignore_clock_latency -from [get_clocks clk] -through $scan_inputs -to [get_clocks pclk]
-      # Asynchronous capture has no hold check.
-      set_false_path -hold -from [get_clocks clk] -through $scan_inputs -to [get_clocks pclk]
-      set_max_delay 1176 -ignore_clock_latency -from [get_clocks pclk] -through $scan_inputs -to [get_clocks clk]
-      # Asynchronous capture has no hold check.
-      set_false_path -hold -from [get_clocks pclk] -through $scan_inputs -to [get_clocks clk]
-    }
+  # One chain passes through the pclk registers, which shift on clk in shift mode. In functional
+  # mode scan_en is 0 and these links carry nothing, but the timer still checks the scan inputs,
+  # so the links are bounded like the other crossings. Before the chains are stitched there are
+  # no scan inputs.
+  set scan_inputs [get_pins -quiet -hierarchical */SI]
+  if {[llength $scan_inputs] > 0} {
+    set_max_delay 1176 -ignore_clock_latency -from [get_clocks clk] -through $scan_inputs -to [get_clocks pclk]
+    # Asynchronous capture has no hold check.
+    set_false_path -hold -from [get_clocks clk] -through $scan_inputs -to [get_clocks pclk]
+    set_max_delay 1176 -ignore_clock_latency -from [get_clocks pclk] -through $scan_inputs -to [get_clocks clk]
+    # Asynchronous capture has no hold check.
+    set_false_path -hold -from [get_clocks pclk] -through $scan_inputs -to [get_clocks clk]
   }
 }

@@ -9,6 +9,10 @@ source $layout_dir/scan_stitch.tcl
 # The scan nets are new, so the cells settle again from where they stand.
 global_placement -incremental -timing_driven -density $place_density
 
+# PORT BUFFERS
+# Every port gets a buffer of its own beside its pin, so that the parent's wire loads no logic.
+buffer_ports
+
 # DESIGN RULES AND LEGAL PLACES
 # Design repair also builds the buffer tree of the scan enable.
 estimate_parasitics -placement

@@ -1,0 +1,38 @@
+source [file join [file dirname [info script]] settings.tcl]
+set_thread_count $thread_count
+
+# ONE CORNER
+# Each corner's timing view is written in a session of its own, since with several corners loaded
+# the fast view would take the slow clock-to-output delays.
+set corner $::env(VIEW_CORNER)
+foreach pattern [list lib/asap7sc7p5t_*_${corner}_*.lib* lib/fakeram*.lib] {
+  set found [lsort [glob -nocomplain -directory $kit_dir $pattern]]
+  if {$found eq {}} {
+    error "no Liberty file matches $kit_dir/$pattern"
+  }
+  foreach lib $found {
+    read_liberty $lib
+  }
+}
+read_lef $tech_lef
+foreach lef [concat $cell_lefs $macro_lefs] {
+  read_lef $lef
+}
+read_db $build_dir/final.odb
+
+# CONSTRAINTS AND PARASITICS
+set ::clock_tree_built 1
+set ::timing_view 1
+set ::SIGNOFF_MODE func
+set ::SIGNOFF_CORNER $corner
+read_sdc $sdc_file
+set_propagated_clock [all_clocks]
+read_spef $build_dir/final.spef
+
+# VIEWS
+set view_dir $build_dir/views
+file mkdir $view_dir
+write_timing_model -library_name ${design}_$corner $view_dir/${design}_$corner.lib
+if {$corner eq "SS"} {
+  write_abstract_lef $view_dir/$design.lef
+}
