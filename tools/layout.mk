@@ -19,6 +19,7 @@ LAYOUT_ROUTED := flow/layout/settings.tcl flow/layout/corners.tcl flow/layout/co
 STAMP_layout_cts := $(LAYOUT_ROUTED) $(LAYOUT_SDC) flow/layout/4_cts.tcl flow/layout/cts.tcl flow/layout/clock_gates.tcl
 STAMP_layout_grt := $(LAYOUT_ROUTED) $(LAYOUT_SDC) flow/layout/5_1_grt.tcl flow/layout/global_route.tcl
 STAMP_layout_route := $(LAYOUT_ROUTED) $(LAYOUT_SDC) flow/layout/5_2_route.tcl flow/layout/detailed_route.tcl
+STAMP_layout_eco := $(LAYOUT_ROUTED) $(LAYOUT_SDC) flow/layout/5_3_eco.tcl flow/layout/eco.tcl
 STAMP_layout_final := $(LAYOUT_ROUTED) $(LAYOUT_SDC) flow/layout/6_final.tcl flow/layout/final.tcl
 STAMP_layout_gds := flow/layout/gds_merge.py flow/layout/settings.tcl
 STAMP_layout_picture := flow/layout/picture.py tools/layout.mk
@@ -35,13 +36,14 @@ define run_layout_stage
 	  echo "$(1): constraint or endpoint fault in $(LAYOUT_DIR)/$(1).log"; exit 1; fi
 endef
 
-.PHONY: floorplan power place cts grt route final gds layout-picture floorplan-check early
+.PHONY: floorplan power place cts grt route eco final gds layout-picture floorplan-check early
 floorplan: $(LAYOUT_DIR)/1_floorplan.odb
 power: $(LAYOUT_DIR)/2_power.odb
 place: $(LAYOUT_DIR)/3_place.odb
 cts: $(LAYOUT_DIR)/4_cts.odb
 grt: $(LAYOUT_DIR)/5_1_grt.odb
 route: $(LAYOUT_DIR)/5_2_route.odb
+eco: $(LAYOUT_DIR)/5_3_eco.odb
 final: $(LAYOUT_DIR)/final.def
 gds: $(LAYOUT_DIR)/final.gds
 layout-picture: $(LAYOUT_DIR)/placed.png
@@ -71,9 +73,29 @@ $(LAYOUT_DIR)/5_2_route.odb: $(BUILD)/stamps/layout_route.sum $(LAYOUT_DIR)/5_1_
 	$(call run_layout_stage,5_2_route)
 	@grep -E 'DRT-0199|violations' $(LAYOUT_DIR)/5_2_route.log | tail -2
 
-$(LAYOUT_DIR)/final.def: $(BUILD)/stamps/layout_final.sum $(LAYOUT_DIR)/5_2_route.odb
+$(LAYOUT_DIR)/5_3_eco.odb: $(BUILD)/stamps/layout_eco.sum $(LAYOUT_DIR)/5_2_route.odb
+	$(call run_layout_stage,5_3_eco)
+
+$(LAYOUT_DIR)/final.def: $(BUILD)/stamps/layout_final.sum $(LAYOUT_DIR)/5_3_eco.odb
 	$(call run_layout_stage,6_final)
 	@head -4 $(LAYOUT_DIR)/6_final.rpt
+
+# HAND-OFF VIEWS
+# The Liberty view of each corner comes from a session of its own.
+VIEW_CORNERS := SS TT FF
+STAMP_layout_views := flow/layout/views.tcl flow/layout/settings.tcl $(LAYOUT_SDC)
+.PHONY: views
+views: $(LAYOUT_DIR)/final.gds $(foreach corner,$(VIEW_CORNERS),$(LAYOUT_DIR)/views/snoop_filter_$(corner).lib)
+	@cp $(LAYOUT_DIR)/final.gds $(LAYOUT_DIR)/views/snoop_filter.gds
+	@cp $(LAYOUT_DIR)/final.v $(LAYOUT_DIR)/views/snoop_filter.v
+	@cp $(LAYOUT_DIR)/final.spef $(LAYOUT_DIR)/views/snoop_filter.spef
+	@cp $(LAYOUT_SDC) $(LAYOUT_DIR)/views/snoop_filter.sdc
+	@ls $(LAYOUT_DIR)/views
+
+$(LAYOUT_DIR)/views/snoop_filter_%.lib: $(BUILD)/stamps/layout_views.sum $(LAYOUT_DIR)/final.def
+	@mkdir -p $(@D)
+	set -o pipefail; VIEW_CORNER=$* $(LAYPNR) -exit flow/layout/views.tcl 2>&1 | tee $(LAYOUT_DIR)/views_$*.log > /dev/null
+	@test -s $@
 
 # GDS MERGE
 # KLayout writes the GDS from the final DEF and the kit's cell layouts. The SRAMs have no layout in
