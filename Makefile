@@ -19,6 +19,7 @@ FORCE:
 -include tools/synth.mk
 -include tools/layout.mk
 -include tools/sim.mk
+-include tools/gate.mk
 -include model/model.mk
 
 # CONTINUOUS INTEGRATION
