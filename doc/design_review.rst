@@ -162,7 +162,9 @@ show, each with its failing case. The plan was then fixed, and this table keeps 
      - high
      - A ``dma_done`` frees its id in the cycle after acceptance and waits on no device request.
        Only the page walk's start keeps that wait, and it ends because every DMA now ends.
-     - Bench run ``dma`` with sixteen blocked victims and a waiting allocation.
+     - Bench run ``dma`` with sixteen blocked victims and a waiting allocation while all 32 ids
+       are registered, and with one blocked victim at the head of the issue queue and fifteen
+       back-invalidates behind it that must complete before its ``dma_done``.
      - passes: ``dma``
    * - R15
      - A back-invalidate of a line reaches the device cache while its fill for that line is pending
@@ -174,5 +176,38 @@ show, each with its failing case. The plan was then fixed, and this table keeps 
        back-invalidate too, before it allocates the line again. The message model found that a
        filled line removed by a stale back-invalidate needs it as much as a dropped fill.
      - Message model (bad variants 7 and 8). Bench run ``errors`` (the tracked allocation with and
-       without the eviction) and ``random``, whose device cache model drops fills.
+       without the eviction, and a victim's back-invalidate that waits in the issue queue while the
+       device evicts the line and allocates it again under another index) and ``random``, whose
+       device cache model drops fills.
      - passes: message model, ``errors``, ``random``
+   * - R16
+     - The device cache allocates four lines that fill one set and asks the host for them, then
+       allocates a fifth line of the set before the first one's data returns. The first line is the
+       pseudo-LRU victim, and the device acknowledges its back-invalidate while the fill is pending.
+       The data then arrives and is installed, but the directory no longer lists the line, and a
+       later SnpInv of it answers RspIHitI while the device hits stale data. A SnpInv hit or a page
+       walk during a fill does the same.
+     - high
+     - A line counts as held by the device cache from the acceptance of its allocation. A
+       back-invalidate accepted before the line's data arrives cancels the fill, the data is never
+       installed, and the device evicts the line and allocates it again before asking for it
+       again. The interface states this as an integration rule for the device cache.
+     - Bench run ``binv_order`` with fills of 300 cycles overtaken by a victim choice, a SnpInv hit
+       and a page walk, then a SnpInv of each line once its data would have arrived. The message
+       model's device cache drops a pending fill on a back-invalidate.
+     - passes: ``binv_order``
+   * - R17
+     - Page P sits in translation-cache entry 5, and line X of P is allocated with index 5. The
+       translation cache replaces entry 5 without telling the filter, translates P again into entry
+       9, and the host then invalidates P, so ``ats_inv`` carries index 9. The walk skips X, whose
+       back-pointer is 5, and X stays cached after ``ats_cpl``.
+     - high
+     - Before the translation cache replaces or drops an entry, it sends ``ats_inv`` with the
+       entry's page and index, and it reuses the entry only after ``ats_cpl``. A host invalidation
+       of a page gives one ``ats_inv`` for each entry that holds the page, and every allocation
+       under an entry is accepted before that entry's ``ats_inv``. The interface states these as
+       integration rules for the translation cache and the device cache.
+     - Bench run ``walk`` with entry 5 invalidated before its reuse, the page allocated again under
+       entry 9 and the host's invalidation of index 9. The same steps with a silent replacement
+       leave the line of index 5 tracked.
+     - passes: ``walk``

@@ -445,11 +445,11 @@ An eviction of a tracked line makes it invalid. An eviction that misses changes 
 not an error, because it can legally cross its line's back-invalidate.
 
 The device cache allocates only a line that it does not hold. It sends an eviction of every line
-that it drops, also of a line dropped on a back-invalidate and of a fill dropped because a
-back-invalidate of its line arrived meanwhile, before it allocates that line again. A device cache
-cannot tell a stale back-invalidate from a current one, and without that eviction the line's next
-allocation could find it still tracked. After a current back-invalidate the eviction misses and
-changes nothing.
+that it drops, also of a line dropped on a back-invalidate and of a fill that a back-invalidate
+cancelled (see Back-invalidates), before it allocates that line again. A device cache cannot tell
+a stale back-invalidate from a current one, and without that eviction the line's next allocation
+could find it still tracked. After a current back-invalidate the eviction misses and changes
+nothing.
 
 .. list-table:: Device requests that change nothing and are counted
    :header-rows: 1
@@ -471,6 +471,15 @@ time, without waiting on the block. The id is free again after the acknowledgeme
 back-invalidates are outstanding. An acknowledgement whose id is not outstanding is counted in
 ``ERR_ACK`` and changes nothing.
 
+A line counts as held by the device cache from the acceptance of its allocation, while its fill
+is still pending too. A back-invalidate of the line that it accepts before the data has arrived
+cancels the fill, so the data is discarded when it arrives and never installed. The device cache
+then owes an eviction of the line, as for any line it drops, and must allocate the line again
+before it asks the host for it again. This is an integration rule for the device cache, and it
+holds for a back-invalidate from any source (a victim choice, a SnpInv hit or a page walk). The
+directory stops listing the line when the back-invalidate is decided, so an installed fill would
+leave a line in the device cache that no snoop or walk can find.
+
 Back-invalidates are presented in the order in which they were decided, except as the DMA rule
 below holds one back. A back-invalidate held back by a DMA does not hold back the others, and the
 order between it, once its ``dma_done`` releases it, and those decided while it was held is free.
@@ -484,8 +493,9 @@ the id, and never waits on a later ``dma_req``. A ``dma_done`` and a ``dma_req``
 at the same edge act in that order, so the id is registered again for the new line. A DMA finishes without waiting on the host link.
 If the device cache accepts a back-invalidate of the line while the DMA's ``dma_req`` waits or
 its id is registered, which a back-invalidate decided before the ``dma_req`` can do, the DMA engine
-sends ``dma_done`` at once and reads the line over the link without an id. The device
-cache does not evict a line while a DMA request or registration of that line is open.
+sends ``dma_done`` as soon as that ``dma_req`` has been accepted, moves no data under the id, and
+reads the line over the link without an id. The device cache does not evict a line while a DMA
+request or registration of that line is open.
 
 .. list-table:: DMA requests that change nothing and are counted
    :header-rows: 1
@@ -510,6 +520,23 @@ back-pointer fails its parity check, is made invalid and gets a back-invalidate.
 is counted in ``ERR_PARITY``. ``ats_cpl_valid`` rises once all 64 lookups are done and every
 back-invalidate that the walk issued has been acknowledged. The walker takes one page at a time:
 ``ats_inv_ready`` is low from the acceptance of a page until its completion is taken.
+
+The walk finds a line only through the index given with its allocation, so every index that a
+tracked line carries must stay bound to that line's page until the line is invalidated. These are
+integration rules for the translation cache and the device cache:
+
+- Before the translation cache replaces an entry, or drops it for any reason other than a core
+  reset, it sends ``ats_inv`` with the entry's page and index. It reuses the entry only after it has
+  taken the ``ats_cpl``.
+- A host invalidation of a page is sent as one ``ats_inv`` for each entry that holds a translation
+  of the page.
+- The device cache sends an allocation under an index only while that entry holds the line's page.
+  Every allocation under an entry is accepted before the entry's ``ats_inv`` is sent, because the
+  walk may already have passed the line's set.
+
+Without the first rule, a line allocated under entry 5 keeps back-pointer 5 after the entry is
+replaced silently and its page is translated again into entry 9, and the host's invalidation of the
+page, sent with index 9, skips it.
 
 Ordering where requests meet
 ----------------------------
@@ -539,6 +566,9 @@ its ``dma_req`` to the acceptance of its ``dma_done``.
    * - Eviction of L and a back-invalidate of L (victim, SnpInv or walk) crossing
      - The eviction misses and changes nothing, and no error is counted. The back-invalidate must
        still be acknowledged.
+   * - Back-invalidate of L accepted by the device cache while the fill of L is pending
+     - The fill is cancelled and its data never installed. The device cache evicts L before it
+       allocates L again.
    * - Two device requests of one set
      - In acceptance order. Each sees the other's update.
    * - Snoop and device request of one set, different lines

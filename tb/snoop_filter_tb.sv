@@ -2007,8 +2007,50 @@ module snoop_filter_tb;
     foreach (others[i]) all.push_back(others[i]);
     all.push_back(line_in(other_page, 5));
     readback(all);
+    translation_moved();
     check_status();
     check_counters();
+  endtask
+
+  // A translation-cache entry replaced while lines of its page are cached. The translation cache
+  // invalidates entry 5 before reusing it, the page is translated again into entry 9, and the
+  // host's invalidation names index 9, so no line of the page is left. The same steps with a silent
+  // replacement leave the line allocated under index 5, because the walk of index 9 skips a line
+  // whose back-pointer differs.
+  task automatic translation_moved();
+    bit [35:0] page = {32'h0C1C_0000, 4'h7};
+    bit [35:0] silent_page = {32'h0C1C_0001, 4'h8};
+    line_t first[$];
+    line_t second[$];
+    line_t all[$];
+    line_t old_line = line_in(silent_page, 7);
+    line_t new_line = line_in(silent_page, 8);
+    refill_pct = 0;
+    for (int n = 0; n < 64; n += 5) first.push_back(line_in(page, n));
+    allocate(first, 14'h0005);
+    push_walk(page, 14'h0005);
+    wait_quiet();
+    for (int n = 0; n < 64; n += 3) second.push_back(line_in(page, n));
+    allocate(second, 14'h0009);
+    push_walk(page, 14'h0009);
+    wait_quiet();
+    all = first;
+    foreach (second[i]) all.push_back(second[i]);
+    foreach (all[i]) if (dev_held.exists(all[i])) fail($sformatf("%h left after the walks of both indexes", all[i]));
+    readback(all);
+
+    // Silent replacement
+    allocate('{old_line}, 14'h0005);
+    allocate('{new_line}, 14'h0009);
+    push_walk(silent_page, 14'h0009);
+    wait_quiet();
+    if (!dev_held.exists(old_line) || dev_held.exists(new_line))
+      fail("walk of index 9 did not take exactly the line allocated under it");
+    measure(SNP_CUR, old_line, 7);
+    push_walk(silent_page, 14'h0005);
+    wait_quiet();
+    readback('{old_line, new_line});
+    refill_pct = 50;
   endtask
 
   // 7. DMA CONFLICTS
@@ -2153,10 +2195,12 @@ module snoop_filter_tb;
       if (offset < 0) dma_close_pair(0, offset, 1, some_line(2, 77, 1));
     end
     // Every table entry holding a victim of a registered line, one more victimizing allocation,
-    // then the dma_done of each.
+    // then the dma_done of each. The other sixteen ids register lines of the same sets that are
+    // not victims, so that every id is live.
     begin
       int position;
       line_t held[$];
+      line_t others[$];
       longint binvs_before;
       longint dones_from;
       probe_victim(1, 240, position);
@@ -2164,8 +2208,14 @@ module snoop_filter_tb;
         line_t lines[$];
         fill_set(1, 200 + k, 32'h7000_0000 + 32'(200 + k), lines);
         held.push_back(lines[position]);
+        others.push_back(lines[(position + 1) % 4]);
       end
       for (int k = 0; k < 16; k++) push_dma_req(6'(14 + k), held[k]);
+      for (int k = 0; k < 16; k++) begin
+        int id = k < 14 ? k : k + 16;
+        push_dma_req(6'(id), others[k]);
+        dma_due[id] = 0;
+      end
       tick(20);
       binvs_before = model.binv_accepted_count;
       for (int k = 0; k < 17; k++) push_dev(0, line_at(1, 200 + k, 32'h7100_0000), 14'h3FF0, STATE_E);
@@ -2189,9 +2239,12 @@ module snoop_filter_tb;
       for (int i = 0; i < 60 && dma_done_q.size() != 0; i++) tick();
       if (dma_done_q.size() != 0) fail("dma_done held behind the allocation that waits for a table entry");
       $display("R14: sixteen dma_done accepted in %0d cycles", cycle - dones_from);
+      for (int k = 0; k < 16; k++) push_dma_done(6'(k < 14 ? k : k + 16));
       wait_quiet();
       for (int k = 0; k < 17; k++) readback_set((200 + k) * 4 + 1, '{held[k]});
     end
+    blocked_victim_at_head();
+    registration_behind_binv();
     // DMA id errors leave the entries as they are.
     allocate('{some_line(0, 70, 1), some_line(1, 70, 2), some_line(2, 70, 3)}, 14'h0999);
     push_dma_req(6'd40, some_line(0, 70, 1));
@@ -2217,6 +2270,110 @@ module snoop_filter_tb;
     check_status();
     for (int i = 0; i < 32; i++) push_dma_done(6'(i));
     wait_quiet();
+    check_status();
+    check_counters();
+  endtask
+
+  // A victim held for its DMA at the head of the issue queue, with fifteen back-invalidates decided
+  // behind it while the port is stalled (eight SnpInv hits, three victims of other sets and four
+  // walk hits) and one SnpInv hit more than the table holds. All of them complete, and the walk
+  // and every snoop end, while the DMA stays open.
+  task automatic blocked_victim_at_head();
+    line_t blocked[$];
+    line_t hits[$];
+    line_t page_lines[$];
+    line_t newcomers[$];
+    line_t extra = some_line(1, 110, 21);
+    bit [35:0] page = {32'h0D1D_0000, 4'h5};
+    longint binvs_before;
+    int waited = 0;
+    fill_set(3, 96, 32'h7C00_0000, blocked);
+    for (int k = 0; k < 8; k++) hits.push_back(some_line(k % 3, 97 + k, 20));
+    hits.push_back(extra);
+    allocate(hits, 14'h0C0C);
+    for (int k = 0; k < 3; k++) begin
+      line_t lines[$];
+      fill_set(0, 105 + k, 32'h7C10_0000, lines);
+      newcomers.push_back(line_at(0, 105 + k, 32'h7C20_0000));
+    end
+    for (int n = 0; n < 64; n += 16) page_lines.push_back(line_in(page, n));
+    allocate(page_lines, 14'h0C0D);
+    for (int w = 0; w < 4; w++) begin
+      push_dma_req(6'(w), blocked[w]);
+      dma_due[w] = 0;
+    end
+    tick(20);
+    binvs_before = model.binv_accepted_count;
+    push_dev(0, line_at(3, 96, 32'h7D00_0000), 14'h0C0E, STATE_E);
+    tick(30);
+    binv_ready_low_until = cycle + 40;
+    for (int k = 0; k < 8; k++) void'(push_snoop(SNP_INV, hits[k]));
+    foreach (newcomers[i]) push_dev(0, newcomers[i], 14'h0C0F, STATE_E);
+    push_walk(page, 14'h0C0D);
+    void'(push_snoop(SNP_INV, extra));
+    while (waited < 1000 && (model.rsp_q.size() != 0 || walk_open || !queues_empty() || ack_q.size() != 0)) begin
+      tick();
+      waited++;
+    end
+    if (model.binv_accepted_count != binvs_before + 16)
+      fail($sformatf("%0d back-invalidates behind a victim held for its DMA completed, expected 16",
+                     model.binv_accepted_count - binvs_before));
+    if (model.rsp_q.size() != 0 || walk_open) fail("snoops or the walk behind a victim held for its DMA did not end");
+    check_status();
+    for (int w = 0; w < 4; w++) push_dma_done(6'(w));
+    wait_quiet();
+    readback_set(set_of(blocked[0]), blocked);
+  endtask
+
+  // A dma_req raised for a held line while a back-invalidate of that line is being decided, by a
+  // SnpInv hit, a page walk or a victim choice, at offsets across the serialized and device pipes.
+  // Either the registration comes first and the back-invalidate waits for its dma_done, or the
+  // device cache takes the back-invalidate first and the DMA engine ends the DMA without data once
+  // its dma_req is accepted. Both orders must be seen for each source, and the line then misses.
+  task automatic registration_behind_binv();
+    string names[3] = '{"SnpInv", "walk", "victim"};
+    int position;
+    probe_victim(2, 150, position);
+    ack_delay_min = 12;
+    ack_delay_max = 12;
+    for (int source = 0; source < 3; source++) begin
+      int lost = 0;
+      int offsets = 0;
+      for (int offset = -1; offset < 10; offset++) begin
+        line_t target;
+        longint base;
+        int lost_before = lost_registrations;
+        bit [35:0] page = {32'h0E1E_0000 + 32'(16 * source + offset + 1), 4'h6};
+        if (source == 0) begin
+          target = some_line(1, 120 + offset + 1, 30);
+          allocate('{target}, 14'h0E0D);
+        end else if (source == 1) begin
+          target = line_in(page, 2);
+          allocate('{target}, 14'h0E0E);
+        end else begin
+          line_t lines[$];
+          fill_set(2, 151 + offset + 1, 32'h7E00_0000, lines);
+          target = lines[position];
+        end
+        base = cycle + 4;
+        if (source == 0) void'(push_snoop(SNP_INV, target, base));
+        if (source == 1) push_walk(page, 14'h0E0E, base);
+        if (source == 2) push_dev(0, line_at(2, 151 + offset + 1, 32'h7F00_0000), 14'h0E0F, STATE_E, 0, base);
+        push_dma_req(6'd20, target, base + offset);
+        dma_due[20] = 0;
+        tick(80);
+        if (dma_open[20] && !dma_lost[20]) push_dma_done(6'd20);
+        wait_quiet();
+        if (lost_registrations != lost_before) lost++;
+        offsets++;
+        if (dev_held.exists(target)) fail($sformatf("%h still held after its back-invalidate", target));
+        measure(SNP_CUR, target, 7);
+      end
+      $display("%s: %0d of %0d registrations found their line lost", names[source], lost, offsets);
+      if (lost == 0 || lost == offsets) fail($sformatf("%s: only one order of registration and back-invalidate seen", names[source]));
+    end
+    ack_delay_min = 1;
+    ack_delay_max = 4;
     check_status();
     check_counters();
   endtask
@@ -2483,6 +2640,7 @@ module snoop_filter_tb;
     expect_read(REG_ERR, 32'h1, "ERR_ALLOC_TRACKED after the allocation without its eviction");
     expect_write(REG_CONTROL, 32'h3);
     model.clear_counters();
+    stale_binv_from_queue();
     // Evictions crossing a victim choice and a SnpInv hit count nothing.
     probe_victim(2, 100, position);
     begin
@@ -2501,6 +2659,62 @@ module snoop_filter_tb;
       readback_set(102 * 4 + 3, '{some_line(3, 102, 1)});
     end
     for (int k = 0; k < 8; k++) expect_read(REG_ERR + 12'(4 * k), 32'h0, "counter after crossing evictions");
+  endtask
+
+  // A victim's back-invalidate waits in the issue queue behind two SnpInv hits held at the port.
+  // The device evicts the victim, allocates it again under index 5 and then takes the stale
+  // back-invalidate, which drops the new copy, still filling or already filled. The device evicts
+  // the line once more and allocates it under index 9. Nothing is counted, and only a walk of
+  // index 9 finds the line.
+  task automatic stale_binv_from_queue();
+    int position;
+    int old_fill_min = fill_min;
+    int old_fill_max = fill_max;
+    probe_victim(1, 86, position);
+    refill_pct = 0;
+    for (int form = 0; form < 2; form++) begin
+      line_t lines[$];
+      line_t ahead[$];
+      line_t victim;
+      longint realloc_edge;
+      fill_set(1, 87 + form, 32'h7000_0000 + 32'(87 + form), lines);
+      victim = lines[position];
+      ahead = '{some_line(3, 88, 20 + form), some_line(0, 88, 20 + form)};
+      allocate(ahead, 14'h0D0D);
+      binv_ready_low_until = cycle + 100000;
+      foreach (ahead[i]) void'(push_snoop(SNP_INV, ahead[i]));
+      tick(20);
+      push_dev(0, line_at(1, 87 + form, 32'h7200_0000), 14'h0A0A, STATE_E);
+      tick(20);
+      if (!(binv_shown && binv_hold_addr == ahead[0])) fail("SnpInv hit not waiting at the back-invalidate port");
+      push_dev(1, victim, 0, STATE_I);
+      fill_min = form == 0 ? 400 : 4;
+      fill_max = fill_min;
+      push_dev(0, victim, 14'h0005, STATE_E);
+      wait_accepts(0, dev_accepts + 2);
+      realloc_edge = last_dev_accept_edge;
+      fill_min = old_fill_min;
+      fill_max = old_fill_max;
+      tick(30);
+      binv_ready_low_until = cycle + 2;
+      settle_set(set_of(victim));
+      if (!model.last_binv_accept.exists(victim) || model.last_binv_accept[victim] <= realloc_edge)
+        fail($sformatf("stale back-invalidate of %h taken before its new allocation", victim));
+      if (dev_held.exists(victim) || owes_eviction(victim))
+        fail($sformatf("device cache model kept or did not evict %h after its stale back-invalidate", victim));
+      push_dev(0, victim, 14'h0009, STATE_E);
+      wait_quiet();
+      check_counters();
+      push_walk(victim[41:6], 14'h0005);
+      wait_quiet();
+      if (!dev_held.exists(victim)) fail($sformatf("walk of index 5 took %h, allocated under index 9", victim));
+      push_walk(victim[41:6], 14'h0009);
+      wait_quiet();
+      if (dev_held.exists(victim)) fail($sformatf("walk of index 9 left %h", victim));
+      readback_set(set_of(victim), '{victim});
+    end
+    refill_pct = 50;
+    for (int k = 0; k < 8; k++) expect_read(REG_ERR + 12'(4 * k), 32'h0, "counter after a stale back-invalidate");
   endtask
 
   // 9. SAME-SET LOOKUPS
@@ -2692,7 +2906,63 @@ module snoop_filter_tb;
       for (int i = 0; i < 20; i++) void'(push_snoop(SNP_CUR, some_line(2, 60 + i, 200 + i)));
       wait_quiet();
     end
+    fill_overtaken();
     check_counters();
+  endtask
+
+  // Back-invalidates that overtake the fill of their line, from a victim choice, a SnpInv hit and
+  // a page walk. The device cache cancels each fill and never installs its data. Once that data
+  // would have arrived, each of these lines misses and the lines left alone still hit.
+  task automatic fill_overtaken();
+    line_t lines[$];
+    line_t page_lines[$];
+    line_t cancelled[$];
+    line_t kept[$];
+    line_t newcomer = line_at(3, 190, 32'h7B00_0000);
+    line_t snooped = some_line(0, 191, 12);
+    bit [35:0] page = {32'h0F1F_0000, 4'hC};
+    int old_fill_min = fill_min;
+    int old_fill_max = fill_max;
+    int dropped_before = dropped_fills;
+    fill_min = 300;
+    fill_max = 300;
+    refill_pct = 0;
+
+    // Victim still filling
+    fill_set(3, 190, 32'h7A00_0000, lines);
+    push_dev(0, newcomer, 14'h0F0F, STATE_E);
+    wait_quiet();
+    foreach (lines[i]) begin
+      if (dev_held.exists(lines[i])) kept.push_back(lines[i]);
+      else cancelled.push_back(lines[i]);
+    end
+    kept.push_back(newcomer);
+    if (cancelled.size() != 1) fail($sformatf("allocation into a full set dropped %0d lines, expected 1", cancelled.size()));
+
+    // SnpInv hit while filling
+    allocate('{snooped}, 14'h0F10);
+    void'(push_snoop(SNP_INV, snooped));
+    wait_quiet();
+    cancelled.push_back(snooped);
+
+    // Page walk while filling
+    for (int n = 4; n < 24; n += 5) page_lines.push_back(line_in(page, n));
+    allocate(page_lines, 14'h0F11);
+    push_walk(page, 14'h0F11);
+    wait_quiet();
+    foreach (page_lines[i]) cancelled.push_back(page_lines[i]);
+
+    if (dropped_fills != dropped_before + cancelled.size())
+      fail($sformatf("%0d fills cancelled, expected %0d", dropped_fills - dropped_before, cancelled.size()));
+    fill_min = old_fill_min;
+    fill_max = old_fill_max;
+    refill_pct = 50;
+    tick(300);
+    foreach (cancelled[i]) begin
+      if (dev_held.exists(cancelled[i])) fail($sformatf("device cache model installed the cancelled fill of %h", cancelled[i]));
+      measure(SNP_INV, cancelled[i], 7);
+    end
+    readback(kept);
   endtask
 
   // 11. CREDITS
