@@ -44,7 +44,10 @@ Clocks and resets
      - in
      - APB reset, active low, asynchronous assertion. Synchronized inside by two flops.
 
-Each reset must stay low for at least two cycles of its own clock, with that clock running.
+Each reset must stay low for at least three cycles of its own clock, with that clock running. The
+reset takes effect at the third rising edge after it falls, so from power-up the outputs of a
+domain are defined only from that edge on, and a shorter reset leaves them unknown for a cycle
+after its release.
 
 The core reset is the reset of the whole coherent interface. ``rst_n`` passes through two
 synchronizing flops, so the core enters reset at the third rising edge of ``clk`` after ``rst_n``
