@@ -21,6 +21,7 @@ FORCE:
 -include tools/sim.mk
 -include tools/gate.mk
 -include model/model.mk
+-include flow/checks.mk
 
 # CONTINUOUS INTEGRATION
 # Every step runs, and the summary line counts the steps that passed and failed.
@@ -55,3 +56,30 @@ ci-early: place
 	signoff run $(SIGNOFF_CONFIG) --early $(BUILD)/layout/3_place.def --out $(BUILD)/signoff/early -j 8
 
 ci-floorplan: floorplan-check layout-checks-test
+
+# POWER FEED POINTS
+# The feed points under the bump pads follow the final M9 straps. The file is generated and committed,
+# since the sign-off configuration includes it.
+.PHONY: power-sources
+power-sources: $(BUILD)/layout/final.def
+	python3 scripts/bump_sources.py $< signoff/power_sources.toml
+
+# SIGN-OFF
+# The whole sign-off run on the routed design, then the project's own checks of what sign-off does not
+# measure. Every step runs, and the target fails if any step fails.
+SIGNOFF_STEPS := signoff-run scan-shift reset-check clock-check trunk-audit vt-share utilization hold-derate
+FINAL_NETLIST := $(BUILD)/layout/final.v
+
+.PHONY: signoff signoff-run
+signoff: views
+	@passed=0; failed=0; \
+	for step in $(SIGNOFF_STEPS); do \
+	  if $(MAKE) --no-print-directory $$step SCAN_NETLIST=$(FINAL_NETLIST) RESET_NETLIST=$(FINAL_NETLIST); then \
+	    passed=$$((passed + 1)); echo "SIGN-OFF $$step: pass"; \
+	  else failed=$$((failed + 1)); echo "SIGN-OFF $$step: FAIL"; fi; \
+	done; \
+	echo "$$passed passed, $$failed failed"; \
+	test $$failed -eq 0
+
+signoff-run: views
+	signoff run $(SIGNOFF_CONFIG) --out $(BUILD)/signoff/full -j 8

@@ -695,7 +695,9 @@ cycle in which the block acts on the request, and the counter stops at 0xFFFF. A
 cycle in which ``count_clear`` takes effect is not counted.
 
 An APB access takes at least four ``pclk`` cycles, because the request and the acknowledge each
-cross between the clocks through two flops. A read returns the value that the core held when it
+cross between the clocks through two flops. The bridge starts an access on ``apb_sel`` in the setup
+phase and raises ``apb_ready`` only in a later cycle, which is always an access phase, so it does
+not read ``apb_enable``. A read returns the value that the core held when it
 acknowledged. If the core is reset during an access, the access ends either with the true value
 and OKAY, if the core had acknowledged, or with PSLVERR and zero data.
 

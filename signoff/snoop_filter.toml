@@ -1,4 +1,4 @@
-include = "signoff/snoop_filter.limits.toml"
+include = ["signoff/snoop_filter.limits.toml", "signoff/power_sources.toml"]
 design = "design.json"
 patience = 3
 
@@ -52,3 +52,24 @@ scheme = "reset"
 from = ["rst_n", "presetn"]
 modes = ["func"]
 reason = "each reset input reaches only its two-flop reset synchronizer"
+
+# INPUTS THAT NO REGISTER READS
+[[allow]]
+what = "unread_input"
+names = ["apb_addr[0]", "apb_addr[1]"]
+reason = "the registers are 32-bit words at word addresses, so the byte offset is not decoded"
+[[allow]]
+what = "unread_input"
+names = ["apb_enable"]
+reason = "the bridge starts an access on PSEL in the setup phase and raises PREADY only in a later cycle, so PENABLE carries nothing that it needs"
+[[allow]]
+what = "unread_input"
+names = [
+  "apb_wdata[2]", "apb_wdata[3]", "apb_wdata[4]", "apb_wdata[5]", "apb_wdata[6]", "apb_wdata[7]",
+  "apb_wdata[8]", "apb_wdata[9]", "apb_wdata[10]", "apb_wdata[11]", "apb_wdata[12]",
+  "apb_wdata[13]", "apb_wdata[14]", "apb_wdata[15]", "apb_wdata[16]", "apb_wdata[17]",
+  "apb_wdata[18]", "apb_wdata[19]", "apb_wdata[20]", "apb_wdata[21]", "apb_wdata[22]",
+  "apb_wdata[23]", "apb_wdata[24]", "apb_wdata[25]", "apb_wdata[26]", "apb_wdata[27]",
+  "apb_wdata[28]", "apb_wdata[29]", "apb_wdata[30]", "apb_wdata[31]"
+]
+reason = "only CONTROL bits 0 and 1 are writable, so write-data bits 2 to 31 are not stored"
