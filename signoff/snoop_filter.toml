@@ -48,6 +48,18 @@ reason = "the chains are stitched after the first global placement"
 
 # CROSSINGS
 [[crossing]]
+scheme = "synchroniser"
+from = ["u_apb_bridge.cfg_request", "u_csr.cfg_acknowledge", "u_csr.core_ready"]
+reason = "the request and acknowledge of the four-phase configuration handshake and the core-ready status, each through a two-flop synchronizer"
+[[crossing]]
+scheme = "qualified"
+from = ["u_apb_bridge.cfg_write", "u_apb_bridge.cfg_address", "u_apb_bridge.cfg_write_data"]
+reason = "the access's direction, address and write data are held from before the request until the acknowledge has come and gone, and the core uses them only behind its synchronized request"
+[[crossing]]
+scheme = "qualified"
+from = ["u_csr.cfg_read_data", "u_csr.cfg_error"]
+reason = "the core loads its read data and error before it raises the acknowledge, and the bridge samples them only behind the synchronized acknowledge"
+[[crossing]]
 scheme = "reset"
 from = ["rst_n", "presetn"]
 modes = ["func"]

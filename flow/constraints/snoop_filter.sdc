@@ -141,13 +141,23 @@ if {$mode eq "func"} {
   # mode scan_en is 0 and these links carry nothing, but the timer still checks the scan inputs,
   # so the links are bounded like the other crossings. Before the chains are stitched there are
   # no scan inputs.
-  set scan_inputs [get_pins -quiet -hierarchical */SI]
-  if {[llength $scan_inputs] > 0} {
-    set_max_delay 1176 -ignore_clock_latency -from [get_clocks clk] -through $scan_inputs -to [get_clocks pclk]
+  set pclk_scan_inputs {}
+  set clk_scan_inputs {}
+  foreach {clock inputs} {pclk pclk_scan_inputs clk clk_scan_inputs} {
+    foreach register [all_registers -cells -clock $clock] {
+      foreach pin [get_pins -of_objects $register] {
+        if {[get_property $pin lib_pin_name] eq "SI"} {
+          lappend $inputs $pin
+        }
+      }
+    }
+  }
+  if {[llength $pclk_scan_inputs] > 0} {
+    set_max_delay 1176 -ignore_clock_latency -from [get_clocks clk] -to $pclk_scan_inputs
     # Asynchronous capture has no hold check.
-    set_false_path -hold -from [get_clocks clk] -through $scan_inputs -to [get_clocks pclk]
-    set_max_delay 1176 -ignore_clock_latency -from [get_clocks pclk] -through $scan_inputs -to [get_clocks clk]
+    set_false_path -hold -from [get_clocks clk] -to $pclk_scan_inputs
+    set_max_delay 1176 -ignore_clock_latency -from [get_clocks pclk] -to $clk_scan_inputs
     # Asynchronous capture has no hold check.
-    set_false_path -hold -from [get_clocks pclk] -through $scan_inputs -to [get_clocks clk]
+    set_false_path -hold -from [get_clocks pclk] -to $clk_scan_inputs
   }
 }
