@@ -48,7 +48,8 @@ proc um {value} {
 }
 
 # OUTLINE
-# The die must be the L: a 1.6:1 box less its northeast corner, 0.4 W by 0.45 H.
+# The die must be the L: a 1.6:1 box less its northeast corner, 0.4 W by 0.45 H. The notch corner
+# may be rounded to the nearest site and row, half a site (27 nm) and half a row (135 nm) at most.
 set def_file [open $::env(CHECK_DEF)]
 set def_text [read $def_file]
 close $def_file
@@ -63,6 +64,11 @@ set width [$die dx]
 set height [$die dy]
 set notch_left [expr {[$die xMin] + round(0.6 * $width)}]
 set notch_bottom [expr {[$die yMin] + round(0.55 * $height)}]
+foreach point $points {
+  if {abs([lindex $point 0] - $notch_left) <= 27 && abs([lindex $point 1] - $notch_bottom) <= 135} {
+    lassign $point notch_left notch_bottom
+  }
+}
 set expected [list [list [$die xMin] [$die yMin]] [list [$die xMax] [$die yMin]] \
   [list [$die xMax] $notch_bottom] [list $notch_left $notch_bottom] \
   [list $notch_left [$die yMax]] [list [$die xMin] [$die yMax]]]
@@ -70,7 +76,7 @@ set outline_ok [expr {abs($width / double($height) - 1.6) < 0.01 && [llength $po
 foreach corner $expected {
   set near 0
   foreach point $points {
-    if {abs([lindex $point 0] - [lindex $corner 0]) <= 1 && abs([lindex $point 1] - [lindex $corner 1]) <= 1} {
+    if {[lindex $point 0] == [lindex $corner 0] && [lindex $point 1] == [lindex $corner 1]} {
       set near 1
     }
   }

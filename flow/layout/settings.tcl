@@ -23,13 +23,13 @@ set slow_lib_patterns {lib/asap7sc7p5t_*_SS_*.lib* lib/fakeram*.lib}
 set supply_layer_resistance {M8 8.4e-3 M9 8.9e-3}
 
 # FLOORPLAN
-# A 1.6:1 die of 4480 sites by 560 rows, so that the notch corner at 0.6 W and
-# 0.55 H falls on a site and a row.
+# A 1.6:1 die of 4744 sites by 593 rows, sized at RTL freeze so that cells, taps and macros fill
+# 53% of the L. The notch corner at 0.6 W and 0.55 H is rounded to the nearest site and row.
 set site asap7sc7p5t
-set die_width 241.92
-set die_height 151.2
-set notch_x 145.152
-set notch_y 83.16
+set die_width 256.176
+set die_height 160.11
+set notch_x 153.684
+set notch_y 88.02
 set core_margin 1.08
 set signal_layers M2-M7
 set top_signal_layer M7
@@ -80,8 +80,8 @@ set pin_groups {
   {south 71.0 119.5 {{^scan_in\[[0-7]\]$} {^scan_out\[[0-7]\]$} ^dma_ ^scan_en$ ^scan_mode$ ^rst_n$}}
   {south 122.5 170.0 {^dc_ {^scan_in\[([89]|1[0-5])\]$} {^scan_out\[([89]|1[0-5])\]$}}}
   {north 4.0 141.0 {^apb_ ^pclk$ ^presetn$}}
-  {notch_south 148.0 200.0 {^ats_inv_page}}
-  {notch_west 85.0 105.0 {^ats_inv_(valid|ready|index) ^ats_cpl_}}
+  {notch_south 157.0 209.0 {^ats_inv_page}}
+  {notch_west 90.0 110.0 {^ats_inv_(valid|ready|index) ^ats_cpl_}}
 }
 set clock_port clk
 
