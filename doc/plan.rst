@@ -442,10 +442,32 @@ We set W and H at RTL freeze so that cells and macros fill 53% of the L. With th
 is 15,810 um2, and the L must be 15,810 / 0.53 = 29,830 um2, so WH = 29,830 / 0.82 = 36,378 um2. With
 W = 1.6 H that gives H = 150.8 um and W = 241.3 um.
 
-We take H = 151 um and W = 1.6 x 151 = 242 um. The L is then 0.82 x 242 x 151 = 29,964 um2, and the
-utilization 52.8%. The notch starts at x = 0.6 W = 145 um and y = 0.55 H = 83 um, and is 97 um wide
-by 68 um tall. The west arm is 145 um wide and the full height. The east arm is 97 um wide and 83 um
-tall. These figures are redone from the frozen RTL's synthesis.
+The first floorplan took H = 151.2 um and W = 241.92 um, with the notch from x = 145.152 um and
+y = 83.16 um, for an estimated 52.8%. The routed design on it held 8,517 um2 of cells and taps, so
+the L was 59.4% full.
+
+RTL freeze
+~~~~~~~~~~
+
+The RTL is frozen at commit aadb537. Later RTL changes need a reason from a report, a review or a
+failing test. With the frozen netlist routed on the first outline, cells, taps and macros take
+8,517 + 8,810 = 17,327 um2. At 53% the core of the L must be 17,327 / 0.53 = 32,692 um2. With a
+core margin m = 1.08 um and the notch at 0.6 W and 0.55 H, the core of the L is
+(W - 2m)(H - 2m) - 0.4 W x 0.45 H, which with W = 1.6 H gives H = 160.0 um.
+
+We take 593 rows and 4,744 sites:
+
+==========================  ==================
+Die width W                 256.176 um
+Die height H                160.11 um
+Notch corner                (153.684, 88.02) um
+Die area (the L)            33,628 um2
+Core of the L               32,733 um2
+==========================  ==================
+
+The notch corner is 0.6 W and 0.55 H rounded to the nearest site and row. The notch is 102.492 um
+wide and 72.09 um tall. The routed design on this outline fills 52.9% of the core of the L (run R2
+in the run table).
 
 Macro rows
 ~~~~~~~~~~
@@ -536,6 +558,22 @@ The tree is built of LVT cells, and gated and free branches get the same number 
 clock pins hang on the register tree and get no tree of their own. The synthesized netlist at the
 planned depth has 170 clock gates, on the pseudo-LRU groups of 16 sets, the conflict-queue
 entries, the queue and table entries, the bank pipeline registers and ``csr``.
+
+The tree is built in these steps, each in ``flow/layout/cts.tcl``:
+
+- The clock gates and the test clock mux move to their LVT twins.
+- Each clock gate is split by location into copies that drive at most 16 registers, placed among
+  them, so that a gate ends its branch at the leaf level like a leaf buffer. With one gate for each
+  enable, the tree builder put three buffer levels behind every gate, and gated registers came
+  150 ps after the gates against 20 to 30 ps for free ones. The 170 gates become 806.
+- The SRAM clock pins leave the clock net, the tree is built over the registers and gates with a
+  skew aim of 40 ps, and each SRAM then gets a BUFx8 of its own beside its clock pin, fed from the net
+  above the nearest free leaf buffer. Left on the clock net, the SRAMs would get a tree of their own,
+  clocked well before the registers. The lightly loaded buffer is a little faster than a leaf buffer
+  with its registers, which eases the SRAMs' 50 ps hold and speeds the read into the tag compare.
+- Every clock net that reaches only tree cells (buffers, inverters, gates and the mux) is a trunk
+  net. It gets the ``clock_trunk`` rule of the grade (double width and spacing on M6 and M7) and the
+  layer range M6 to M7. The tree has about 1,000 trunk nets.
 
 The skew is at most 80 ps and the insertion delay at most 350 ps at every corner, measured from
 ``clk`` to every register and SRAM clock pin on nominal delays, with the 6% aging at SS and no OCV

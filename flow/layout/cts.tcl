@@ -42,13 +42,15 @@ clock_tree_synthesis \
   -apply_ndr none
 
 # SRAMS ON THE REGISTER TREE
-# Each SRAM gets a clock buffer of its own beside its clock pin, fed from the net above the nearest
-# leaf buffer of the free tree (the one behind no clock gate). A lightly loaded buffer is faster than
-# a leaf buffer with its registers, so the SRAMs are clocked a little before the registers, which
-# eases the SRAMs' hold and speeds the read into the tag compare.
-proc free_leaf_buffers {port_name} {
+# Each SRAM gets a clock buffer of its own beside its clock pin, fed from the same net as the
+# nearest last-level cell of the free tree: a leaf buffer that drives registers, or a clock gate.
+# The registers beside the SRAMs are mostly gated, and the nearest free leaf buffer can lie 50 um
+# away, whose wire made the SRAMs the latest sinks of the tree. A lightly loaded buffer is faster
+# than a leaf buffer or gate with its registers, so the SRAMs come a little before the registers,
+# which eases the SRAMs' hold and speeds the read into the tag compare.
+proc last_level_cells {port_name} {
   set block [ord::get_db_block]
-  set leaves {}
+  set cells {}
   set pending [list [[$block findBTerm $port_name] getNet]]
   while {$pending ne {}} {
     set net [lindex $pending 0]
@@ -58,7 +60,12 @@ proc free_leaf_buffers {port_name} {
         continue
       }
       set inst [$iterm getInst]
-      if {![regexp {^BUF} [[$inst getMaster] getName]]} {
+      set master_name [[$inst getMaster] getName]
+      if {[string match ICG* $master_name] && [[$iterm getMTerm] getName] eq "CLK"} {
+        lappend cells [list $inst CLK]
+        continue
+      }
+      if {![string match BUF* $master_name]} {
         continue
       }
       set output_net [[$inst findITerm Y] getNet]
@@ -69,35 +76,36 @@ proc free_leaf_buffers {port_name} {
         }
       }
       if {$reaches_register} {
-        lappend leaves $inst
+        lappend cells [list $inst A]
       } else {
         lappend pending $output_net
       }
     }
   }
-  return $leaves
+  return $cells
 }
 
-set leaf_buffers [free_leaf_buffers $clock_port]
-if {$leaf_buffers eq {}} {
-  error "no leaf buffer of the $clock_port tree drives a register"
+set last_cells [last_level_cells $clock_port]
+if {$last_cells eq {}} {
+  error "no leaf buffer or clock gate found on the $clock_port tree"
 }
 set sram_buffer_master [$db findMaster BUFx8_ASAP7_75t_L]
 foreach pin $sram_clock_pins {
   set box [$pin getBBox]
   set pin_x [expr {([$box xMin] + [$box xMax]) / 2}]
   set pin_y [expr {([$box yMin] + [$box yMax]) / 2}]
-  set best_buffer {}
+  set best_cell {}
   set best_distance {}
-  foreach buffer $leaf_buffers {
-    lassign [$buffer getLocation] x y
+  foreach cell $last_cells {
+    lassign [[lindex $cell 0] getLocation] x y
     set distance [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
     if {$best_distance eq {} || $distance < $best_distance} {
       set best_distance $distance
-      set best_buffer $buffer
+      set best_cell $cell
     }
   }
-  set feed_net [[$best_buffer findITerm A] getNet]
+  lassign $best_cell nearest input
+  set feed_net [[$nearest findITerm $input] getNet]
   set name [[$pin getInst] getName]
   set buffer [odb::dbInst_create $block $sram_buffer_master clkbuf_sram_[string map {. _} $name]]
   set net [odb::dbNet_create $block clknet_sram_[string map {. _} $name]]
@@ -108,7 +116,7 @@ foreach pin $sram_clock_pins {
   set side [expr {[[$pin getInst] getOrient] eq "MY" ? 1 : -1}]
   $buffer setLocation [expr {$pin_x + $side * 2000}] $pin_y
   $buffer setPlacementStatus PLACED
-  puts "clock tree: $name/clk fed from [$feed_net getName], above [$best_buffer getName]"
+  puts "clock tree: $name/clk fed from [$feed_net getName], beside [$nearest getName], [format %.1f [expr {$best_distance / 1000.0}]] um away"
 }
 detailed_placement
 estimate_parasitics -placement
