@@ -211,3 +211,17 @@ show, each with its failing case. The plan was then fixed, and this table keeps 
        entry 9 and the host's invalidation of index 9. The same steps with a silent replacement
        leave the line of index 5 tracked.
      - passes: ``walk``
+   * - R18
+     - The grade asks for a 6% late derate on all cell delays at SS, but the plan's derate table
+       named it for setup alone, and said that hold is checked on fresh delays. In a hold check the
+       late path is the capture clock: 250 ps of unshared capture-branch delay is timed at 262 ps
+       with OCV alone and at 278 ps with the aging, so a path buffered to zero hold slack can fail
+       at end of life.
+     - medium
+     - The constraints give late 1.113 and early 0.95 to cells at SS (1.166 and 0.90 to the SRAMs)
+       with no ``-data`` or ``-clock`` qualifier, so the late factor reaches the capture clock of
+       every hold check. The aging is a derate, not a scaling of the Liberty delays.
+     - ``make hold-derate``: on the routed design at SS it reads each cell arc of the worst hold
+       path and of an SRAM hold path against its delay without derates, and fails on a copy of the
+       constraints with the late derate on data alone. Sign-off's hold check at SS.
+     - passes: ``make hold-derate``, capture clock arcs at 1.113

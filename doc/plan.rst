@@ -359,7 +359,10 @@ Nets, every corner                    1.05                           0.95
 The factor 1.05 is sign-off's OCV, 1.06 is the aging of the grade, and 1.10 is sign-off's OCV for an
 instance with only a typical view. The late factors multiply, and a slow-corner cell is timed 11.3%
 above its Liberty delay. The SRAM read of 218 ps in its view becomes 218 x 1.166 = 254 ps. Aging
-only slows cells. The early derates carry none of it, and hold is checked on fresh delays.
+only slows cells, so the early derates carry none of it. The late factors apply at SS in every
+check: to the launch clock and the data in a setup check, and to the capture clock in a hold check,
+so a hold check at SS carries the aging on its late clock path (finding R18). The aging is a
+derate in the constraints, not a scaling of the Liberty delays, which would slow early paths too.
 
 The clock uncertainty is 35 ps for setup and 8 ps for hold, in both modes and on both clocks. The
 maximum transition is 150 ps on data nets and 60 ps on clock nets.
