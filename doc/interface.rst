@@ -323,7 +323,8 @@ Test (south edge)
    * - ``scan_out``
      - 16
      - out
-     - Chain outputs. Low in the RTL, joined to the chains in the layout.
+     - Chain outputs. Low in the RTL and joined to the chains in the layout, where in functional
+       mode each one shows the last register of its chain. Their value carries no function.
 
 Encodings
 ---------

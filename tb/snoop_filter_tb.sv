@@ -721,7 +721,6 @@ module snoop_filter_tb;
                     dma_done_ready, ats_inv_ready, ats_cpl_valid}))
       fail("control output unknown");
     if (d2h_rsp_valid === 1'b1 && $isunknown({d2h_rsp_opcode, d2h_rsp_tag})) fail("response payload unknown");
-    if (scan_out !== '0) fail($sformatf("scan_out %h in functional mode", scan_out));
     if (dc_binv_valid === 1'b1 && $isunknown({dc_binv_addr, dc_binv_id})) fail("back-invalidate payload unknown");
   endtask
 
