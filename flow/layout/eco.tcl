@@ -5,7 +5,7 @@
 set_routing_layers -signal $signal_layers -clock M6-M7
 source $layout_dir/clock_trunk.tcl
 repair_routed_timing \
-  -extract_args [list -ext_model_file $platform_dir/rcx_patterns.rules] \
+  -extract_args [list -ext_model_file $platform_dir/rcx_patterns.rules -exact] \
   -setup_margin 5 \
   -hold_margin 3 \
   -route_args [list -or_seed 1 -bottom_routing_layer M2 -top_routing_layer $top_signal_layer]
