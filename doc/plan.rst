@@ -554,7 +554,7 @@ Clock tree
 The clock enters at ``clk`` in the middle of the south edge, at x = 121 um. The farthest registers lie
 in the northwest corner, 121 + 151 = 272 um away, and the east arm's far end is 121 + 83 = 204 um
 away. The trunk, from the root to the last buffer level before the registers, is routed on M6 and M7
-only, by a layer range on each trunk net, with a rule of double width and double spacing. Leaf nets
+only, by a layer range on each trunk net, with a rule of double spacing. Leaf nets
 use the lower layers.
 
 The tree is built of LVT cells, and gated and free branches get the same number of stages. The SRAM
@@ -575,8 +575,13 @@ The tree is built in these steps, each in ``flow/layout/cts.tcl``:
   clocked well before the registers. The lightly loaded buffer is a little faster than a leaf buffer
   with its registers, which eases the SRAMs' 50 ps hold and speeds the read into the tag compare.
 - Every clock net that reaches only tree cells (buffers, inverters, gates and the mux) is a trunk
-  net. It gets the ``clock_trunk`` rule of the grade (double width and spacing on M6 and M7) and the
-  layer range M6 to M7. The tree has about 1,000 trunk nets.
+  net. It gets the ``clock_trunk`` rule of the grade and the layer range M6 to M7. The tree has
+  about 970 trunk nets.
+- The rule doubles the spacing on M6 and M7 but keeps the minimum width of 0.032 um, because the
+  layers' width table (0.032, 0.16, 0.288 um and up) has no double width. At 0.064 um the router
+  wrote every trunk wire at the narrow width without the rule's spacing. At 0.16 um it hopped
+  through M4 and M5 beside 137 of the trunk's vias, which the trunk audit refuses, and left nine
+  spacing markers.
 
 The skew is at most 80 ps and the insertion delay at most 350 ps at every corner, measured from
 ``clk`` to every register and SRAM clock pin on nominal delays, with the 6% aging at SS and no OCV

@@ -140,7 +140,9 @@ def lef_layer(lef, layer):
     spacing = float(re.search(r"^\s*SPACING\s+([0-9.]+)\s*;", text, re.M).group(1))
     table = re.search(r"SPACINGTABLE\s+PARALLELRUNLENGTH\s+[0-9.]+\s+(.*?);", text, re.S)
     rows = re.findall(r"WIDTH\s+([0-9.]+)\s+([0-9.]+)", table.group(1)) if table else []
-    return width, spacing, [(float(w), float(s)) for w, s in rows]
+    widths = re.search(r"WIDTHTABLE\s+([0-9.\s]+);", text)
+    legal = [float(w) for w in widths.group(1).split()] if widths else []
+    return width, spacing, [(float(w), float(s)) for w, s in rows], legal
 
 
 def grade_trunk(platform, out_dir):
@@ -148,14 +150,19 @@ def grade_trunk(platform, out_dir):
     widths = []
     spacings = []
     for layer in TRUNK_LAYERS:
-        width, spacing, table = lef_layer(lef, layer)
-        trunk_width = 2 * width
+        width, spacing, table, legal = lef_layer(lef, layer)
+        # Where the layer's width table has no double width, the trunk keeps the minimum width.
+        # The next width of the table, five times the minimum on M6 and M7, made the router hop
+        # through M4 and M5 beside the trunk's vias, which breaks the rule of no trunk wire below M6.
+        trunk_width = 2 * width if not legal or 2 * width in legal else width
         # The spacing table asks more of a wire this wide than twice the narrow spacing, and wins.
         table_spacing = max([s for w, s in table if w <= trunk_width] or [spacing])
         trunk_spacing = max(2 * spacing, table_spacing)
         widths += [layer, f"{trunk_width:.3f}"]
         spacings += [layer, f"{trunk_spacing:.3f}"]
-        note("trunk", f"{layer} clock trunk nets", "width", f"{width:.3f} um", f"{trunk_width:.3f} um")
+        note("trunk", f"{layer} clock trunk nets", "width", f"{width:.3f} um",
+             f"{trunk_width:.3f} um (the width table has no {2 * width:.3f})"
+             if trunk_width == width else f"{trunk_width:.3f} um")
         note("trunk", f"{layer} clock trunk nets", "spacing", f"{spacing:.3f} um",
              f"{trunk_spacing:.3f} um (twice {spacing:.3f}, raised to the spacing table's {table_spacing:.3f} for that width)")
     note("trunk", "clock trunk nets", "routing layers", "M2-M7 (as signals)", f"{TRUNK_LAYERS[0]}-{TRUNK_LAYERS[-1]}")
