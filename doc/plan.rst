@@ -551,8 +551,8 @@ SRAM models and are marked as estimates.
 Clock tree
 ~~~~~~~~~~
 
-The clock enters at ``clk`` in the middle of the south edge, at x = 121 um. The farthest registers lie
-in the northwest corner, 121 + 151 = 272 um away, and the east arm's far end is 121 + 83 = 204 um
+The clock enters at ``clk`` in the middle of the south edge, at x = 128 um. The farthest registers lie
+in the northwest corner, 128 + 160 = 288 um away, and the east arm's far end is 128 + 88 = 216 um
 away. The trunk, from the root to the last buffer level before the registers, is routed on M6 and M7
 only, by a layer range on each trunk net, with a rule of double spacing. Leaf nets
 use the lower layers.
