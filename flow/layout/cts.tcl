@@ -5,7 +5,7 @@ set block [ord::get_db_block]
 set db [ord::get_db]
 foreach inst [$block getInsts] {
   set master_name [[$inst getMaster] getName]
-  if {![regexp {^(ICGx\d+|AO22x2|INVx1)_ASAP7_75t_R$} $master_name -> function]} {
+  if {![regexp {^(ICGx\d+|AO22x2|INVx1)_ASAP7_75t_(R|SL)$} $master_name -> function]} {
     continue
   }
   if {$function ne "ICGx1" && ![string match *u_clock_mux* [$inst getName]]} {
