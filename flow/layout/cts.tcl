@@ -12,6 +12,10 @@ foreach inst [$block getInsts] {
     continue
   }
   $inst swapMaster [$db findMaster ${function}_ASAP7_75t_L]
+  # Timing repair would give the mux another threshold again, as placement did.
+  if {$function eq "AO22x2"} {
+    $inst setDoNotTouch 1
+  }
 }
 
 source $layout_dir/clock_gates.tcl
