@@ -142,22 +142,50 @@ if {$mode eq "func"} {
   # so the links are bounded like the other crossings. Before the chains are stitched there are
   # no scan inputs.
   set pclk_scan_inputs {}
-  set clk_scan_inputs {}
-  foreach {clock inputs} {pclk pclk_scan_inputs clk clk_scan_inputs} {
-    foreach register [all_registers -cells -clock $clock] {
-      foreach pin [get_pins -of_objects $register] {
-        if {[get_property $pin lib_pin_name] eq "SI"} {
-          lappend $inputs $pin
+  set pclk_outputs {}
+  foreach register [all_registers -cells -clock pclk] {
+    foreach pin [get_pins -of_objects $register] {
+      if {[get_property $pin lib_pin_name] eq "SI"} {
+        lappend pclk_scan_inputs $pin
+      } elseif {[get_property $pin direction] eq "output"} {
+        lappend pclk_outputs $pin
+      }
+    }
+  }
+  # The link into the core is found by following each pclk register's outputs through buffers and
+  # inverters, such as hold buffers, to the scan inputs of clk registers.
+  set linked_scan_inputs {}
+  set frontier $pclk_outputs
+  while {[llength $frontier] > 0} {
+    set next {}
+    foreach driver $frontier {
+      foreach load [get_pins -quiet -of_objects [get_nets -quiet -of_objects $driver]] {
+        if {[get_property $load direction] ne "input"} {
+          continue
+        }
+        set cell [get_cells -of_objects $load]
+        set cell_name [get_property $cell ref_name]
+        if {[string match {*BUF*} $cell_name] || [string match {INV*} $cell_name] || [string match {HB*} $cell_name]} {
+          foreach pin [get_pins -of_objects $cell] {
+            if {[get_property $pin direction] eq "output"} {
+              lappend next $pin
+            }
+          }
+        } elseif {[get_property $load lib_pin_name] eq "SI" && [lsearch -exact $pclk_scan_inputs $load] < 0} {
+          lappend linked_scan_inputs $load
         }
       }
     }
+    set frontier $next
   }
   if {[llength $pclk_scan_inputs] > 0} {
     set_max_delay 1176 -ignore_clock_latency -from [get_clocks clk] -to $pclk_scan_inputs
     # Asynchronous capture has no hold check.
     set_false_path -hold -from [get_clocks clk] -to $pclk_scan_inputs
-    set_max_delay 1176 -ignore_clock_latency -from [get_clocks pclk] -to $clk_scan_inputs
+  }
+  if {[llength $linked_scan_inputs] > 0} {
+    set_max_delay 1176 -ignore_clock_latency -from [get_clocks pclk] -to $linked_scan_inputs
     # Asynchronous capture has no hold check.
-    set_false_path -hold -from [get_clocks pclk] -to $clk_scan_inputs
+    set_false_path -hold -from [get_clocks pclk] -to $linked_scan_inputs
   }
 }
