@@ -225,3 +225,18 @@ show, each with its failing case. The plan was then fixed, and this table keeps 
        path and of an SRAM hold path against its delay without derates, and fails on a copy of the
        constraints with the late derate on data alone. Sign-off's hold check at SS.
      - passes: ``make hold-derate``, capture clock arcs at 1.113
+   * - R19
+     - The device holds X, and a SnpInv of X is in the serialized pipe when the DMA engine raises
+       ``dma_req`` for X. The registration waits, the snoop back-invalidates X, the device drops X
+       and acknowledges, and the registration is then taken for a line that the device no longer
+       holds. A victim choice or a walk hit does the same. A DMA that fetches X again then holds
+       X's conflict-queue entry while it waits on the host, which may wait on a snoop of X.
+     - high
+     - Acceptance of ``dma_req`` is the registration. If the device cache accepts a back-invalidate
+       of the line while the request waits or the id is registered, the DMA engine sends
+       ``dma_done`` at once without moving data under the id, and reads the line over the link
+       without an id. The interface states this as the DMA engine's rule.
+     - Message model (the counterexample that set the rule). Bench run ``dma``, whose phase sweeps
+       ``dma_req`` against a SnpInv hit, a walk hit and a victim choice, so that both orders occur
+       for each.
+     - passes: message model, ``dma``
