@@ -2,9 +2,10 @@ Runs
 ====
 
 One row for each run of the layout flow that decided something. Setup slack is at SS with the
-aging and OCV derates and 35 ps of uncertainty, on estimated wires and ideal clocks until a
-clock tree exists. Hold is not judged before the tree. Utilization is cells, taps and macros over
-the core of the L.
+aging and OCV derates and 35 ps of uncertainty, on estimated wires and ideal clocks in the P runs
+and by sign-off on extracted wires over both modes and all corners in the R runs. Hold is not
+judged before the tree. Utilization is cells, taps and macros over the core of the L. The DRC count
+is sign-off's, on the GDS.
 
 .. list-table::
    :header-rows: 1
@@ -64,6 +65,30 @@ the core of the L.
      - 7,604
      - 56.3%
      - 49,337
+   * - R1
+     - ba5fc19 to 0fd75fb
+     - GDS, whole sign-off
+     - -492.7
+     - -723.8
+     - +0.8
+     - 0
+     - 0
+     - 8,517
+     - 59.4%
+     - 55,546
+   * - R2
+     - 9711d90
+     - GDS, whole sign-off
+     - +52.2
+     - 0
+     - +4.2
+     - 0
+     - 0
+     - 8,454
+     - 52.7%
+     - 54,272
 
 The records of the runs are in this folder, one file each, with excerpts of the sign-off reports
-in signoff_excerpts.rst.
+in signoff_excerpts.rst. The R runs' cell areas include the taps, and their cell counts do not.
+``signoff.csv`` holds the main figures of the last recorded whole sign-off run, against which
+sign-off's record check holds later runs.
