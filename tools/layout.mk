@@ -110,6 +110,13 @@ $(LAYOUT_DIR)/final.gds: $(BUILD)/stamps/layout_gds.sum $(LAYOUT_DIR)/final.def
 	  --lef $(GDS_LEFS) --gds $(GDS_CELLS) 2>&1 | tee $(LAYOUT_DIR)/gds_merge.log
 	@test -s $@ && grep -q '^gds merge: wrote' $(LAYOUT_DIR)/gds_merge.log
 
+# The README's picture, doc/images/routed.png, is a copy of routed.png.
+.PHONY: routed-picture
+routed-picture: $(LAYOUT_DIR)/routed.png
+
+$(LAYOUT_DIR)/routed.png: $(BUILD)/stamps/layout_picture.sum $(LAYOUT_DIR)/final.def
+	$(or $(PYTHON_EXE),python3) flow/layout/picture.py $(LAYOUT_DIR)/final.def $@
+
 $(LAYOUT_DIR)/placed.png: $(BUILD)/stamps/layout_picture.sum $(LAYOUT_DIR)/3_place.def
 	$(or $(PYTHON_EXE),python3) flow/layout/picture.py $(LAYOUT_DIR)/3_place.def $@
 
