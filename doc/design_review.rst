@@ -83,7 +83,8 @@ show, each with its failing case. The plan was then fixed, and this table keeps 
      - Every clock gate is open while its domain's synchronized reset is asserted.
      - Four-state simulation from power-up, sign-off's gate simulation from all ones, and bench run
        ``core_reset`` (reset with DMA ids registered, then snoops of those lines).
-     - ``core_reset`` passes; four-state and gate runs open
+     - passes: ``core_reset``, ``make reset-check`` on the routed netlist, sign-off ``gatesim`` from
+       three random starts and all ones (run R2)
    * - R7
      - A core reset alone. A snoop accepted before it never gets a response, a walk never completes,
        and a DMA engine reset on its own never sends ``dma_done``, which stalls the in-order pipe. A
@@ -127,7 +128,7 @@ show, each with its failing case. The plan was then fixed, and this table keeps 
        macro, multi-cut stacks to M8, and feed points under each 16 um pad.
      - ``signoff run --only power,ir`` on the first routed database, checking the macro power, the
        drop on each rail and the voltage map over the north row.
-     - open
+     - passes: 39.35 mW on the workload, drop VDD 2.55% and VSS 2.24% with the pads' feed points
    * - R11
      - With late 1.113 and early 0.95 on clock cells, a timing report shows about 16% of the
        unshared latency as skew, 41 to 49 ps for a balanced tree. Port registers must lie within
@@ -139,7 +140,8 @@ show, each with its failing case. The plan was then fixed, and this table keeps 
        tree. Port registers are balanced to sign-off's window.
      - After the first clock tree, the skew and insertion script and sign-off's clocks check, at SS
        with the grade, TT and FF.
-     - open
+     - passes: skew and insertion 58 and 302 ps at SS, 42 and 214 ps at TT, 35 and 173 ps at FF;
+       sign-off ``clocks`` (run R2)
    * - R12
      - The plan gave no firm figure for the size check. Sign-off holds the synthesized netlist to
        1.5 times ``cells``, and a loose ``cells`` leaves that bound unknown.
@@ -153,7 +155,7 @@ show, each with its failing case. The plan was then fixed, and this table keeps 
      - low
      - The plan carries the corrected figures. Both paths still close in RVT.
      - Placed timing at SS with the grade, then sign-off's slack check on the routed database.
-     - placement +70.6 ps (run P3); routed open
+     - passes: placement +70.6 ps (run P3), routed +52.2 ps worst over modes and corners (run R2)
    * - R14
      - Every outstanding-table entry holds a victim back-invalidate blocked by a live DMA, and an
        allocation accepted before those DMAs end waits for a table credit. The architecture made
