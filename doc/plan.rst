@@ -616,8 +616,11 @@ depth      synthesized cells   registers  placed cells
 
 A conflict-queue entry costs about 135 to 210 cells, more than the 110 first estimated. The placed
 figures at 24 and 40 are scaled from the placed-to-synthesized ratio at 32 (1.20). We keep 32,
-which comes nearest 50,000 placed cells at global placement. The clock tree and hold repair will
-add cells, so the choice is checked again on the routed design before the outline is frozen.
+which comes nearest 50,000 placed cells at global placement. The clock tree, its split clock gates,
+hold repair and the routed repair took the count from 49,337 placed cells (run P4) to 54,272
+routed standard cells besides 5,496 taps (run R2). Scaled the same way, 24 entries would give about
+52,900 routed cells. The depth was set by the placed count, as the plan asks, and the RTL is frozen
+at 32.
 
 Sign-off and our own checks
 ---------------------------
