@@ -2244,6 +2244,7 @@ module snoop_filter_tb;
     end
     blocked_victim_at_head();
     registration_behind_binv();
+    registration_behind_queued_victim();
     // DMA id errors leave the entries as they are.
     allocate('{some_line(0, 70, 1), some_line(1, 70, 2), some_line(2, 70, 3)}, 14'h0999);
     push_dma_req(6'd40, some_line(0, 70, 1));
@@ -2375,6 +2376,47 @@ module snoop_filter_tb;
     ack_delay_max = 4;
     check_status();
     check_counters();
+  endtask
+
+  // A victim's back-invalidate waits in the issue queue behind six SnpInv hits held at the port,
+  // and the DMA engine registers the victim line. The back-invalidate was decided before the
+  // dma_req, so no DMA rule holds it: it goes out after the six in the order decided, and the
+  // registration is taken once it is acknowledged.
+  task automatic registration_behind_queued_victim();
+    line_t lines[$];
+    line_t hits[$];
+    line_t expected[$];
+    line_t victim;
+    int set;
+    fill_set(0, 180, 32'h7F10_0000, lines);
+    set = set_of(lines[0]);
+    for (int k = 0; k < 6; k++) hits.push_back(some_line(1 + k % 3, 180 + k, 31));
+    allocate(hits, 14'h0F0F);
+    binv_log.delete();
+    binv_logging = 1;
+    binv_ready_low_until = cycle + 100000;
+    foreach (hits[k]) void'(push_snoop(SNP_INV, hits[k]));
+    tick(20);
+    push_dev(0, line_at(0, 180, 32'h7F20_0000), 14'h0F10, STATE_E);
+    wait_accepts(0, dev_accepts + 1);
+    if (model.victims[set].size() != 1 || model.victims[set][0].candidates.size() != 1)
+      finish_fail("bench fault: the model names no single victim of the full set");
+    victim = model.victims[set][0].candidates[0];
+    tick(20);
+    push_dma_req(6'd21, victim);
+    dma_due[21] = 0;
+    wait_accepts_dma();
+    tick(20);
+    binv_ready_low_until = cycle + 2;
+    tick(60);
+    expected = hits;
+    expected.push_back(victim);
+    if (binv_log != expected)
+      fail($sformatf("back-invalidates offered as %p, expected %p with the registered victim last", binv_log, expected));
+    wait_quiet();
+    binv_logging = 0;
+    if (dma_open[21]) fail("registration of the victim line still open after its back-invalidate");
+    readback_set(set, lines);
   endtask
 
   // Two victims held for their DMAs, then SnpInv hits b and c with the port stalled, so b waits at
