@@ -87,6 +87,17 @@ is sign-off's, on the GDS.
      - 8,454
      - 52.7%
      - 54,272
+   * - R3
+     - 36014d3
+     - GDS, whole sign-off from a clean checkout, SIGNOFF PASS
+     - +52.2
+     - 0
+     - +4.2
+     - 0
+     - 0
+     - 8,454
+     - 52.7%
+     - 54,272
 
 The records of the runs are in this folder, one file each, with excerpts of the sign-off reports
 in signoff_excerpts.rst. The R runs' cell areas include the taps, and their cell counts do not.
