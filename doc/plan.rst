@@ -631,17 +631,24 @@ includes the two bench figures, which the bench prints. One is the sustained rat
 serialized and device lookups per 1,000 cycles on the workload. The other is the snoop latency
 without contention, held to the limit given in Pipelines.
 
-Our own scripts measure the rest, and each fails when it cannot run:
+Our own scripts measure the rest, and each fails when it cannot run and is seen to fail on a
+damaged input:
 
 - the bench's measurement of the snoop latency and the sustained lookup rate (runs ``latency`` and
   ``workload``), which prints the two figures, and of the single-bank rate of one updating lookup
   every two cycles (run ``single_bank``),
-- skew and insertion delay as defined in Clock tree, at SS with the grade, TT and FF,
-- the SLVT share, at most 35% of cells,
-- utilization over the L, 53% within one point at the floorplan of the frozen RTL,
-- pin sides as in Pins, and every macro R0 or MY,
+- skew and insertion delay as defined in Clock tree, at SS with the grade, TT and FF
+  (``make clock-check``),
+- the SLVT share, at most 35% of cells (``make vt-share``),
+- utilization over the L, 53% within one point at the floorplan of the frozen RTL
+  (``make utilization``, which reports the figure),
+- pin sides as in Pins, and every macro R0 or MY (``make floorplan-check``),
 - the clock-trunk audit, which must read zero trunk wire below M6 beyond the via stacks at buffer
-  pins,
-- a shift simulation that passes a pattern through every chain,
+  pins (``make trunk-audit``, from the routed DEF),
+- a shift simulation that passes a pattern through every chain (``make scan-shift``),
 - a short four-state simulation in which no control output (a ``valid``, ``ready``, ``apb_ready``
-  or ``apb_slverr``) is unknown once both resets have ended.
+  or ``apb_slverr``) is unknown once both resets have ended (``make reset-check``),
+- the derates on the worst hold path at SS, late 1.113 on the capture clock (``make hold-derate``,
+  finding R18).
+
+``make signoff`` runs the whole sign-off and then all of these on the routed design.
