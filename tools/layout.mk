@@ -5,7 +5,8 @@ LAYOUT_SDC ?= flow/constraints/snoop_filter.sdc
 KIT_DIR ?= $(BUILD)/kit
 LAYPNR ?= laypnr
 OPENROAD ?= openroad
-export LAYOUT_DIR LAYOUT_NETLIST LAYOUT_SDC KIT_DIR
+LAYOUT_HOOKS ?= tools/layout_hooks.tcl
+export LAYOUT_DIR LAYOUT_NETLIST LAYOUT_SDC KIT_DIR LAYOUT_HOOKS
 
 LAYOUT_COMMON := flow/layout/settings.tcl flow/layout/setup.tcl flow/layout/constraints.tcl
 STAMP_layout_floorplan := $(LAYOUT_COMMON) $(LAYOUT_SDC) flow/layout/1_floorplan.tcl \
@@ -15,7 +16,7 @@ STAMP_layout_power := $(LAYOUT_COMMON) $(LAYOUT_SDC) flow/layout/2_power.tcl \
 STAMP_layout_place := $(LAYOUT_COMMON) $(LAYOUT_SDC) flow/layout/3_place.tcl \
   flow/layout/place.tcl flow/layout/scan_stitch.tcl flow/layout/checks.tcl flow/layout/report.tcl
 LAYOUT_ROUTED := flow/layout/settings.tcl flow/layout/corners.tcl flow/layout/constraints.tcl \
-  flow/layout/checks.tcl flow/layout/stage_report.tcl flow/layout/clock_trunk.tcl
+  flow/layout/checks.tcl flow/layout/stage_report.tcl flow/layout/clock_trunk.tcl $(LAYOUT_HOOKS)
 STAMP_layout_cts := $(LAYOUT_ROUTED) $(LAYOUT_SDC) flow/layout/4_cts.tcl flow/layout/cts.tcl flow/layout/clock_gates.tcl
 STAMP_layout_grt := $(LAYOUT_ROUTED) $(LAYOUT_SDC) flow/layout/5_1_grt.tcl flow/layout/global_route.tcl
 STAMP_layout_route := $(LAYOUT_ROUTED) $(LAYOUT_SDC) flow/layout/5_2_route.tcl flow/layout/detailed_route.tcl
