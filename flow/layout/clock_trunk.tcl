@@ -29,5 +29,5 @@ if {$trunk_nets eq {}} {
 foreach net $trunk_nets {
   assign_ndr -ndr clock_trunk -net [$net getName]
 }
-set_net_routing -layers M6-M7 [lmap net $trunk_nets {get_nets [$net getName]}]
+route_nets_on_layers [lmap net $trunk_nets {get_nets [$net getName]}] M6-M7
 puts "clock trunk: [llength $trunk_nets] nets on M6-M7 with the trunk rule"

@@ -2,6 +2,13 @@ set layout_dir [file dirname [info script]]
 source $layout_dir/settings.tcl
 set_thread_count $thread_count
 
+# TOOL HOOKS
+# The steps that need the router's own commands come from the file that the make include names.
+if {![info exists ::env(LAYOUT_HOOKS)] || ![file exists $::env(LAYOUT_HOOKS)]} {
+  error "LAYOUT_HOOKS does not name the layout hooks of the router in use"
+}
+source $::env(LAYOUT_HOOKS)
+
 # CORNERS
 # From the clock tree on, setup is repaired at SS and hold at SS and FF. The SRAMs have one view,
 # which serves both corners.

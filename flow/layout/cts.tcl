@@ -42,8 +42,8 @@ clock_tree_synthesis \
   -buf_list {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L} \
   -sink_clustering_size 24 \
   -sink_clustering_max_diameter 40 \
-  -max_skew 40 \
-  -apply_ndr none
+  -apply_ndr none \
+  {*}$clock_tree_tool_options
 
 # SRAMS ON THE REGISTER TREE
 # Each SRAM gets a clock buffer of its own beside its clock pin, fed from the same net as the
