@@ -101,3 +101,10 @@ min = 2000
 [[goal]]
 figure = "bench_snoop_latency_cycles"  # host snoop, accepted at the port to response valid, no contention
 max = 10
+
+# OUTLINE AT RTL FREEZE
+# 53% utilization of the frozen netlist gives a 1.6:1 bounding box of 256.176 x 160.11 um with the
+# notch cut from it; the figure counts the bounding box.
+[[goal]]
+figure = "die_area_um2"
+max = 41017
