@@ -594,6 +594,17 @@ The block takes one serialized lookup (a snoop or a walk lookup) and one device 
 cycle when they use different banks. On the same bank the serialized lookup goes first, except
 that a device lookup that has waited four cycles for its bank takes it.
 
+A SnpInv, a walk lookup and an allocation each take an entry of the outstanding back-invalidate
+table before they read their bank. When a serialized lookup and an allocation both wait for the
+last free entry, they take it in turn, the serialized lookup first after reset. An entry frees on
+an acknowledgement, or when a lookup that took one issues no back-invalidate (a SnpInv or walk
+lookup that misses). An allocation that waits at the device issue stage for a table entry
+therefore takes the first or the second entry that frees, whatever the snoop stream does. Under
+a stream of SnpInv hits every entry frees on an acknowledgement, and the allocation reads its
+bank at most four cycles after the second ``dc_ack`` handshake that follows its arrival at the
+issue stage. Its wait is thus bounded by the time the device cache takes for two
+acknowledgements (see Back-invalidates), and a serialized lookup's wait by the same rule.
+
 A device lookup that changes the directory uses its bank twice, a read and a later write from the
 write buffer, which drains in cycles when neither pipe reads that bank. A stream of such lookups
 that all use one bank therefore runs at one every two cycles there. Responses leave in order, and

@@ -1,5 +1,7 @@
 // Bank grant and the 2x4 crossbar between the two lookup pipes and the four tag banks.
 module bank_crossbar (
+  input  logic             clk,
+  input  logic             rst,
   input  logic             s1_pending,
   input  logic [41:0]      s1_line,
   input  logic             s1_needs_wb,
@@ -62,19 +64,36 @@ module bank_crossbar (
 
   // BANK GRANT
   // The serialized lookup has the bank unless the device request has waited its four cycles.
-  // Both pipes may want the last table credit, and the device request then waits.
+  // When both want the last table credit they take it in turn, so that a SnpInv stream in other
+  // banks cannot hold an allocation for ever.
   logic [1:0] s1_bank;
   logic [1:0] d1_bank;
   logic       same_bank;
   logic       table_contest;
+  logic       device_turn;
+  logic       device_takes_table;
 
   assign s1_bank = s1_line[1:0];
   assign d1_bank = d1_line[1:0];
   assign same_bank = s1_bank == d1_bank;
   assign table_contest = s1_needs_table & d1_allocation & (table_credits < 5'd2);
+  assign device_takes_table = d1_pending & table_contest & device_turn & !bank_wb_full[d1_bank];
 
-  assign s1_fire = s1_pending & !bank_wb_full[s1_bank] & !(d1_pending & d1_urgent & same_bank);
+  assign s1_fire = s1_pending & !bank_wb_full[s1_bank] & !(d1_pending & d1_urgent & same_bank) & !device_takes_table;
   assign d1_fire = d1_pending & !bank_wb_full[d1_bank] & !(s1_fire & (same_bank | table_contest));
+
+  // TABLE TURN
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      device_turn <= 1'b0;
+    end
+    else if (s1_fire & d1_pending & table_contest) begin
+      device_turn <= 1'b1;
+    end
+    else if (d1_fire & s1_pending & table_contest) begin
+      device_turn <= 1'b0;
+    end
+  end
 
   // READ REQUESTS
   always_comb begin

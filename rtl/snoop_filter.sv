@@ -524,6 +524,8 @@ module snoop_filter #(
 
   // CROSSBAR AND BANKS
   bank_crossbar u_bank_crossbar (
+    .clk(clk),
+    .rst(rst),
     .s1_pending(s1_pending),
     .s1_line(s1_line),
     .s1_needs_wb(s1_needs_wb),
