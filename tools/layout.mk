@@ -18,10 +18,13 @@ STAMP_layout_place := $(LAYOUT_COMMON) $(LAYOUT_SDC) flow/layout/3_place.tcl \
 LAYOUT_ROUTED := flow/layout/settings.tcl flow/layout/corners.tcl flow/layout/constraints.tcl \
   flow/layout/checks.tcl flow/layout/stage_report.tcl flow/layout/clock_trunk.tcl $(LAYOUT_HOOKS)
 STAMP_layout_cts := $(LAYOUT_ROUTED) $(LAYOUT_SDC) flow/layout/4_cts.tcl flow/layout/cts.tcl flow/layout/clock_gates.tcl
+STAMP_layout_repair := $(LAYOUT_ROUTED) $(LAYOUT_SDC) flow/layout/4_1_repair.tcl flow/layout/repair.tcl
 STAMP_layout_grt := $(LAYOUT_ROUTED) $(LAYOUT_SDC) flow/layout/5_1_grt.tcl flow/layout/global_route.tcl
 STAMP_layout_route := $(LAYOUT_ROUTED) $(LAYOUT_SDC) flow/layout/5_2_route.tcl flow/layout/detailed_route.tcl
 STAMP_layout_eco := $(LAYOUT_ROUTED) $(LAYOUT_SDC) flow/layout/5_3_eco.tcl flow/layout/eco.tcl
 STAMP_layout_final := $(LAYOUT_ROUTED) $(LAYOUT_SDC) flow/layout/6_final.tcl flow/layout/final.tcl
+STAMP_layout_timing := $(LAYOUT_ROUTED) $(LAYOUT_SDC) flow/layout/scene_timing.tcl
+STAMP_layout_extract := flow/layout/settings.tcl flow/layout/extract.tcl
 STAMP_layout_gds := flow/layout/gds_merge.py flow/layout/settings.tcl
 STAMP_layout_picture := flow/layout/picture.py tools/layout.mk
 STAMP_floorplan_check := scripts/check_floorplan.tcl flow/layout/settings.tcl tests/cases/floorplan_bad.sed tools/layout.mk
@@ -37,11 +40,28 @@ define run_layout_stage
 	  echo "$(1): constraint or endpoint fault in $(LAYOUT_DIR)/$(1).log"; exit 1; fi
 endef
 
-.PHONY: floorplan power place cts grt route eco final gds layout-picture floorplan-check early
+# A repair stage runs one session for each scene (corner and mode), as sign-off times them, each
+# from the database of the one before. Setup is repaired first, at SS in the functional mode.
+REPAIR_SCENES := SS_func SS_shift FF_func FF_shift
+define run_scene_stages
+	@mkdir -p $(LAYOUT_DIR)
+	@from=$(2); for scene in $(REPAIR_SCENES); do \
+	  to=$(1)_$$scene; echo "$(1): scene $$scene"; \
+	  LAYOUT_SCENE=$$scene LAYOUT_FROM=$$from LAYOUT_TO=$$to $(LAYPNR) -exit flow/layout/$(1).tcl \
+	    > $(LAYOUT_DIR)/$$to.log 2>&1 || { echo "$(1): $(LAYOUT_DIR)/$$to.log"; exit 1; }; \
+	  if grep -En '$(LAYOUT_LOG_FAULTS)' $(LAYOUT_DIR)/$$to.log; then \
+	    echo "$$to: constraint or endpoint fault in $(LAYOUT_DIR)/$$to.log"; exit 1; fi; \
+	  head -3 $(LAYOUT_DIR)/$$to.rpt; \
+	  from=$$to; \
+	done; cp $(LAYOUT_DIR)/$$from.odb $(LAYOUT_DIR)/$(1).odb
+endef
+
+.PHONY: floorplan power place cts repair grt route eco final spef gds layout-picture floorplan-check early flow-timing
 floorplan: $(LAYOUT_DIR)/1_floorplan.odb
 power: $(LAYOUT_DIR)/2_power.odb
 place: $(LAYOUT_DIR)/3_place.odb
 cts: $(LAYOUT_DIR)/4_cts.odb
+repair: $(LAYOUT_DIR)/4_1_repair.odb
 grt: $(LAYOUT_DIR)/5_1_grt.odb
 route: $(LAYOUT_DIR)/5_2_route.odb
 eco: $(LAYOUT_DIR)/5_3_eco.odb
@@ -66,7 +86,10 @@ $(LAYOUT_DIR)/4_cts.odb: $(BUILD)/stamps/layout_cts.sum $(LAYOUT_DIR)/3_place.od
 	$(call run_layout_stage,4_cts)
 	@head -4 $(LAYOUT_DIR)/4_cts.rpt
 
-$(LAYOUT_DIR)/5_1_grt.odb: $(BUILD)/stamps/layout_grt.sum $(LAYOUT_DIR)/4_cts.odb
+$(LAYOUT_DIR)/4_1_repair.odb: $(BUILD)/stamps/layout_repair.sum $(LAYOUT_DIR)/4_cts.odb
+	$(call run_scene_stages,4_1_repair,4_cts)
+
+$(LAYOUT_DIR)/5_1_grt.odb: $(BUILD)/stamps/layout_grt.sum $(LAYOUT_DIR)/4_1_repair.odb
 	$(call run_layout_stage,5_1_grt)
 	@head -4 $(LAYOUT_DIR)/5_1_grt.rpt
 
@@ -75,11 +98,37 @@ $(LAYOUT_DIR)/5_2_route.odb: $(BUILD)/stamps/layout_route.sum $(LAYOUT_DIR)/5_1_
 	@grep -E 'DRT-0199|violations' $(LAYOUT_DIR)/5_2_route.log | tail -2
 
 $(LAYOUT_DIR)/5_3_eco.odb: $(BUILD)/stamps/layout_eco.sum $(LAYOUT_DIR)/5_2_route.odb
-	$(call run_layout_stage,5_3_eco)
+	$(call run_scene_stages,5_3_eco,5_2_route)
 
 $(LAYOUT_DIR)/final.def: $(BUILD)/stamps/layout_final.sum $(LAYOUT_DIR)/5_3_eco.odb
 	$(call run_layout_stage,6_final)
 	@head -4 $(LAYOUT_DIR)/6_final.rpt
+
+# PARASITICS
+# OpenROAD extracts the final DEF, as sign-off does; the router's own extraction gave about 9% more
+# capacitance with the same rules.
+spef: $(LAYOUT_DIR)/final.spef
+
+$(LAYOUT_DIR)/final.spef: $(BUILD)/stamps/layout_extract.sum $(LAYOUT_DIR)/final.def
+	$(OPENROAD) -exit -no_init flow/layout/extract.tcl > $(LAYOUT_DIR)/extract.log 2>&1 \
+	  || { tail -5 $(LAYOUT_DIR)/extract.log; exit 1; }
+	@grep -E 'RCX-0045' $(LAYOUT_DIR)/extract.log
+
+# TIMING OF THE ROUTED DESIGN BY SCENE
+# The flow's own figures on the final database and parasitics, one session for each mode and
+# corner, to set beside sign-off's.
+TIMING_SCENES := SS_func SS_shift TT_func TT_shift FF_func FF_shift
+flow-timing: $(LAYOUT_DIR)/flow_timing.txt
+
+$(LAYOUT_DIR)/flow_timing.txt: $(BUILD)/stamps/layout_timing.sum $(LAYOUT_DIR)/final.spef
+	@for scene in $(TIMING_SCENES); do \
+	  LAYOUT_SCENE=$$scene $(LAYPNR) -exit flow/layout/scene_timing.tcl > $(LAYOUT_DIR)/timing_$$scene.log 2>&1 \
+	    || { echo "flow-timing: $(LAYOUT_DIR)/timing_$$scene.log"; exit 1; }; \
+	  head -1 $(LAYOUT_DIR)/timing_$$scene.rpt; \
+	done > $@.new
+	@test "$$(grep -c '^scene ' $@.new)" = $(words $(TIMING_SCENES)) || { cat $@.new; echo "flow-timing: a scene gave no figures"; exit 1; }
+	@mv $@.new $@
+	@cat $@
 
 # HAND-OFF VIEWS
 # The Liberty view of each corner comes from a session of its own.
@@ -93,7 +142,7 @@ views: $(LAYOUT_DIR)/final.gds $(foreach corner,$(VIEW_CORNERS),$(LAYOUT_DIR)/vi
 	@cp $(LAYOUT_SDC) $(LAYOUT_DIR)/views/snoop_filter.sdc
 	@ls $(LAYOUT_DIR)/views
 
-$(LAYOUT_DIR)/views/snoop_filter_%.lib: $(BUILD)/stamps/layout_views.sum $(LAYOUT_DIR)/final.def
+$(LAYOUT_DIR)/views/snoop_filter_%.lib: $(BUILD)/stamps/layout_views.sum $(LAYOUT_DIR)/final.spef
 	@mkdir -p $(@D)
 	set -o pipefail; VIEW_CORNER=$* $(LAYPNR) -exit flow/layout/views.tcl 2>&1 | tee $(LAYOUT_DIR)/views_$*.log > /dev/null
 	@test -s $@
