@@ -1,5 +1,8 @@
+# The repair on global routes is timed in the functional mode at SS, as sign-off times that scene;
+# the other scenes are repaired on the routed design.
+set ::env(LAYOUT_SCENE) SS_func
 source [file join [file dirname [info script]] corners.tcl]
-read_db $build_dir/4_cts.odb
+read_db $build_dir/4_1_repair.odb
 set ::clock_tree_built 1
 source $layout_dir/constraints.tcl
 set_propagated_clock [all_clocks]

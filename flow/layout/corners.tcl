@@ -10,9 +10,21 @@ if {![info exists ::env(LAYOUT_HOOKS)] || ![file exists $::env(LAYOUT_HOOKS)]} {
 source $::env(LAYOUT_HOOKS)
 
 # CORNERS
-# From the clock tree on, setup is repaired at SS and hold at SS and FF. The SRAMs have one view,
-# which serves both corners.
-set flow_corners {SS FF}
+# A repair or report session of one scene loads one corner and reads the constraints of one mode,
+# as sign-off does. With several corners loaded, the port budgets' reference register is chosen
+# for all of them at once, and the fast corner gets the slow corner's derates. Other sessions time
+# SS and FF together. The SRAMs have one view, which serves every corner.
+if {[info exists ::env(LAYOUT_SCENE)]} {
+  lassign [split $::env(LAYOUT_SCENE) _] scene_corner scene_mode
+  if {$scene_corner ni {SS TT FF} || $scene_mode ni {func shift}} {
+    error "LAYOUT_SCENE $::env(LAYOUT_SCENE) is not CORNER_MODE"
+  }
+  set flow_corners [list $scene_corner]
+  set ::SIGNOFF_MODE $scene_mode
+  set ::SIGNOFF_CORNER $scene_corner
+} else {
+  set flow_corners {SS FF}
+}
 define_corners {*}$flow_corners
 foreach corner $flow_corners {
   foreach pattern [list lib/asap7sc7p5t_*_${corner}_*.lib* lib/fakeram*.lib] {

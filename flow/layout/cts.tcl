@@ -129,13 +129,10 @@ source $layout_dir/clock_trunk.tcl
 
 # TIMING AFTER THE TREE
 # The port budgets count from the mean arrival at the registers, which the constraints find once
-# the tree is built.
+# the tree is built. The repairs follow in one session for each scene.
 set ::clock_tree_built 1
 read_sdc $sdc_file
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
-repair_timing -setup -setup_margin 10
-repair_timing -hold -hold_margin 5
-detailed_placement
 check_placement
 global_connect

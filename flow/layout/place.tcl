@@ -5,6 +5,10 @@ global_placement -timing_driven -density $place_density
 # SCAN CHAINS
 source $layout_dir/scan_stitch.tcl
 
+# The constraints bound the scan links between the two clock domains only once the chains exist,
+# so they are read again before the placement is timed.
+read_sdc $sdc_file
+
 # PLACEMENT OF THE CHAINS
 # The scan nets are new, so the cells settle again from where they stand.
 global_placement -incremental -timing_driven -density $place_density

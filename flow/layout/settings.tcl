@@ -68,6 +68,13 @@ set macro_rows {
   }
 }
 
+# TIMING REPAIR
+# Slack to aim for, in ps. Sign-off must see 10 ps of hold in every mode and corner, and a parent's
+# flat timing reads hold a few picoseconds worse than the block alone. The setup aim keeps the
+# routed design above the 52 ps of setup slack that the first signed-off layout had.
+set setup_margin 60
+set hold_margin 15
+
 # PINS
 set pin_layer_horizontal M4
 set pin_layer_vertical M5

@@ -1,0 +1,11 @@
+source [file join [file dirname [info script]] corners.tcl]
+read_db $build_dir/$::env(LAYOUT_FROM).odb
+set ::clock_tree_built 1
+source $layout_dir/constraints.tcl
+set_propagated_clock [all_clocks]
+
+source $layout_dir/repair.tcl
+set stage $::env(LAYOUT_TO)
+source $layout_dir/stage_report.tcl
+
+write_db $build_dir/$::env(LAYOUT_TO).odb

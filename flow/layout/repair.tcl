@@ -1,0 +1,13 @@
+# REPAIR AFTER THE TREE
+# Setup is repaired in the functional mode at SS only, and hold in every scene. The hold margin
+# leaves room for the flat timing of a parent, which reads hold a few picoseconds worse than the
+# block alone.
+estimate_parasitics -placement
+if {$scene_corner eq "SS" && $scene_mode eq "func"} {
+  repair_timing -setup -setup_margin $setup_margin
+}
+repair_timing -hold -hold_margin $hold_margin
+detailed_placement
+estimate_parasitics -placement
+check_placement
+global_connect
