@@ -243,6 +243,7 @@ module snoop_filter_tb;
   line_t realloc_q[$];                   // lines allocated again once their eviction is sent
   bit refill_wanted[line_t];
   bit owe_evictions = 1;
+  bit evictions_held;                    // owed evictions wait, and no line is allocated again
   int owed_evictions;
   int dropped_fills;
   longint set_lookup_edge[1024];
@@ -709,6 +710,7 @@ module snoop_filter_tb;
       walk_accept_edge = cycle;
       last_progress = cycle;
     end
+    turn_watch_edge();
     record_history();
   endtask
 
@@ -749,6 +751,86 @@ module snoop_filter_tb;
     hist_out_high[h] = model.outstanding_any();
     hist_dma[h] = model.dma_count();
     hist_walk[h] = walk_open || cpl_shown;
+  endfunction
+
+  // TABLE TURN WATCH
+  // The ports show neither the edge at which an allocation reaches the device issue stage nor the
+  // edge at which it reads its bank, only their sum with the delay to the offer of its victim, which
+  // an allocation alone gives. The watch tries every split of that sum that the pipeline allows, and
+  // a wait fails only when it breaks the bound under each of them.
+  localparam int TURN_ACKS = 2;          // the first or second entry that frees
+  localparam int TURN_READ_LIMIT = 4;    // edges from its acknowledgement to the bank read
+  localparam int ISSUE_MIN = 1;          // acceptance to the issue stage
+  localparam int OFFER_MIN = 4;          // bank read to the offer, as for a SnpInv hit
+  localparam int UNJUDGED = -1000000;    // fewer acknowledgements passed than the bound allows
+  bit turn_watch;
+  bit turn_waiting;
+  int turn_bank;
+  line_t turn_line;
+  longint turn_accept_edge;
+  longint turn_ack_edges[$];
+  int turn_alone = -1;                   // acceptance to the victim's offer without contention
+  int turn_last_delay;
+  int turn_offer_run;                    // edges in a row, up to this one, with a new offer
+  int turn_allocations;
+  int turn_waits;
+  int turn_worst_delay;
+  int turn_worst_excess;
+
+  // Edges by which an offer at edge offer, behind run offers in a row, is later than the bound
+  // allows under the split kindest to the block. Zero or less keeps the bound.
+  function automatic int turn_excess(longint offer, int run);
+    int kindest = 1 << 30;
+    for (int issue = ISSUE_MIN; issue <= turn_alone - 1 - OFFER_MIN; issue++) begin
+      longint arrival = turn_accept_edge + issue;
+      int after_read = turn_alone - 1 - issue + run;
+      longint freeing = -1;
+      int seen = 0;
+      for (int i = 0; i < turn_ack_edges.size() && freeing < 0; i++) begin
+        if (turn_ack_edges[i] > arrival) seen++;
+        if (seen == TURN_ACKS) freeing = turn_ack_edges[i];
+      end
+      if (freeing < 0) return UNJUDGED;
+      if (int'(offer - after_read - freeing) - TURN_READ_LIMIT < kindest)
+        kindest = int'(offer - after_read - freeing) - TURN_READ_LIMIT;
+    end
+    return kindest;
+  endfunction
+
+  function automatic void turn_watch_edge();
+    bit offered = last_binv_present_edge == cycle;
+    int earlier_run = turn_offer_run;
+    turn_offer_run = offered ? turn_offer_run + 1 : 0;
+    if (!turn_watch) return;
+    if (turn_waiting) begin
+      if (offered && int'(dc_binv_addr[1:0]) == turn_bank) begin
+        turn_waiting = 0;
+        turn_last_delay = int'(cycle - turn_accept_edge);
+        if (turn_alone >= 0) begin
+          int excess = turn_excess(cycle, earlier_run);
+          turn_allocations++;
+          if (turn_last_delay > turn_worst_delay) turn_worst_delay = turn_last_delay;
+          if (turn_last_delay > turn_alone) turn_waits++;
+          if (excess > turn_worst_excess) turn_worst_excess = excess;
+          if (excess > 0)
+            fail($sformatf("victim of the allocation of %h offered %0d edges after its acceptance, %0d edges past the bound",
+                           turn_line, turn_last_delay, excess));
+        end
+      end else begin
+        if (dc_ack_valid === 1'b1) turn_ack_edges.push_back(cycle);
+        if (turn_alone >= 0 && turn_excess(cycle + 1, turn_offer_run) > 0) begin
+          fail($sformatf("allocation of %h still waits %0d edges after its acceptance, and %0d acknowledgements came since",
+                         turn_line, cycle - turn_accept_edge, turn_ack_edges.size()));
+          turn_waiting = 0;
+        end
+      end
+    end
+    if (dc_req_valid === 1'b1 && dc_req_ready === 1'b1 && dc_req_op === 1'b0 && int'(dc_req_addr[1:0]) == turn_bank) begin
+      turn_waiting = 1;
+      turn_line = dc_req_addr;
+      turn_accept_edge = cycle;
+      turn_ack_edges.delete();
+    end
   endfunction
 
   // DRIVERS
@@ -1382,7 +1464,7 @@ module snoop_filter_tb;
 
   // The eviction goes out when its set is free; the new allocation waits for the acknowledgement.
   function automatic void device_refills();
-    if (dev_q.size() >= 2) return;
+    if (evictions_held || dev_q.size() >= 2) return;
     foreach (refill_q[i]) begin
       if (device_line_free_owed(refill_q[i])) begin
         send_owed_eviction(i);
@@ -1419,6 +1501,7 @@ module snoop_filter_tb;
       if (cycle % 64 == 0) resync_quiet_sets();
       return;
     end
+    turn_feed();
     device_refills();
     if (!gen_on) return;
     if (host_q.size() < 2 && chance(gen_snoop_pct)) gen_snoop();
@@ -3188,6 +3271,112 @@ module snoop_filter_tb;
     check_status();
   endtask
 
+  // The bench allows twelve runs, so the credits run also carries the table turn, from a fresh
+  // core reset.
+  task automatic restart_core();
+    core_reset(20.0);
+    wait_open();
+    #40;
+    tick(4);
+  endtask
+
+  // 13. TABLE TURN
+  // SnpInv hits in banks 1 to 3 contest every table entry that frees, with every acknowledgement a
+  // fixed delay after its back-invalidate, while allocations into full sets of bank 0 wait one at a
+  // time for an entry. The watch holds each to the bound of two acknowledgements. SnpInv hits answer
+  // at most one every two cycles, so the table stays full only from about 30 edges of delay on.
+  localparam int TURN_SETS = 48;
+  localparam int TURN_ROUNDS = 16;
+  bit turn_stream;
+  line_t turn_stream_lines[$];
+  int turn_stream_next;
+
+  function automatic void turn_feed();
+    if (!turn_stream) return;
+    while (host_q.size() < 4 && turn_stream_next < turn_stream_lines.size()) begin
+      line_t line = turn_stream_lines[turn_stream_next++];
+      if (dev_held.exists(line) && !dev_pending.exists(line) && !binv_busy(line)) void'(push_snoop(SNP_INV, line));
+    end
+    if (host_q.size() == 0) begin
+      fail("bench fault: the SnpInv stream ran out of held lines");
+      turn_stream = 0;
+    end
+  endfunction
+
+  task automatic turn_allocate(int n);
+    int waited = 0;
+    push_dev(0, line_at(turn_bank, n % TURN_SETS, 32'h6C00_0000 + 32'(n)), 14'(n), STATE_E);
+    tick();
+    while (dev_q.size() != 0 || turn_waiting) begin
+      tick();
+      if (++waited > 20000) finish_fail("allocation into a full set never offered its victim");
+    end
+  endtask
+
+  task automatic test_table_turn();
+    int delays[3] = '{20, 40, 100};
+    int allocation = 0;
+    int worst_delay = 0;
+    for (int w = 0; w < 2; w++) begin
+      for (int s = 0; s < 256; s++) begin
+        for (int b = 1; b < 4; b++) begin
+          line_t line = line_at(b, s, 32'h6A00_0000 + 32'(w));
+          turn_stream_lines.push_back(line);
+          push_dev(0, line, 14'(s), STATE_E);
+        end
+      end
+    end
+    for (int w = 0; w < 4; w++) begin
+      for (int s = 0; s < TURN_SETS; s++) push_dev(0, line_at(0, s, 32'h6B00_0000 + 32'(w)), 14'(s), STATE_E);
+    end
+    wait_quiet();
+    refill_pct = 0;
+    evictions_held = 1;
+    turn_bank = 0;
+    turn_watch = 1;
+
+    // Alone
+    turn_allocate(allocation++);
+    turn_alone = turn_last_delay;
+    turn_allocate(allocation++);
+    if (turn_last_delay != turn_alone)
+      fail($sformatf("victims of two allocations alone offered after %0d and %0d edges", turn_alone, turn_last_delay));
+    if (turn_alone < ISSUE_MIN + 1 + OFFER_MIN) finish_fail($sformatf("victim offered %0d edges after an allocation alone", turn_alone));
+    $display("table_turn: victim offered %0d edges after an allocation alone", turn_alone);
+
+    // Against the SnpInv stream
+    foreach (delays[d]) begin
+      ack_delay_min = delays[d];
+      ack_delay_max = delays[d];
+      turn_allocations = 0;
+      turn_waits = 0;
+      turn_worst_delay = 0;
+      turn_worst_excess = UNJUDGED;
+      turn_stream = 1;
+      for (int i = 0; i < 400 && model.outstanding_accepted() < 16; i++) tick();
+      for (int k = 0; k < TURN_ROUNDS; k++) begin
+        tick(rand_below(delays[d] / 2 + 1));
+        turn_allocate(allocation++);
+      end
+      turn_stream = 0;
+      if (turn_worst_excess == UNJUDGED) fail("bench fault: no allocation met two acknowledgements before its victim's offer");
+      $display("table_turn: acknowledgements %0d edges late, %0d of %0d allocations waited, the longest %0d edges to its victim's offer, nearest %0d edges inside the bound",
+               delays[d], turn_waits, turn_allocations, turn_worst_delay, -turn_worst_excess);
+      if (turn_worst_delay > worst_delay) worst_delay = turn_worst_delay;
+      for (int i = 0; i < 5000 && (model.outstanding_any() != 0 || host_q.size() != 0 || model.rsp_q.size() != 0); i++) tick();
+    end
+    turn_watch = 0;
+    $display("table_turn: worst wait %0d cycles beyond the %0d edges alone", worst_delay - turn_alone, turn_alone);
+    ack_delay_min = 1;
+    ack_delay_max = 4;
+    evictions_held = 0;
+    refill_pct = 50;
+    wait_quiet();
+    full_readback(32);
+    check_counters();
+    check_status();
+  endtask
+
   task automatic run_test(string name);
     case (name)
       "smoke": test_smoke();
@@ -3201,8 +3390,13 @@ module snoop_filter_tb;
       "errors": test_errors();
       "same_set": test_same_set();
       "binv_order": test_binv_order();
-      "credits": test_credits();
+      "credits": begin
+        test_credits();
+        restart_core();
+        test_table_turn();
+      end
       "random": test_random();
+      "table_turn": test_table_turn();
       default: finish_fail($sformatf("unknown test %s", name));
     endcase
   endtask
