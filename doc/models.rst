@@ -80,16 +80,31 @@ The model contains one bank with one set of two ways and three lines, the serial
 S4) and the device pipe (issue stage, read, compare, decide), one step per clock edge. It contains
 the write buffer of two entries with bypass, the tag and back-pointer words of both ways, the
 pseudo-LRU bit, the conflict queue with one DMA id on one line, the outstanding table of one entry
-with its issue queue, a response queue of one entry and the device's bank wait counter. In each
-cycle the host offers at most one event (a SnpInv or SnpData, or taking a response) and the device
-side offers at most one (an allocation or eviction, accepting or acknowledging a back-invalidate,
-``dma_req`` or ``dma_done``).
+with its issue queue, a response queue of one entry, the device's bank wait counter and the table
+turn flop. In each cycle the host offers at most one event (a SnpInv or SnpData, or taking a
+response) and the device side offers at most one (an allocation or eviction, accepting or
+acknowledging a back-invalidate, ``dma_req`` or ``dma_done``). The pseudo-LRU bit is cleared while
+the set has a free way, because it is read only in a full set and the allocation that fills the set
+writes it. This keeps the state space small and changes no behaviour.
+
+A SnpInv at S1 and an allocation at the issue stage that are both ready while fewer than two table
+entries are free contest the last entry. The turn flop is clear after reset. The allocation wins a
+contest when the flop is set and the SnpInv wins otherwise. The flop is set when the SnpInv wins a
+contest and cleared when the allocation wins one. In the RTL an allocation also wins a contest on
+its own bank when it has waited its cycles there. The model leaves that grant out, and the turn
+alone decides a contest, as it does in the RTL when the two lookups use different banks. With one
+bank the wait counter reaches its threshold before a taken entry can free, so the aging would grant
+the allocation its second contest and hide a missing turn. That grant can only shorten an
+allocation's wait. The aging still decides every other meeting of the two pipes. The RTL's
+condition that the allocation's bank can take a write is part of each lookup's readiness in the
+model, where both use the one bank.
 
 The checks are the R1 invariant (every line the device holds is in a valid way, in the
 outstanding table or in an allocation not yet in the write buffer), a back-pointer field equal to
 its way's line in the merged view of SRAM and write buffer (no lost update of the word), no line in
 two ways, no overflow of the write buffer, the table or the response queue, no RspI while the device
-can hit, and Murphi's deadlock check.
+can hit, an allocation that loses at most one table contest while it waits at the issue stage (the
+model counts the contests it has lost since it arrived there), and Murphi's deadlock check.
 
 The model leaves out SnpCur and the walker, so S0 takes snoops only, and it has no liveness
 property, because rumur's final liveness pass ran past five minutes on this state space. The bank
@@ -119,15 +134,17 @@ Measured with ``make model`` on 4 threads:
    * - message
      - 9,640,278
      - 46,463,995
-     - 146 s
+     - 143 s
      - no error
    * - pipeline
-     - 6,895,704
-     - 35,224,848
-     - 141 s
+     - 11,789,893
+     - 59,984,891
+     - 184 s
      - no error
 
-Times vary with the machine's load, and each model uses about half of its limit.
+Times vary with the machine's load. The message model uses about half of its limit and the pipeline
+model about 60%, so a machine busy with other jobs can take the pipeline model past its limit. The
+table turn flop raised the pipeline model from 6,895,704 states.
 
 Each bad variant and the check that caught it, from ``make model-bad``:
 
@@ -174,6 +191,9 @@ Each bad variant and the check that caught it, from ``make model-bad``:
    * - pipeline 5
      - an allocation takes no table credit (R4)
      - back-invalidate table overflow
+   * - pipeline 6
+     - the serialized lookup always takes the last table entry, with no turn
+     - allocation loses at most one table contest
 
 Rules for the RTL
 -----------------
@@ -291,3 +311,8 @@ Each counterexample, and each case that a bad variant showed, becomes a bench te
      - ``d2h_rsp_ready`` low for 50 cycles under a snoop stream; no response is lost
    * - ``allocation_table_full``
      - victimizing allocations with acknowledges 100 cycles late; the table never overflows
+   * - ``table_turn`` (in run ``credits``)
+     - SnpInv hits in banks 1 to 3 keep the table busy, acknowledged 20, 40 and 100 cycles late,
+       while victimizing allocations into bank 0 wait for an entry; each allocation reads its bank
+       within four cycles of the second acknowledgement after it reaches the issue stage (the case
+       of pipeline fault 6)

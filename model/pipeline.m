@@ -91,6 +91,8 @@ var
   d3 : Result;
   d4 : Result;
   device_wait : 0..AGING_LIMIT;
+  device_turn : boolean;               -- the device takes the next table contest
+  contests_lost : 0..2;                -- table contests lost by the allocation at D1
 
   binv_table : array [Entry] of TableEntry;
   issue_queue : array [Entry] of Entry;
@@ -117,14 +119,6 @@ begin
     endif;
   endfor;
   return v;
-end;
-
-function tracked(l : Line) : boolean;
-var
-  v : SetView;
-begin
-  v := view();
-  return exists w : Way do v.tag[w].valid & v.tag[w].line = l endexists;
 end;
 
 function pointers_match() : boolean;
@@ -164,20 +158,25 @@ begin
            & binv_waiting(response_queue[0].line));
 end;
 
-function request_is(r : Request; k : Kind; l : Line) : boolean;
-begin
-  return r.valid & r.kind = k & r.line = l;
-end;
-
-function result_is(r : Result; k : Kind; l : Line) : boolean;
-begin
-  return r.valid & r.kind = k & r.line = l;
-end;
-
 function allocation_unwritten(l : Line) : boolean;
 begin
-  return request_is(d1, Allocate, l) | request_is(d2, Allocate, l)
-       | result_is(d3, Allocate, l) | result_is(d4, Allocate, l);
+  return (d1.valid & d1.kind = Allocate & d1.line = l)
+       | (d2.valid & d2.kind = Allocate & d2.line = l)
+       | (d3.valid & d3.kind = Allocate & d3.line = l)
+       | (d4.valid & d4.kind = Allocate & d4.line = l);
+end;
+
+function directory_covers() : boolean;
+var
+  v : SetView;
+begin
+  v := view();
+  return forall l : Line do
+    !device_holds[l]
+    | (exists w : Way do v.tag[w].valid & v.tag[w].line = l endexists)
+    | in_table(l)
+    | allocation_unwritten(l)
+  endforall;
 end;
 
 function in_serial_pipe(l : Line) : boolean;
@@ -440,6 +439,8 @@ begin
   empty_result(d3);
   empty_result(d4);
   device_wait := 0;
+  device_turn := false;
+  contests_lost := 0;
   for e : Entry do
     binv_table[e].status := Free;
     undefine binv_table[e].line;
@@ -494,41 +495,39 @@ begin
   endif;
 end;
 
+-- The guards decode the choice numbers directly, because they run for every choice in every state.
 function host_offered(c : 0..2*LINE_COUNT+1) : boolean;
-var
-  event : HostEvent;
-  line : Line;
-  kind : Kind;
 begin
-  decode_host(c, event, line, kind);
-  switch event
-    case HostSnoop: return !s0.valid & !host_open[line];
-    case HostTakeResponse: return response_leaves();
-  else
+  if c = 0 then
     return true;
-  endswitch;
+  elsif c <= LINE_COUNT then
+    return !s0.valid & !host_open[c - 1];
+  elsif c <= 2 * LINE_COUNT then
+    return !s0.valid & !host_open[c - 1 - LINE_COUNT];
+  else
+    return response_leaves();
+  endif;
 end;
 
 function device_offered(c : 0..LINE_COUNT+4) : boolean;
-var
-  event : DeviceEvent;
-  line : Line;
 begin
-  decode_device(c, event, line);
-  switch event
-    case DeviceRequest:
-      if device_holds[line] then
-        return !d1.valid & !(dma_phase != DmaIdle & dma_line = line);
-      else
-        return !d1.valid & !host_open[line];
-      endif;
-    case DeviceAccept: return exists e : Entry do binv_table[e].status = Presented endexists;
-    case DeviceAck: return exists e : Entry do binv_table[e].status = Accepted endexists;
-    case DmaReq: return dma_phase = DmaIdle & device_holds[0];
-    case DmaDone: return dma_phase = DmaRegistered;
-  else
+  if c = 0 then
     return true;
-  endswitch;
+  elsif c <= LINE_COUNT then
+    if device_holds[c - 1] then
+      return !d1.valid & !(dma_phase != DmaIdle & dma_line = c - 1);
+    else
+      return !d1.valid & !host_open[c - 1];
+    endif;
+  elsif c = LINE_COUNT + 1 then
+    return exists e : Entry do binv_table[e].status = Presented endexists;
+  elsif c = LINE_COUNT + 2 then
+    return exists e : Entry do binv_table[e].status = Accepted endexists;
+  elsif c = LINE_COUNT + 3 then
+    return dma_phase = DmaIdle & device_holds[0];
+  else
+    return dma_phase = DmaRegistered;
+  endif;
 end;
 
 -- CLOCK
@@ -545,6 +544,7 @@ ruleset host_choice : 0..2*LINE_COUNT+1; device_choice : 0..LINE_COUNT+4 do
     device_line : Line;
     serial_go : boolean;
     device_go : boolean;
+    contest : boolean;
     v : SetView;
     l : Line;
     ok : boolean;
@@ -555,7 +555,21 @@ ruleset host_choice : 0..2*LINE_COUNT+1; device_choice : 0..LINE_COUNT+4 do
     -- bank arbitration for next cycle's read
     serial_go := serial_ready();
     device_go := device_ready();
-    if serial_go & device_go then
+    contest := serial_go & device_go & s1.kind = SnpInv & d1.kind = Allocate
+             & TABLE_SIZE - table_credits() < 2;
+
+    -- The turn alone decides a table contest, as between two banks, because on one bank the
+    -- aging would hide a lost contest.
+    if contest then
+      if device_turn then
+        serial_go := false;
+        device_turn := false;
+      else
+        device_go := false;
+        device_turn := FAULT != 6;
+        contests_lost := contests_lost + 1;
+      endif;
+    elsif serial_go & device_go then
       if device_wait >= AGING_LIMIT then
         serial_go := false;
       else
@@ -589,6 +603,12 @@ ruleset host_choice : 0..2*LINE_COUNT+1; device_choice : 0..LINE_COUNT+4 do
       drain();
     endif;
 
+    -- The victim pointer is read only in a full set, and the allocation that fills the set
+    -- writes it, so it is cleared while a way is free to keep the state space small.
+    if exists w : Way do !v.tag[w].valid endexists then
+      lru := 0;
+    endif;
+
     -- S1 and the device issue stage
     if serial_go then
       s2 := s1;
@@ -600,6 +620,7 @@ ruleset host_choice : 0..2*LINE_COUNT+1; device_choice : 0..LINE_COUNT+4 do
       d2 := d1;
       empty_request(d1);
       device_wait := 0;
+      contests_lost := 0;
     else
       empty_request(d2);
       if d1.valid & device_wait < AGING_LIMIT then
@@ -694,13 +715,14 @@ end;
 
 -- INVARIANTS
 invariant "directory covers device cache"
-  forall l : Line do
-    !device_holds[l] | tracked(l) | in_table(l) | allocation_unwritten(l)
-  endforall;
+  directory_covers();
 
 invariant "back-pointer field matches its way"
   pointers_match();
 
 invariant "line in one way only"
   lines_unique();
+
+invariant "allocation loses at most one table contest"
+  contests_lost <= 1;
 
