@@ -1,6 +1,7 @@
 source [file join [file dirname [info script]] corners.tcl]
 read_db $build_dir/$::env(LAYOUT_FROM).odb
 set ::clock_tree_built 1
+set wires_before_constraints {estimate_parasitics -placement}
 source $layout_dir/constraints.tcl
 set_propagated_clock [all_clocks]
 

@@ -4,6 +4,7 @@ set ::env(LAYOUT_SCENE) SS_func
 source [file join [file dirname [info script]] corners.tcl]
 read_db $build_dir/4_1_repair.odb
 set ::clock_tree_built 1
+set wires_before_constraints {estimate_parasitics -placement}
 source $layout_dir/constraints.tcl
 set_propagated_clock [all_clocks]
 

@@ -131,8 +131,8 @@ source $layout_dir/clock_trunk.tcl
 # The port budgets count from the mean arrival at the registers, which the constraints find once
 # the tree is built. The repairs follow in one session for each scene.
 set ::clock_tree_built 1
+estimate_parasitics -placement
 read_sdc $sdc_file
 set_propagated_clock [all_clocks]
-estimate_parasitics -placement
 check_placement
 global_connect

@@ -1,9 +1,9 @@
 source [file join [file dirname [info script]] corners.tcl]
 read_db $build_dir/final.odb
 set ::clock_tree_built 1
+set wires_before_constraints [list read_spef $build_dir/final.spef]
 source $layout_dir/constraints.tcl
 set_propagated_clock [all_clocks]
-read_spef $build_dir/final.spef
 
 # WORST PATHS OF THE SCENE
 set report [open $build_dir/timing_$::env(LAYOUT_SCENE).rpt w]

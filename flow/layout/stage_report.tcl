@@ -5,21 +5,23 @@ set report [open $build_dir/$stage.rpt w]
 if {[info exists ::env(LAYOUT_SCENE)]} {
   puts $report "scene $::env(LAYOUT_SCENE)"
 }
-foreach corner $flow_corners {
-  puts $report [format "%s setup: worst %.1f ps, total %.1f ps" $corner \
-    [worst_slack -max -corner $corner] [total_negative_slack -max -corner $corner]]
-  puts $report [format "%s hold: worst %.1f ps, total %.1f ps" $corner \
-    [worst_slack -min -corner $corner] [total_negative_slack -min -corner $corner]]
+if {![info exists stage_timing] || $stage_timing} {
+  foreach corner $flow_corners {
+    puts $report [format "%s setup: worst %.1f ps, total %.1f ps" $corner \
+      [worst_slack -max -corner $corner] [total_negative_slack -max -corner $corner]]
+    puts $report [format "%s hold: worst %.1f ps, total %.1f ps" $corner \
+      [worst_slack -min -corner $corner] [total_negative_slack -min -corner $corner]]
+  }
+  set slow_corner [lindex $flow_corners 0]
+  set fast_corner [lindex $flow_corners end]
+  with_output_to_variable paths {
+    report_checks -path_delay max -corner $slow_corner -format full_clock_expanded -fields {slew cap fanout}
+    report_checks -path_delay min -corner $fast_corner -format full_clock_expanded -fields {slew cap fanout}
+    report_clock_skew
+    report_check_types -max_slew -max_capacitance -max_fanout -violators
+  }
+  puts $report $paths
 }
-set slow_corner [lindex $flow_corners 0]
-set fast_corner [lindex $flow_corners end]
-with_output_to_variable paths {
-  report_checks -path_delay max -corner $slow_corner -format full_clock_expanded -fields {slew cap fanout}
-  report_checks -path_delay min -corner $fast_corner -format full_clock_expanded -fields {slew cap fanout}
-  report_clock_skew
-  report_check_types -max_slew -max_capacitance -max_fanout -violators
-}
-puts $report $paths
 
 # UTILIZATION OVER THE L
 set cell_area 0.0

@@ -25,9 +25,9 @@ set ::clock_tree_built 1
 set ::timing_view 1
 set ::SIGNOFF_MODE func
 set ::SIGNOFF_CORNER $corner
+read_spef $build_dir/final.spef
 read_sdc $sdc_file
 set_propagated_clock [all_clocks]
-read_spef $build_dir/final.spef
 
 # VIEWS
 set view_dir $build_dir/views
