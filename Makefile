@@ -40,8 +40,10 @@ ci:
 
 ci-tools: check-tools
 
-ci-function: kit
-	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants,goals --out $(BUILD)/signoff/function -j 8
+# The goals include the die area, which the placement check measures on the placed DEF.
+ci-function: kit place
+	signoff run $(SIGNOFF_CONFIG) -D layout_def=$(BUILD)/layout/3_place.def \
+	  --only lock,design,bench,coverage,mutants,placement,goals --out $(BUILD)/signoff/function -j 8
 
 ci-sim: bench-sim
 

@@ -2,9 +2,13 @@ include = ["signoff/snoop_filter.limits.toml", "signoff/power_sources.toml"]
 design = "design.json"
 patience = 3
 
+# The continuous integration run reads the placed DEF, for the die area that a goal bounds.
+[vars]
+layout_def = "build/layout/final.def"
+
 [files]
 synth = "build/synth/snoop_filter.v"
-def = "build/layout/final.def"
+def = "$layout_def"
 gds = "build/layout/final.gds"
 
 # MODES
