@@ -100,6 +100,14 @@ if {$spef_file ne ""} {
     if {![regexp {^\s+(\S+)$} $line -> name]} {
       continue
     }
+    # An input port that drives nothing, such as an unread APB address bit, has no wire to annotate.
+    set port [get_ports -quiet $name]
+    if {[llength $port] == 1} {
+      if {$name in {clk pclk}} {
+        error "the clock net driven by $name has no parasitics in $spef_file"
+      }
+      continue
+    }
     set pin [get_pins -quiet $name]
     if {[llength $pin] != 1} {
       error "cannot find the unannotated driver $name"
