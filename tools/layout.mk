@@ -18,10 +18,11 @@ STAMP_layout_place := $(LAYOUT_COMMON) $(LAYOUT_SDC) flow/layout/3_place.tcl \
 LAYOUT_ROUTED := flow/layout/settings.tcl flow/layout/corners.tcl flow/layout/constraints.tcl \
   flow/layout/checks.tcl flow/layout/stage_report.tcl flow/layout/clock_trunk.tcl $(LAYOUT_HOOKS)
 STAMP_layout_cts := $(LAYOUT_ROUTED) $(LAYOUT_SDC) flow/layout/4_cts.tcl flow/layout/cts.tcl flow/layout/clock_gates.tcl
-STAMP_layout_repair := $(LAYOUT_ROUTED) $(LAYOUT_SDC) flow/layout/4_1_repair.tcl flow/layout/repair.tcl
+STAMP_layout_repair := $(LAYOUT_ROUTED) $(LAYOUT_SDC) flow/layout/4_1_repair.tcl flow/layout/repair.tcl flow/layout/fast_slew.tcl
 STAMP_layout_grt := $(LAYOUT_ROUTED) $(LAYOUT_SDC) flow/layout/5_1_grt.tcl flow/layout/global_route.tcl
 STAMP_layout_route := $(LAYOUT_ROUTED) $(LAYOUT_SDC) flow/layout/5_2_route.tcl flow/layout/detailed_route.tcl
-STAMP_layout_eco := $(LAYOUT_ROUTED) $(LAYOUT_SDC) flow/layout/5_3_eco.tcl flow/layout/eco.tcl
+STAMP_layout_eco := $(LAYOUT_ROUTED) $(LAYOUT_SDC) flow/layout/5_3_eco.tcl flow/layout/eco.tcl flow/layout/fast_slew.tcl
+STAMP_layout_limits := $(LAYOUT_ROUTED) $(LAYOUT_SDC) flow/layout/5_4_limits.tcl
 STAMP_layout_final := $(LAYOUT_ROUTED) $(LAYOUT_SDC) flow/layout/6_final.tcl flow/layout/final.tcl
 STAMP_layout_timing := $(LAYOUT_ROUTED) $(LAYOUT_SDC) flow/layout/scene_timing.tcl
 STAMP_layout_extract := flow/layout/settings.tcl flow/layout/extract.tcl
@@ -41,7 +42,8 @@ define run_layout_stage
 endef
 
 # A repair stage runs one session for each scene (corner and mode), as sign-off times them, each
-# from the database of the one before. Setup is repaired first, at SS in the functional mode.
+# from the database of the one before. Setup is repaired first, at SS in the functional mode, and
+# the fast corner's hold last.
 REPAIR_SCENES := SS_func SS_shift FF_func FF_shift
 define run_scene_stages
 	@mkdir -p $(LAYOUT_DIR)
@@ -56,7 +58,7 @@ define run_scene_stages
 	done; cp $(LAYOUT_DIR)/$$from.odb $(LAYOUT_DIR)/$(1).odb
 endef
 
-.PHONY: floorplan power place cts repair grt route eco final spef gds layout-picture floorplan-check early flow-timing
+.PHONY: floorplan power place cts repair grt route eco limits final spef gds layout-picture floorplan-check early flow-timing
 floorplan: $(LAYOUT_DIR)/1_floorplan.odb
 power: $(LAYOUT_DIR)/2_power.odb
 place: $(LAYOUT_DIR)/3_place.odb
@@ -65,6 +67,7 @@ repair: $(LAYOUT_DIR)/4_1_repair.odb
 grt: $(LAYOUT_DIR)/5_1_grt.odb
 route: $(LAYOUT_DIR)/5_2_route.odb
 eco: $(LAYOUT_DIR)/5_3_eco.odb
+limits: $(LAYOUT_DIR)/5_4_limits.odb
 final: $(LAYOUT_DIR)/final.def
 gds: $(LAYOUT_DIR)/final.gds
 layout-picture: $(LAYOUT_DIR)/placed.png
@@ -100,7 +103,11 @@ $(LAYOUT_DIR)/5_2_route.odb: $(BUILD)/stamps/layout_route.sum $(LAYOUT_DIR)/5_1_
 $(LAYOUT_DIR)/5_3_eco.odb: $(BUILD)/stamps/layout_eco.sum $(LAYOUT_DIR)/5_2_route.odb
 	$(call run_scene_stages,5_3_eco,5_2_route)
 
-$(LAYOUT_DIR)/final.def: $(BUILD)/stamps/layout_final.sum $(LAYOUT_DIR)/5_3_eco.odb
+$(LAYOUT_DIR)/5_4_limits.odb: $(BUILD)/stamps/layout_limits.sum $(LAYOUT_DIR)/5_3_eco.odb
+	$(call run_layout_stage,5_4_limits)
+	@head -5 $(LAYOUT_DIR)/5_4_limits.rpt
+
+$(LAYOUT_DIR)/final.def: $(BUILD)/stamps/layout_final.sum $(LAYOUT_DIR)/5_4_limits.odb
 	$(call run_layout_stage,6_final)
 	@head -4 $(LAYOUT_DIR)/6_final.rpt
 

@@ -20,3 +20,13 @@ proc repair_on_extracted_wires {rules setup_margin hold_margin route_options} {
     -hold_margin $hold_margin \
     -route_args $route_options
 }
+
+# Repair of the slew and capacitance limits alone on extracted wires, with the same rounds of
+# routing and extraction; setup and hold are left as they are.
+proc repair_limits_on_extracted_wires {rules route_options} {
+  repair_routed_timing \
+    -extract_args [list -ext_model_file $rules -exact] \
+    -skip_hold \
+    -setup_margin 0 \
+    -route_args $route_options
+}
