@@ -1,7 +1,7 @@
 # The final netlist and constraints are written in the functional mode at SS.
 set ::env(LAYOUT_SCENE) SS_func
 source [file join [file dirname [info script]] corners.tcl]
-read_db $build_dir/5_3_eco.odb
+read_db $build_dir/5_4_limits.odb
 set ::clock_tree_built 1
 source $layout_dir/constraints.tcl
 set_propagated_clock [all_clocks]

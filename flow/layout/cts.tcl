@@ -127,6 +127,14 @@ estimate_parasitics -placement
 
 source $layout_dir/clock_trunk.tcl
 
+# SCAN ENABLE
+# Every copy of a clock gate added a load to the scan enable's buffer tree, which placement built
+# for the gates before the split. Its slew is repaired here, in the one session whose constraints
+# leave scan_en free: each scene holds it constant, and a constant net shows no slew to repair.
+estimate_parasitics -placement
+repair_design
+detailed_placement
+
 # TIMING AFTER THE TREE
 # The port budgets count from the mean arrival at the registers, which the constraints find once
 # the tree is built. The repairs follow in one session for each scene.

@@ -3,6 +3,7 @@
 # leaves room for the flat timing of a parent, which reads hold a few picoseconds worse than the
 # block alone.
 estimate_parasitics -placement
+source $layout_dir/fast_slew.tcl
 if {$scene_corner eq "SS" && $scene_mode eq "func"} {
   repair_timing -setup -setup_margin $setup_margin
 }

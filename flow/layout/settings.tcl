@@ -75,6 +75,15 @@ set macro_rows {
 set setup_margin 60
 set hold_margin 15
 
+# Data slew limit of the repairs at FF, in ps. A net's slew at FF is about 0.48 of its slew at SS
+# (the scan enable's worst pin: 152 ps at FF, 316 ps at SS), so 70 ps at FF keeps a net that a
+# fast-corner hold repair touches under the 150 ps limit at SS, which that session does not load.
+set fast_repair_max_transition 70
+
+# Data slew limit of the last limits repair at SS, in ps. The router's extraction read a port
+# buffer's net at under 150 ps where OpenROAD's, which gives the final SPEF, read 151 ps.
+set limits_repair_max_transition 140
+
 # PINS
 set pin_layer_horizontal M4
 set pin_layer_vertical M5
