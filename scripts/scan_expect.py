@@ -100,7 +100,7 @@ def trace(net, cells, drivers, ports):
         master, pins = cells[source]
         if master.startswith("SDF"):
             return source, inversions
-        if master.startswith("INV"):
+        if master.startswith("INV") or master.startswith("CKINVDC"):
             inversions += 1
         elif not re.match(r"(BUF|HB)", master):
             fail(f"net {net} is driven by {source} ({master}), not by a flop, buffer or inverter")

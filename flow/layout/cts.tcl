@@ -131,9 +131,33 @@ source $layout_dir/clock_trunk.tcl
 # Every copy of a clock gate added a load to the scan enable's buffer tree, which placement built
 # for the gates before the split. Its slew is repaired here, in the one session whose constraints
 # leave scan_en free: each scene holds it constant, and a constant net shows no slew to repair.
+# The repair keeps 20% of the limit in hand for the routed wires. The tree is then left alone by
+# the scenes' timing repairs, one of which merged two of its nets into one of 31 loads.
 estimate_parasitics -placement
-repair_design
+repair_design -slew_margin 20
 detailed_placement
+
+set scan_enable_nets {}
+set pending [list [[$block findBTerm scan_en] getNet]]
+while {$pending ne {}} {
+  set net [lindex $pending 0]
+  set pending [lrange $pending 1 end]
+  lappend scan_enable_nets $net
+  $net setDoNotTouch 1
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    if {![$iterm isInputSignal] || ![regexp {^(BUF|INV|CKINV|HB)} [[$inst getMaster] getName]]} {
+      continue
+    }
+    $inst setDoNotTouch 1
+    foreach output [$inst getITerms] {
+      if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+        lappend pending [$output getNet]
+      }
+    }
+  }
+}
+puts "scan enable: [llength $scan_enable_nets] nets of its buffer tree kept as repaired"
 
 # TIMING AFTER THE TREE
 # The port budgets count from the mean arrival at the registers, which the constraints find once
