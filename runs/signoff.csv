@@ -3,16 +3,16 @@ snoop_filter,bench_lookups_per_kcycle,2000
 snoop_filter,bench_mixed_lookups_per_kcycle,1771
 snoop_filter,bench_single_bank_lookups_per_kcycle,500
 snoop_filter,bench_snoop_latency_cycles,9
-snoop_filter,cell_area_um2,8293.67
+snoop_filter,cell_area_um2,8335.82
 snoop_filter,core_area_um2,40121.8
 snoop_filter,die_area_um2,41016.3
 snoop_filter,excepted_endpoints,416
 snoop_filter,exceptions,19
-snoop_filter,hold_slack_ns,0.004214
+snoop_filter,hold_slack_ns,0.015738
 snoop_filter,max_delays_ns,1.176
 snoop_filter,period_ns,1.176
-snoop_filter,power_mw,39.3504
-snoop_filter,setup_slack_ns,0.052239
-snoop_filter,synth_cells,41199
-snoop_filter,timed_endpoints,44824
-snoop_filter,wire_length_um,421019
+snoop_filter,power_mw,39.064
+snoop_filter,setup_slack_ns,0.147127
+snoop_filter,synth_cells,41322
+snoop_filter,timed_endpoints,44828
+snoop_filter,wire_length_um,418548
