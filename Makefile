@@ -66,6 +66,17 @@ ci-floorplan: floorplan-check layout-checks-test
 power-sources: $(BUILD)/layout/final.def
 	python3 scripts/bump_sources.py $< signoff/power_sources.toml
 
+# RUN RECORDS
+# runs/worst_paths.rst is generated from the last whole sign-off run's timing reports and the
+# flow's report of the functional mode at SS. drc-windows lists the DRC windows that the whole run
+# and every further seed's run under build/signoff/drc_seed* drew.
+.PHONY: path-excerpts drc-windows
+path-excerpts: $(BUILD)/layout/flow_timing.txt
+	python3 scripts/path_excerpts.py $(BUILD)/signoff/full/timing $(BUILD)/layout/timing_SS_func.rpt runs/worst_paths.rst
+
+drc-windows:
+	$(or $(PYTHON_EXE),python3) scripts/drc_windows.py $(BUILD)/layout/final.gds $(BUILD)/signoff/full $(wildcard $(BUILD)/signoff/drc_seed*)
+
 # SIGN-OFF
 # The whole sign-off run on the routed design, then the project's own checks of what sign-off does not
 # measure. Every step runs, and the target fails if any step fails.

@@ -1,0 +1,148 @@
+#!/usr/bin/env python3
+"""Write the worst paths of a sign-off run, with their clock arrivals, as a reStructuredText table.
+
+Usage: path_excerpts.py SIGNOFF_TIMING_DIR FLOW_SCENE_REPORT OUTPUT.rst
+
+SIGNOFF_TIMING_DIR is the timing folder of a sign-off run (MODE/CORNER/setup.rpt and hold.rpt).
+FLOW_SCENE_REPORT is the flow's report of the functional mode at SS, which holds the worst paths
+through the SRAMs. A missing report, or a path whose slack or clock arrivals can't be read, stops
+the script with an error.
+"""
+import re
+import sys
+from pathlib import Path
+
+PATHS_EACH = 3
+
+
+class ExcerptError(Exception):
+    pass
+
+
+# PATH REPORTS
+# Each path is the text from its Startpoint line to its slack line. Times are converted to ps.
+def split_paths(text):
+    paths = []
+    current = None
+    for line in text.splitlines():
+        if line.startswith("Startpoint:"):
+            current = [line]
+        elif current is not None:
+            current.append(line)
+            if re.search(r"slack \((MET|VIOLATED)\)", line):
+                paths.append(current)
+                current = None
+    return paths
+
+
+def scale_of(lines):
+    # Sign-off reports times in ns with four decimals, the flow's in ps with two.
+    for line in lines:
+        if "data arrival time" in line:
+            value = line.split()[0]
+            return 1000.0 if re.match(r"^-?\d+\.\d{4}$", value) else 1.0
+    raise ExcerptError("a path has no data arrival time")
+
+
+def read_path(lines, label):
+    scale = scale_of(lines)
+    start = re.match(r"Startpoint: (\S+)", lines[0]).group(1)
+    end = None
+    for line in lines:
+        found = re.match(r"Endpoint: (\S+)", line)
+        if found:
+            end = found.group(1)
+    slack_line = lines[-1].split()
+    slack = float(slack_line[0]) * scale
+    arrival_end = next(i for i, line in enumerate(lines) if "data arrival time" in line)
+    launch = None
+    for line in lines[:arrival_end]:
+        words = line.split()
+        if "input external delay" in line:
+            launch = (float(words[-5]) - float(words[-6])) * scale
+            break
+        if re.search(r"\s[\^v] \S+/(CLK|clk) \(", line):
+            launch = float(words[-4]) * scale
+    capture = None
+    period = None
+    for line in lines[arrival_end + 1:]:
+        words = line.split()
+        if re.search(r"clock \S+ \(rise edge\)", line) and period is None:
+            period = float(words[-5 if len(words) > 5 else -4]) * scale
+        if re.search(r"\s[\^v] \S+/(CLK|clk) \(", line):
+            capture = float(words[-4]) * scale
+        if "output external delay" in line:
+            capture = (float(words[-5]) - float(words[-6])) * scale
+    bounded = any(re.search(r"\s(max|min)_delay$", line) for line in lines)
+    if bounded and capture is None:
+        # A crossing bounded by set_max_delay -ignore_clock_latency has no capture clock.
+        return {"start": start, "end": end, "slack": slack, "launch": launch, "capture": None}
+    if launch is None or capture is None or period is None:
+        raise ExcerptError(f"{label}: no clock arrival read for the path from {start} to {end}")
+    return {"start": start, "end": end, "slack": slack, "launch": launch, "capture": capture - period}
+
+
+def worst(report, label, count=PATHS_EACH):
+    if not report.is_file():
+        raise ExcerptError(f"{report} not found")
+    paths = [read_path(lines, label) for lines in split_paths(report.read_text())]
+    if not paths:
+        raise ExcerptError(f"{report} holds no path")
+    return sorted(paths, key=lambda path: path["slack"])[:count]
+
+
+def flow_sram_paths(report):
+    if not report.is_file():
+        raise ExcerptError(f"{report} not found")
+    text = report.read_text()
+    found = []
+    for title in ("SRAM read, worst setup", "SRAM inputs, worst setup", "SRAM inputs, worst hold"):
+        at = text.find(title + "\n")
+        if at < 0:
+            raise ExcerptError(f"{report} has no section '{title}'")
+        paths = split_paths(text[at:])
+        if not paths:
+            raise ExcerptError(f"{report}: section '{title}' holds no path")
+        found.append((title, read_path(paths[0], title)))
+    return found
+
+
+# TABLES
+def table(title, rows):
+    out = [f".. list-table:: {title}", "   :header-rows: 1", "",
+           "   * - Slack (ps)", "     - Startpoint", "     - Endpoint",
+           "     - Launch clock (ps)", "     - Capture clock (ps)"]
+    for row in rows:
+        out += [f"   * - {row['slack']:+.1f}", f"     - ``{row['start']}``", f"     - ``{row['end']}``",
+                f"     - {row['launch']:.1f}" if row["launch"] is not None else "     - none",
+                f"     - {row['capture']:.1f}" if row["capture"] is not None else "     - none (bounded delay)"]
+    return "\n".join(out) + "\n"
+
+
+def main():
+    if len(sys.argv) != 4:
+        sys.exit(__doc__)
+    timing = Path(sys.argv[1])
+    flow_report = Path(sys.argv[2])
+    sections = ["Generated by scripts/path_excerpts.py from the sign-off run's timing reports and the flow's",
+                "report of the functional mode at SS. Clock arrivals are at the registers' clock pins, or",
+                "at the port budgets' reference register for a port, with the derates of the corner; the",
+                "capture arrival is given within its own cycle.", ""]
+    sections.append(table("Setup, functional mode, SS", worst(timing / "func" / "SS" / "setup.rpt", "func SS setup")))
+    for mode in ("func", "shift"):
+        for corner in ("SS", "FF"):
+            sections.append(table(f"Hold, {'functional' if mode == 'func' else 'shift'} mode, {corner}",
+                                  worst(timing / mode / corner / "hold.rpt", f"{mode} {corner} hold")))
+    sram = flow_sram_paths(flow_report)
+    sections.append(table("Through the SRAMs, functional mode, SS (the flow's timing on the final SPEF)",
+                          [path for _, path in sram]))
+    sections.append("The SRAM rows are, in order, the worst read into a register, the worst setup into an\n"
+                    "SRAM input and the worst hold into an SRAM input.\n")
+    Path(sys.argv[3]).write_text("\n".join(sections))
+
+
+if __name__ == "__main__":
+    try:
+        main()
+    except (ExcerptError, OSError, StopIteration, ValueError, AttributeError) as error:
+        sys.exit(f"path_excerpts: {error}")
