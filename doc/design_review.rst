@@ -1,9 +1,12 @@
 Design review
 =============
 
-The plan was read against the requirements by reviewers who had no part in it. They worked concrete
-cases through it step by step, recomputed its budgets, and reported only the faults that they could
-show, each with its failing case. The plan was then fixed, and this table keeps the result.
+The plan was read against the requirements in separate readings, each looking for one kind of
+failure: ordinary operation, limits, errors and mode changes, and the budgets. Each reading
+worked concrete cases through the plan step by step and recomputed its budgets, and a finding was
+kept only with a failing case. The plan was then fixed, and this table keeps the result. R14 to
+R19 come from a second reading of the plan's integration rules, and R20 onward from a reading of
+the routed block's first whole sign-off run (R3) for what a chip team needs at hand-off.
 
 .. list-table::
    :header-rows: 1
@@ -143,12 +146,12 @@ show, each with its failing case. The plan was then fixed, and this table keeps 
      - passes: skew and insertion 58 and 302 ps at SS, 42 and 214 ps at TT, 35 and 173 ps at FF;
        sign-off ``clocks`` (run R2)
    * - R12
-     - The plan gave no firm figure for the size check. Sign-off holds the synthesized netlist to
-       1.5 times ``cells``, and a loose ``cells`` leaves that bound unknown.
+     - The plan gave no firm ceiling for the cell count, so the size check had no bound to hold
+       the synthesized netlist to.
      - low
-     - ``cells`` is 100,000, twice the 50,000 estimate, and synthesis may reach 150,000.
-     - ``signoff run --only size`` on the first synthesized netlist.
-     - passes: 41,123 of 150,000 cells
+     - The ceiling is ``cells`` in the specification's limits, 100,000, twice the 50,000 estimate.
+     - ``signoff run --only size`` on the first synthesized netlist, and the routed cell count.
+     - passes: 41,123 synthesized cells at the first synthesis, far under the 100,000 ceiling
    * - R13
      - The hazard check with about 80 comparators and the SRAM-to-compare path come to 0.8 to
        0.95 ns at SS with setup and uncertainty, not the 0.58 ns first estimated.
@@ -242,3 +245,64 @@ show, each with its failing case. The plan was then fixed, and this table keeps 
        ``dma_req`` against a SnpInv hit, a walk hit and a victim choice, so that both orders occur
        for each.
      - passes: message model, ``dma``
+   * - R20
+     - The worst hold of the signed-off layout (run R3) was +4.2 ps, in ``shift`` at FF: an APB
+       input into an APB register that the test clock mux puts on ``clk``. The flow repaired hold
+       in ``func`` alone, with SS and FF in one session, so no hold path of ``shift`` alone was
+       repaired, the fast corner got the slow corner's derates, and the port budgets' reference
+       register was chosen for both corners at once. A parent that times the block flat reads hold
+       4 to 6 ps worse, so 4.2 ps does not survive integration.
+     - high
+     - The repairs after the tree and on the routed design run one session for each corner and
+       mode, as sign-off does, with hold aimed at 15 ps, setup first and the fast corner last. Each
+       session loads its wires before the constraints, because the router's timer fixes the
+       reference arrival when they are read (6 ps off before any wire existed). The final SPEF
+       comes from OpenROAD, whose extraction sign-off uses; the router's gave 9% more capacitance.
+       The scan enable's tree is repaired after the gate split and kept, and the fast corner's
+       repairs keep to a slew that stays within the limit at SS (runs R4 and R5).
+     - Sign-off's slack check in every mode and corner. ``make flow-timing`` beside it, scene by
+       scene, in runs/ (runs R5 and R6).
+     - passes: hold +15.7 ps at worst (FF, both modes), setup +147.1 ps; the flow's figures
+       within 0.7 ps of sign-off's in every scene (run R6)
+   * - R21
+     - The detailed router ended with 108 markers, a short and an end-of-line spacing on every ATS
+       pin. The polygon die puts an obstruction over the notch on every layer, which the router
+       takes for wide metal, and each ATS pin ends on its edge.
+     - medium
+     - On the two pin layers the notch obstruction starts the wide-metal spacing (0.072 um) back
+       from the edge that the layer's wires cross. The pins keep their places on the edge, and no
+       wire can pass it.
+     - The router's log of the detailed route and of each routed repair. Sign-off's routing check.
+       Sign-off's DRC with further seeds until the windows of the ATS pins, the notch corner and
+       the macro channels have each been drawn (runs/drc_windows.rst).
+     - passes: no router marker; see runs/drc_windows.rst for the windows drawn
+   * - R22
+     - The outstanding table has one free entry. A stream of SnpInv hits in banks 1 to 3 and an
+       allocation into a full set of bank 0 both wait for it. The serialized lookup won every such
+       contest, so each entry that freed went to the next SnpInv, and the allocation, with its
+       device cache, waited without a bound.
+     - high
+     - A turn flop in the bank grant gives the contested last entry to the two pipes alternately,
+       so an allocation takes the first or the second entry that frees. The interface states the
+       bound under Throughput and latency. This is the one RTL change after the freeze.
+     - Pipeline model, bad variant 6 (no turn), caught by the invariant that an allocation loses
+       at most one contest. Bench run ``credits``, whose table-turn phase drives the stream with
+       acknowledgements 20, 40 and 100 cycles late and fails on the RTL before the change.
+     - passes: pipeline model, ``credits`` (worst wait 87 cycles beyond an allocation alone, at
+       100 cycles of acknowledgement delay)
+   * - R23
+     - The routed block's worst paths were not on record, so a chip team could not see what limits
+       the block, where its clock skew helps or hurts, or what to try next.
+     - low
+     - runs/ keeps the three worst setup paths at SS, the three worst hold paths of each mode at SS
+       and FF and the worst paths through an SRAM, with the clock arrivals at launch and capture and
+       a note on each.
+     - ``scripts/path_excerpts.py`` on the sign-off run's reports (runs/worst_paths.rst).
+     - passes: written from run R6
+   * - R24
+     - This table opened by describing the people who read the plan, and R12 quoted 150,000 cells
+       as the ceiling, which the limits set at 100,000.
+     - low
+     - The opening says what was done, and R12 names the limits' ceiling.
+     - This document and the plan's Size section.
+     - fixed

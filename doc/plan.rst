@@ -152,6 +152,15 @@ Each bank does one access a cycle, a read of its five macros or a write from its
 pipes want one bank in the same cycle, the serialized lookup goes first, except that a device lookup
 that has waited four cycles for its bank takes it.
 
+The last free entry of the outstanding table is shared in the same spirit. When a SnpInv or walk
+lookup at S1 and an allocation at the device issue stage both wait for it, a turn flop in the bank
+grant gives it to them alternately, the serialized lookup first after reset. Before the turn, the
+serialized lookup won every such contest, and a stream of SnpInv hits in the other banks could keep
+an allocation waiting for ever (finding R22). An allocation now takes the first or the second entry
+that frees, a bound that the specification states under Throughput and latency, the pipeline model
+checks and the bench's ``credits`` run measures at the ports. The flop adds one term to the grant,
+from registered signals only.
+
 Two lookups, one in each pipe, are taken in a cycle exactly when all of these hold:
 
 - the serialized and the device lookup are to different banks,
@@ -414,6 +423,28 @@ pseudo-LRU read                                256-to-1 selection of 3 bits from
 The worst estimate leaves 1.176 - 0.95 = 0.23 ns, about 19% of the period, for placement and wire.
 The stall fans out only from the registered conflict bit, never from the compare itself.
 
+Timing repair
+~~~~~~~~~~~~~
+
+Sign-off times each mode at each corner in a session of its own, and the flow repairs the same way.
+After the clock tree and again on the routed design, one router session for each scene (SS and FF,
+``func`` and ``shift``) loads that corner alone and the constraints of that mode, and repairs hold,
+with setup repaired first in ``func`` at SS. A session that loads both corners would choose the
+port budgets' reference register for both at once and give the fast corner the slow corner's
+derates. The functional mode alone would leave every hold path that exists only in ``shift``
+unrepaired, such as an APB input into an APB register that the test clock mux puts on ``clk``.
+
+Hold aims at 15 ps in every scene. The specification's sign-off needs 10 ps, and a parent that times
+this block flat reads hold 4 to 6 ps worse than the block alone, so 10 ps is the least that
+survives integration. Setup aims at 60 ps, above the first signed-off layout's 52 ps.
+
+Two traps of the router's timer set the order of each session. It fixes the reference register
+and its arrival when the constraints are read, so every session that times the built tree loads
+its wires first; read before the wires, the arrival was about 6 ps off sign-off's. Its extraction
+also gave about 9% more capacitance than OpenROAD's with the same rules, so the final SPEF comes
+from OpenROAD, as sign-off's does. ``make flow-timing`` reports every scene on that SPEF, and
+runs/ keeps its figures beside sign-off's.
+
 Grade
 -----
 
@@ -453,7 +484,10 @@ RTL freeze
 ~~~~~~~~~~
 
 The RTL is frozen at commit aadb537. Later RTL changes need a reason from a report, a review or a
-failing test. With the frozen netlist routed on the first outline, cells, taps and macros take
+failing test. One change came after the freeze, at commit 662f33d: the turn for the last table
+entry (finding R22), one flop and a term of the bank grant, for a wait without a bound found on
+reading the routed block's sign-off. Synthesis gives 41,322 cells with it, and the outline stays
+as set. With the frozen netlist routed on the first outline, cells, taps and macros take
 8,517 + 8,810 = 17,327 um2. At 53% the core of the L must be 17,327 / 0.53 = 32,692 um2. With a
 core margin m = 1.08 um and the notch at 0.6 W and 0.55 H, the core of the L is
 (W - 2m)(H - 2m) - 0.4 W x 0.45 H, which with W = 1.6 H gives H = 160.0 um.
@@ -465,6 +499,7 @@ Die width W                 256.176 um
 Die height H                160.11 um
 Notch corner                (153.684, 88.02) um
 Die area (the L)            33,628 um2
+Bounding box                41,016 um2
 Core of the L               32,733 um2
 ==========================  ==================
 
@@ -598,9 +633,9 @@ conflict queue. Synthesis was expected to give 28,000 to 35,000 cells, and gave 
 10,246 registers. The clock tree, hold buffers on the
 16 x 44 + 4 x 74 = 1,000 SRAM inputs, and repair bring this toward 50,000 placed cells.
 
-The specification's limits set ``cells`` to 100,000, twice the estimate, and sign-off allows 1.5
-times that, 150,000, in the synthesized netlist. If the design is off 50,000 with the depth at its
-bound, we correct the estimate and neither pad nor cut the design.
+The specification's limits set the ceiling, ``cells``, to 100,000, twice the estimate. If the
+design is off 50,000 with the depth at its bound, we correct the estimate and neither pad nor cut
+the design.
 
 The first full synthesis at the planned depth gave more than the estimate, because the write
 buffers hold whole back-pointer words and the outstanding table carries its own comparators.
