@@ -98,8 +98,42 @@ is sign-off's, on the GDS.
      - 8,454
      - 52.7%
      - 54,272
+   * - R4
+     - 2b533e4
+     - GDS, whole sign-off, failed electrical (scan-enable slew)
+     - +99.4
+     - 0
+     - +16.7
+     - 0
+     - 0
+     - 8,282
+     - 52.7%
+     - 56,605
+   * - R5
+     - 26972a2
+     - GDS, whole sign-off with the record, SIGNOFF PASS
+     - +147.1
+     - 0
+     - +15.7
+     - 0
+     - 0
+     - 8,336
+     - 52.9%
+     - 56,858
+   * - R6
+     - f49a908
+     - GDS, whole sign-off from a clean checkout, SIGNOFF PASS
+     - +147.1
+     - 0
+     - +15.7
+     - 0
+     - 0
+     - 8,336
+     - 52.9%
+     - 56,858
 
-The records of the runs are in this folder, one file each, with excerpts of the sign-off reports
-in signoff_excerpts.rst. The R runs' cell areas include the taps, and their cell counts do not.
+The records of the runs are in this folder, one file each, with excerpts of the last sign-off
+run's reports in signoff_excerpts.rst, its worst paths in worst_paths.rst and the DRC windows
+drawn in drc_windows.rst. The R runs' cell areas include the taps, and their cell counts do not.
 ``signoff.csv`` holds the main figures of the last recorded whole sign-off run, against which
 sign-off's record check holds later runs.
