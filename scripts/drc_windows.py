@@ -98,9 +98,7 @@ def main():
             count = sum(found.get(place, {}).values())
             places.append(f"{place[0]}:{place[1]} {count}")
             drawn.add(place)
-        verdict = re.search(r"(PASS|FAIL)\s+drc\b", (run / "drc.log").read_text()) if (run / "drc.log").is_file() else None
         lines.append(f"run {run.name}: {len(windows)} windows, {sum(sum(rules.values()) for rules in found.values())} markers"
-                     + (f", sign-off drc {verdict.group(1)}" if verdict else "")
                      + "; window and its marker count: " + ", ".join(places))
         totals = {}
         for rules in found.values():
