@@ -275,7 +275,9 @@ the routed block's first whole sign-off run (R3) for what a chip team needs at h
      - The router's log of the detailed route and of each routed repair. Sign-off's routing check.
        Sign-off's DRC with further seeds until the windows of the ATS pins, the notch corner and
        the macro channels have each been drawn (runs/drc_windows.rst).
-     - passes: no router marker; see runs/drc_windows.rst for the windows drawn
+     - passes: no router marker. DRC partly: eight runs drew the notch corner and 4 of the 9
+       ATS-pin windows, 22 of the 70 channel windows, all clean; the rest were never drawn
+       (runs/drc_windows.rst)
    * - R22
      - The outstanding table has one free entry. A stream of SnpInv hits in banks 1 to 3 and an
        allocation into a full set of bank 0 both wait for it. The serialized lookup won every such
