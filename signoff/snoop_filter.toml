@@ -89,3 +89,15 @@ names = [
   "apb_wdata[28]", "apb_wdata[29]", "apb_wdata[30]", "apb_wdata[31]"
 ]
 reason = "only CONTROL bits 0 and 1 are writable, so write-data bits 2 to 31 are not stored"
+
+# HAND-OFF VIEWS
+# The committed LEF, Liberty and constraints of each mode must equal the ones built from this layout.
+[[rebuilt]]
+committed = "views/*.lef"
+built = "build/layout/views/*.lef"
+[[rebuilt]]
+committed = "views/*.lib"
+built = "build/layout/views/*.lib"
+[[rebuilt]]
+committed = "views/*.sdc"
+built = "build/layout/views/*.sdc"

@@ -1,10 +1,11 @@
 source [file join [file dirname [info script]] settings.tcl]
 set_thread_count $thread_count
 
-# ONE CORNER
+# ONE CORNER AND MODE
 # Each corner's timing view is written in a session of its own, since with several corners loaded
 # the fast view would take the slow clock-to-output delays.
 set corner $::env(VIEW_CORNER)
+set mode $::env(VIEW_MODE)
 foreach pattern [list lib/asap7sc7p5t_*_${corner}_*.lib* lib/fakeram*.lib] {
   set found [lsort [glob -nocomplain -directory $kit_dir $pattern]]
   if {$found eq {}} {
@@ -23,16 +24,23 @@ read_db $build_dir/final.odb
 # CONSTRAINTS AND PARASITICS
 set ::clock_tree_built 1
 set ::timing_view 1
-set ::SIGNOFF_MODE func
+set ::SIGNOFF_MODE $mode
 set ::SIGNOFF_CORNER $corner
 read_spef $build_dir/final.spef
 read_sdc $sdc_file
 set_propagated_clock [all_clocks]
 
 # VIEWS
+# The timing views are of the functional mode. Each mode's constraints are written at SS, with the
+# port budgets resolved against this layout's clock arrival.
 set view_dir $build_dir/views
 file mkdir $view_dir
-write_timing_model -library_name ${design}_$corner $view_dir/${design}_$corner.lib
+if {$mode eq "func"} {
+  write_timing_model -library_name ${design}_$corner $view_dir/${design}_$corner.lib
+}
 if {$corner eq "SS"} {
+  write_sdc $view_dir/${design}_$mode.sdc
+}
+if {$corner eq "SS" && $mode eq "func"} {
   write_abstract_lef $view_dir/$design.lef
 }
