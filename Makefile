@@ -96,3 +96,16 @@ signoff: views
 
 signoff-run: views
 	signoff run $(SIGNOFF_CONFIG) --out $(BUILD)/signoff/full -j 8
+
+# HAND-OFF PACKAGE
+# build/handoff holds the views, the grade-derated timing and IR reports of a whole sign-off run
+# that passed on this GDS, the trunk audit, and the grade and limits record, with the SHA-256 of
+# each file in MANIFEST.sha256. HANDOFF_SIGNOFF names another run's folder, such as a release run's.
+HANDOFF_DIR := $(BUILD)/handoff
+HANDOFF_SIGNOFF ?= $(BUILD)/signoff/full
+HANDOFF_RECORD := signoff/grade_record.txt doc/limits.rst
+
+.PHONY: handoff
+handoff: views trunk-audit
+	$(CHECKS_PYTHON) scripts/handoff.py --views $(LAYOUT_DIR)/views --signoff $(HANDOFF_SIGNOFF) \
+	  --checks $(CHECKS_DIR) --record $(HANDOFF_RECORD) --out $(HANDOFF_DIR)
