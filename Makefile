@@ -67,15 +67,16 @@ power-sources: $(BUILD)/layout/final.def
 	python3 scripts/bump_sources.py $< signoff/power_sources.toml
 
 # RUN RECORDS
-# runs/worst_paths.rst is generated from the last whole sign-off run's timing reports and the
-# flow's report of the functional mode at SS. drc-windows lists the DRC windows that the whole run
-# and every further seed's run under build/signoff/drc_seed* drew.
+# runs/worst_paths.rst is generated from a whole sign-off run's timing reports (SIGNOFF_RUN, the last
+# whole run unless named) and the flow's report of the functional mode at SS. drc-windows lists the
+# DRC windows that the whole run and every further seed's run under build/signoff/drc_seed* drew.
+SIGNOFF_RUN ?= $(BUILD)/signoff/full
 .PHONY: path-excerpts drc-windows
 path-excerpts: $(BUILD)/layout/flow_timing.txt
-	python3 scripts/path_excerpts.py $(BUILD)/signoff/full/timing $(BUILD)/layout/timing_SS_func.rpt runs/worst_paths.rst
+	python3 scripts/path_excerpts.py $(SIGNOFF_RUN)/timing $(BUILD)/layout/timing_SS_func.rpt runs/worst_paths.rst
 
 drc-windows:
-	$(or $(PYTHON_EXE),python3) scripts/drc_windows.py $(BUILD)/layout/final.gds $(BUILD)/signoff/full $(wildcard $(BUILD)/signoff/drc_seed*)
+	$(or $(PYTHON_EXE),python3) scripts/drc_windows.py $(BUILD)/layout/final.gds $(SIGNOFF_RUN) $(wildcard $(BUILD)/signoff/drc_seed*)
 
 # SIGN-OFF
 # The whole sign-off run on the routed design, then the project's own checks of what sign-off does not
@@ -100,12 +101,20 @@ signoff-run: views
 # HAND-OFF PACKAGE
 # build/handoff holds the views, the grade-derated timing and IR reports of a whole sign-off run
 # that passed on this GDS, the trunk audit, and the grade and limits record, with the SHA-256 of
-# each file in MANIFEST.sha256. HANDOFF_SIGNOFF names another run's folder, such as a release run's.
+# each file in MANIFEST.sha256. SIGNOFF_RUN names another run's folder, such as a release run's.
 HANDOFF_DIR := $(BUILD)/handoff
-HANDOFF_SIGNOFF ?= $(BUILD)/signoff/full
 HANDOFF_RECORD := signoff/grade_record.txt doc/limits.rst
 
 .PHONY: handoff
 handoff: views trunk-audit
-	$(CHECKS_PYTHON) scripts/handoff.py --views $(LAYOUT_DIR)/views --signoff $(HANDOFF_SIGNOFF) \
+	$(CHECKS_PYTHON) scripts/handoff.py --views $(LAYOUT_DIR)/views --signoff $(SIGNOFF_RUN) \
 	  --checks $(CHECKS_DIR) --record $(HANDOFF_RECORD) --out $(HANDOFF_DIR)
+
+# RELEASE
+# After make signoff: the release run of sign-off, in a folder of its own, and the hand-off package
+# with that run's reports.
+RELEASE_RUN := $(BUILD)/signoff/release
+.PHONY: release
+release: views
+	signoff run $(SIGNOFF_CONFIG) --release --out $(RELEASE_RUN) -j 8
+	$(MAKE) --no-print-directory handoff SIGNOFF_RUN=$(RELEASE_RUN)
