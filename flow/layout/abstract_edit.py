@@ -5,6 +5,10 @@ import sys
 # could neither place the translation cache there nor route over it. LEF has no outline but the
 # rectangle, and ASAP7's technology LEF has no OVERLAP layer, so the notch is cut out of every
 # obstruction instead.
+#
+# The abstract also repeats some pin shapes as obstructions of the same size on the pin's layer.
+# With those, a parent's router found no access point on 14 ATS pins once every pin was
+# connected, so they are dropped. The pin shape still stands for that metal.
 
 lef_path, def_path = sys.argv[1], sys.argv[2]
 
@@ -39,14 +43,32 @@ def outside_notch(box):
     return [piece for piece in pieces if piece[2] > piece[0] and piece[3] > piece[1]]
 
 
+# PIN SHAPES
+rect = re.compile(r"^(\s*)RECT\s+(\S+)\s+(\S+)\s+(\S+)\s+(\S+)\s*;\s*$")
+lef_lines = open(lef_path).read().splitlines()
+pin_shapes = set()
+layer = None
+inside_pin = False
+for line in lef_lines:
+    words = line.split()
+    if words[:1] == ["PIN"]:
+        inside_pin = True
+    elif words[:1] == ["END"] and inside_pin and len(words) == 2:
+        inside_pin = False
+    elif inside_pin and words[:1] == ["LAYER"]:
+        layer = words[1]
+    match = rect.match(line) if inside_pin else None
+    if match:
+        pin_shapes.add((layer, tuple(round(float(value), 4) for value in match.groups()[1:])))
+
 # OBSTRUCTIONS
 # A layer whose obstructions all lay in the notch loses its LAYER line too.
-rect = re.compile(r"^(\s*)RECT\s+(\S+)\s+(\S+)\s+(\S+)\s+(\S+)\s*;\s*$")
 output = []
 layer_line = None
 inside_obstruction = False
 cut = 0
-for line in open(lef_path).read().splitlines():
+dropped = 0
+for line in lef_lines:
     if line.strip() == "OBS":
         inside_obstruction = True
     elif inside_obstruction and line.strip() == "END":
@@ -54,12 +76,16 @@ for line in open(lef_path).read().splitlines():
         layer_line = None
     elif inside_obstruction and line.strip().startswith("LAYER "):
         layer_line = line
+        layer = line.split()[1]
         continue
     match = rect.match(line) if inside_obstruction else None
     if match is None:
         output.append(line)
         continue
     box = tuple(float(value) for value in match.groups()[1:])
+    if (layer, tuple(round(value, 4) for value in box)) in pin_shapes:
+        dropped += 1
+        continue
     pieces = outside_notch(box)
     if pieces != [box]:
         cut += 1
@@ -69,6 +95,7 @@ for line in open(lef_path).read().splitlines():
             layer_line = None
         output.append(match.group(1) + "RECT  " + " ".join(f"{value:.4f}".rstrip("0").rstrip(".") for value in piece) + " ;")
 open(lef_path, "w").write("\n".join(output) + "\n")
-print(f"abstract notch: {cut} obstructions cut at the notch from ({notch[0]:g}, {notch[1]:g})")
+print(f"abstract edit: {cut} obstructions cut at the notch from ({notch[0]:g}, {notch[1]:g}), "
+      f"{dropped} of a pin's shape dropped")
 if cut == 0:
-    sys.exit("abstract notch: no obstruction reaches the notch, so the abstract step has changed")
+    sys.exit("abstract edit: no obstruction reaches the notch, so the abstract step has changed")
