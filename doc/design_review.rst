@@ -308,3 +308,15 @@ the routed block's first whole sign-off run (R3) for what a chip team needs at h
      - The opening says what was done, and R12 names the limits' ceiling.
      - This document and the plan's Size section.
      - fixed
+   * - R25
+     - The abstract LEF closed the notch on every layer, so the translation cache could be neither
+       placed nor routed there. With every pin of the block connected, a parent's router found no
+       access point on 14 ``ats_inv_page`` pins, each under an obstruction of its own shape on M5.
+     - high
+     - The views step cuts every obstruction back to the L and drops the obstructions that repeat
+       a pin's shape (``flow/layout/abstract_edit.py``). The integration notes state that the block
+       lies on the track grid and that a bounding-box overlap check must allow the notch.
+     - A trial parent in OpenROAD with the block at (17.28, 17.28) um, an SRAM in the notch and
+       23 sampled nets (integration notes, section Outline).
+     - passes: every pin accessible, the sampled nets routed with no violation; a parent with
+       power, timing and DRC was not tried

@@ -458,7 +458,9 @@ The long-life grade is applied by one script at build time, to run-time copies o
 - Clock trunks, from the root to the last buffer level before the flops, are held to M6 and M7.
 
 A value that the kit already sets tighter is kept, and the script fails if it cannot apply a change.
-Its record goes into the hand-off with the grade-derated timing and drop reports.
+Its record goes into the hand-off with the grade-derated timing and drop reports, together with
+"Applied derate and limits", which gives every limit of the specification, where it is applied
+and the figure measured.
 
 Floorplan
 ---------

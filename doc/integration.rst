@@ -1,0 +1,375 @@
+Snoop filter integration notes
+==============================
+
+The snoop filter is placed in the SmartNIC as one hard block, ``snoop_filter``, laid out flat on
+ASAP7 with 56,858 standard cells and 20 SRAM macros. It runs at 850 MHz and is built for the
+long-life grade. The link's CXL.cache layer lies to its west, the device cache and the DMA engine
+to its south, and the translation cache fills a notch cut from its northeast corner. Measured
+figures below are those of run R6, the routed layout that passed sign-off. What is seen at the
+ports and registers is specified in "Snoop filter interface", and the floorplan and clocking are
+derived in "Snoop filter plan".
+
+Outline
+-------
+
+The die is an L, given as a six-vertex polygon in the DEF. Coordinates are in um, with the origin
+at the southwest corner.
+
+======  ========  ========
+Vertex  x         y
+======  ========  ========
+1       0         0
+2       256.176   0
+3       256.176   88.02
+4       153.684   88.02
+5       153.684   160.11
+6       0         160.11
+======  ========  ========
+
+The bounding box is 256.176 by 160.11 um (41,016 um2), and the L covers 33,628 um2. The notch,
+102.492 um wide and 72.09 um tall, runs from (153.684, 88.02) to the northeast corner. The
+translation-cache block abuts the notch's south side (y = 88.02) and its west side
+(x = 153.684). No cell, wire or strap of ours lies in the notch.
+
+Keep-outs along the edges:
+
+- The core stands 1.08 um inside every edge of the L, the two notch edges included, so no cell
+  lies closer to the die edge than that.
+- The macros stand in three rows flush with the core edge: banks 0 and 1 along the north edge
+  west of the notch (x 1.08 to 143.96, y 117.024 to 159.024), bank 2 along the south edge of the
+  east arm (x 187.456 to 255.096) and bank 3 at the southwest corner (x 1.08 to 68.72), both
+  from y 1.104 to 43.104. Each macro has a 1.08 um halo, which at those edges reaches the die
+  edge. The macros obstruct M1 to M4 only.
+- Signals use M1 to M7, and M8 and M9 carry power only. M6 and M7 carry the clock trunks and no
+  power straps.
+
+The router takes the die polygon as an obstruction over the notch on every layer, which it treats
+as wide metal, and each ATS pin ends on a notch edge. In the flow's database the obstruction is
+therefore moved back from the edge by the spacing to wide metal, 0.072 um, on the two pin layers
+(east on M4, north on M5), as "Design review", finding R21 records. The hand-off views show the
+notch in two ways:
+
+- The DEF carries the die polygon and no blockage. A tool that builds the obstruction anew from
+  it puts the obstruction on the edge again, against the outer ends of the ATS pins.
+- The abstract LEF can only be the bounding rectangle (SIZE 256.176 BY 160.11), since LEF has no
+  other outline and the kit's technology LEF defines no OVERLAP layer. The abstract writer closes
+  the notch on every layer, so ``make views`` cuts every obstruction back to the L
+  (``flow/layout/abstract_edit.py``), and the notch is free of obstructions on every layer. The
+  same step drops the obstructions that only repeat a pin's shape on the pin's layer.
+
+We tried the abstract in a small parent in OpenROAD (a die of 300 by 200 um, no power grid): the
+block, a 256x34 SRAM in the notch, and 23 nets to pins on every edge and to the SRAM.
+
+- With every one of the block's pins connected, the router found an access point on each. Before
+  the pin-shaped obstructions were dropped, 14 ``ats_inv_page`` pins on the notch's south side had
+  none.
+- The sampled nets routed with no violation after three iterations of detailed routing, the ATS
+  pins reached from the notch side along M5 or by a via from M6.
+- The block must lie on the track grid of every routing layer. At an origin of (20, 20) um no pin
+  had an access point, and at (17.28, 17.28) every pin had one. 8.64 um is a multiple of every
+  pitch from M2 to M7 and of the 0.27 um row.
+- OpenROAD's macro placer checks overlap by the bounding box, so the SRAM in the notch needed
+  ``place_macro -allow_overlap``. ``check_placement`` reported nothing, with the SRAM inside the
+  notch or across its edge, so it is no check of this overlap.
+- The obstructions leave gaps on M2 to M7 over the block (a quarter of the L is covered on M7,
+  half on M5 and M6), and the router took two parent nets through them along the block's edges.
+  Such wires are in neither our timing nor our DRC against the block's metal, so the parent
+  should put a routing blockage over the L on M1 to M7 unless it checks them.
+
+Power, timing and DRC were not part of this trial.
+
+Pins
+----
+
+Every signal pin is 0.024 um wide and 0.2 um deep, on a routing track. Pins on the vertical edges
+(the west edge and the notch's west side) are on M4, and pins on the horizontal edges (south,
+north and the notch's south side) on M5. Within a group the ports follow in the order listed
+below the table, each bus from bit 0 up. The index rises to the north along a vertical edge and
+to the east along a horizontal one. The coordinate given is that of the pin's track along its
+edge.
+
+=============  ===============  ====  ========================  =========================  ==============
+Group          Edge, layer      Pins  First pin, at             Last pin, at               Pitch (um)
+=============  ===============  ====  ========================  =========================  ==============
+host link      west, M4         76    h2d_req_addr[0], 47.004   d2h_rsp_valid, 104.988     0.768 to 0.816
+DMA and test   south, M5        77    scan_in[0], 71.004        rst_n, 119.484             0.624 to 0.672
+clock          south, M5        1     clk, 128.076
+device cache   south, M5        130   dc_ack_id[0], 122.508     scan_out[15], 169.98       0.336 to 0.384
+translation    notch south, M5  36    ats_inv_page[0], 157.02   ats_inv_page[35], 209.004  1.44 to 1.488
+translation    notch west, M4   18    ats_inv_index[0], 90.012  ats_cpl_valid, 109.98      1.152 to 1.2
+configuration  north, M5        83    apb_addr[0], 3.996        presetn, 140.988           1.632 to 1.68
+=============  ===============  ====  ========================  =========================  ==============
+
+The order inside each group:
+
+- West: ``h2d_req_addr``, ``h2d_req_opcode``, ``h2d_req_ready``, ``h2d_req_tag``,
+  ``h2d_req_valid`` (to y = 91.836), then ``d2h_rsp_opcode``, ``d2h_rsp_ready``, ``d2h_rsp_tag``
+  and ``d2h_rsp_valid`` (from y = 92.604).
+- South, west group: bits 0 to 7 of ``scan_in`` and of ``scan_out`` (x 71.004 to 80.556), the
+  ``dma_done`` and ``dma_req`` ports (x 81.228 to 117.564), then ``scan_en``, ``scan_mode`` and
+  ``rst_n``.
+- South, east group: the ``dc_ack``, ``dc_binv`` and ``dc_req`` ports (x 122.508 to 164.124), then
+  bits 8 to 15 of ``scan_in`` and of ``scan_out`` (x 164.46 to 169.98).
+- ``clk`` sits among the device-cache pins, between ``dc_binv_addr[10]`` at x = 128.028 and
+  ``dc_binv_addr[11]`` at x = 128.412, one M5 track from the first.
+- Notch west: ``ats_inv_index`` (y 90.012 to 105.276), then ``ats_inv_ready``, ``ats_inv_valid``,
+  ``ats_cpl_ready`` and ``ats_cpl_valid``.
+- North: ``apb_addr``, ``apb_enable``, ``apb_rdata``, ``apb_ready``, ``apb_sel``, ``apb_slverr``,
+  ``apb_wdata``, ``apb_write``, then ``pclk`` at x = 139.308 and ``presetn``.
+
+Port budgets
+~~~~~~~~~~~~
+
+The parent must meet these input and output delays on its side. They are the specification's,
+and the minimum delays are 0.
+
+=============  ==================  ===========================  ===============
+Interface      Ports               Budget, ``func``             Budget, ``shift``
+=============  ==================  ===========================  ===============
+host link      ``h2d_*  d2h_*``    650 ps                       4 ns
+DMA            ``dma_*``           530 ps                       4 ns
+device cache   ``dc_*``            470 ps                       4 ns
+translation    ``ats_*``           410 ps                       4 ns
+configuration  ``apb_*``           5 ns of ``pclk``'s 10 ns     4 ns
+test           ``scan_*``          40% of the period, 470.4 ps  4 ns
+resets         ``rst_n presetn``   none, bounded inside         none
+=============  ==================  ===========================  ===============
+
+A budget counts from the block's mean clock arrival at its registers, not from the clock pin.
+The constraints take as reference pin the register clock pin that stays nearest the mean over all
+corners, and the written constraints name it. The means below (ps) are sign-off's, with the
+derates, midway between early and late.
+
+=============  ==============================================  ======================
+Mode, clock    Reference pin                                   Mean, SS / TT / FF
+=============  ==============================================  ======================
+func, clk      ``u_bank0.g_wb[0].word[32]$_DFF_P_/CLK``        257.6 / 186.3 / 150.8
+func, pclk     ``u_apb_bridge.cfg_address[6]$_DFFE_PP_/CLK``   196.7 / 140.8 / 112.7
+shift, clk     ``u_bank3.result_tag[0][2]$_DFF_P_/CLK``        257.6 / 186.3 / 150.9
+=============  ==============================================  ======================
+
+Every port register takes the clock within 16.2 ps of the mean at SS, where the specification
+allows 5% of the period (58.8 ps on ``clk``), over 749 port registers on ``clk`` and 49 on
+``pclk``. A parent register at these ports that takes the clock at the block's mean arrival thus
+has the whole budget for its own clock-to-output, wire and setup. Inside, the worst port path keeps
++151.5 ps of setup at SS (``d2h_rsp_ready`` into the response credits).
+
+Sign-off drove every input with a ``BUFx4_ASAP7_75t_R`` and loaded every port with 5 fF. A weaker
+driver or a heavier load must be timed in the parent.
+
+Power
+-----
+
+The block has one supply pair, VDD and VSS, whose pins are the M9 straps. Sign-off takes power
+and drop at TT, at 0.7 V.
+
+- M9 carries vertical straps 1.6 um wide, each net's 25 um apart, ten of each. VSS stands at
+  x = 6.08 + 25k and VDD at x = 18.58 + 25k (centres). West of the notch they run from y = 1.071
+  to 159.039, and the four of each net in the east arm stop at y = 87.02, 1 um below the notch.
+- M8 carries horizontal straps 1.6 um wide at the same pitch, VSS at y = 6.08 + 25k (seven) and
+  VDD at y = 18.58 + 25k (six). Above the notch line they stop at x = 147.432 (VDD) and 152.64
+  (VSS), and below it they reach x = 249.84 to 253.178.
+- Below the mesh lie M5 straps and the M1 and M2 rails. M6 and M7 hold no straps, and the via
+  stacks that pass them are at most two cuts tall, to leave the tracks to the clock trunks.
+
+The drop figures assume the chip's bumps land on 16 um pads, each rail's pads 50 um apart, in
+rows that alternate between the rail's even and odd M9 straps. Sign-off feeds each rail at the M9
+points under its pads, ten points a pad 1.6 um apart along the strap, 130 for VDD and 110 for
+VSS. ``make power-sources`` writes them from the final DEF. The pad centres are:
+
+=====  =======  =======================================
+Rail   Row, y   Pad centres, x
+=====  =======  =======================================
+VDD    12.5     18.58, 68.58, 118.58, 168.58, 218.58
+VDD    62.5     43.58, 93.58, 143.58, 193.58, 243.58
+VDD    112.5    18.58, 68.58, 118.58
+VSS    37.5     31.08, 81.08, 131.08, 181.08, 231.08
+VSS    87.5     6.08, 56.08, 106.08
+VSS    137.5    31.08, 81.08, 131.08
+=====  =======  =======================================
+
+A bump map that puts the pads elsewhere needs the drop run again with its own points.
+
+The static drop of run R6 was taken on the bench's sustained workload, 13,455.792 ns of the
+functional mode at TT, which draws 39.06 mW. The specification allows 3% on each rail (21 mV).
+
+- VDD: 2.89% (20.2 mV), worst at the clock buffer of bank 1's back-pointer SRAM, (74.466, 159.03).
+- VSS: 2.23% (15.6 mV), worst at bank 2's way-0 SRAM, (208.641, 21.888).
+
+The figures run from ideal supplies at the feed points to the cell rails. The limit is divided
+between the levels of the chip, because their drops add, so the parent's drop down to our M9
+points comes on top of ours. If the chip holds each rail to 3% from the bumps down, the block's
+2.89% on VDD leaves 0.11 points for the parent's share.
+
+Clocks
+------
+
+======  ===========================  =====================  =========================
+Clock   Pin                          ``func``               ``shift``
+======  ===========================  =====================  =========================
+clk     south, x = 128.076, M5       1.176 ns (850 MHz)     10 ns (100 MHz)
+pclk    north, x = 139.308, M5       10 ns, asynchronous    idle
+======  ===========================  =====================  =========================
+
+The test clock mux (``u_clock_mux``) puts the ``pclk`` registers on ``clk`` when ``scan_mode`` is
+1. In ``func`` the parent holds ``scan_mode`` and ``scan_en`` at 0, and in ``shift`` both at 1.
+The crossings between ``clk`` and ``pclk`` are bounded by ``set_max_delay -ignore_clock_latency``
+of 1.176 ns with the hold check cut, and the written constraints keep these bounds. A parent that
+times the block flat must not declare the two clocks asynchronous groups, which would remove the
+bounds.
+
+The parent's tree sees each clock as one pin with a tree behind it. ``make clock-check`` measured
+it from the pin to every register and SRAM clock pin on nominal delays, with the 6% aging at SS,
+no OCV and a ``BUFx4_ASAP7_75t_R`` driving the pin (run R6, in ps):
+
+======  ============  ========  ==========  ========  =========  ===========  =========
+Corner  clk earliest  clk mean  clk latest  clk skew  pclk mean  pclk latest  pclk skew
+======  ============  ========  ==========  ========  =========  ===========  =========
+SS      246.2         256.5     302.0       55.8      191.4      199.9        14.8
+TT      174.8         182.7     210.3       35.5      135.5      140.5        9.9
+FF      141.4         149.0     167.8       26.3      109.4      114.0        8.7
+======  ============  ========  ==========  ========  =========  ===========  =========
+
+The latest ``clk`` sinks are the SRAM clock pins of the north row. The parent balances its tree to
+these insertion delays (the specification allows 350 ps, and 80 ps of skew), and its registers at
+our ports to the mean arrival given under Port budgets. The specification's 60 ps limit holds on
+every clock net from the pin on, so the parent must deliver ``clk`` and ``pclk`` with faster
+transitions than that. Sign-off measured 30.41 ps at worst on the register clock pins, at TT.
+
+Sign-off timed the block with a ``BUFx4_ASAP7_75t_R`` at the clock pins, as at every input. The
+Liberty and SDC views are written without port driving cells, because a driver on the clock
+port would count into every arc of the view, and the parent's own cells drive the ports there.
+The Liberty views carry the tree's delay as clock tree path tables on ``clk`` and ``pclk``, timed
+with the constraints of the view, so they differ from the nominal figures above.
+
+Resets
+------
+
+``rst_n`` (south, x = 119.484) resets the core and ``presetn`` (north, x = 140.988) the APB
+bridge. Both are active low with asynchronous assertion, and each passes through a two-flop
+synchronizer in its own domain. They have no port budget. The constraints bound each input's path
+to its synchronizer by 1.176 ns, without a hold check.
+
+- Each reset must stay low for at least three cycles of its own clock, with the clock running.
+  It takes effect at the third rising edge, and from power-up a domain's outputs are defined only
+  from that edge ("Snoop filter interface", section Clocks and resets).
+- After ``rst_n`` rises the core clears the directory for 256 cycles, and the request ports open
+  in the cycle after the clear, about 258 cycles (0.30 us) after ``rst_n`` rises ("Snoop filter
+  plan", section Reset and initialization).
+- The specification sets no order between the two releases. It defines each reset alone. An APB
+  reset alone resets only the bridge and leaves the configuration, the counters and the coherent
+  ports working. A core reset alone drops every tracked line, queued snoop, DMA registration,
+  outstanding back-invalidate and page walk, and clears ``CONTROL`` and the error counters, which
+  are in the core domain. APB accesses during it and for up to three ``pclk`` cycles after the
+  clear complete with PSLVERR and zero data ("Snoop filter interface",
+  sections Clocks and resets and Registers).
+- The link's CXL.cache layer, the device cache, the DMA engine and the translation cache must be
+  reset together with the core, and none of them alone.
+
+Scan
+----
+
+Every flop is in one of 16 chains, 10,248 flops in all, shifting from ``scan_in[n]`` to
+``scan_out[n]``. Chains 0 to 7 hold 641 flops and chains 8 to 15 hold 640. For shift the parent sets
+``scan_mode`` to 1, which clocks the ``pclk`` registers from ``clk``. It then sets ``scan_en`` to 1,
+which shifts the chains and opens every clock gate, and runs ``clk`` at 100 MHz. The 56 ``pclk``
+registers sit together in chain 15, at positions 293 to 348 from ``scan_in``, so that every scan
+port stays on ``clk`` registers. In ``func`` each ``scan_out`` shows the last register of its chain
+and carries no function.
+
+The kit's scan flop (SDFH) has only an inverting output, so data inverts at each stage. Chains 0
+to 7, of odd length, deliver the complement of the bit shifted in, and chains 8 to 15 the bit
+itself.
+
+The flow stitches the chains by location after the first global placement and writes their order to
+``build/layout/scan_chains.txt``. Each chain there has a header line with its ports and length,
+followed by its flops from ``scan_in`` to ``scan_out``, whose names escape their brackets with a
+backslash as the layout database writes them. No chain ends on a synchronizer's first stage. The DEF
+and the netlist carry the stitched connections, but the DEF has no SCANCHAINS section, so a tool
+that reorders chains finds none there.
+
+``make scan-shift`` simulates the routed netlist through 1,346 shifts of all 16 chains at 10 ns,
+checks each chain's length and polarity against the chain file, and must fail on a copy with two
+flops of chain 3 exchanged. It passed in run R6.
+
+Rules for the neighbours
+------------------------
+
+"Snoop filter interface" states the rules that the neighbouring blocks must keep. In short:
+
+- Device cache. It has each allocation accepted before it asks the host for the line, allocates
+  only a line that it does not hold, and evicts every line that it drops before it allocates the
+  line again ("Snoop filter interface", section Allocation and eviction). It stops hitting on a
+  line when it accepts that line's back-invalidate, acknowledges within a bounded time without
+  waiting on the block, and never installs a fill that a back-invalidate cancelled (section
+  Back-invalidates). It evicts no line while a DMA of that line is requested or registered
+  (section DMA registration), and allocates under a translation index only while that entry
+  holds the line's page (section Page invalidation).
+- Translation cache. It sends ``ats_inv`` before it replaces or drops an entry and reuses the
+  entry only after ``ats_cpl``, and a host invalidation of a page becomes one ``ats_inv`` for
+  each entry that holds the page (section Page invalidation).
+- DMA engine. It registers each line before it reads or writes it in the device cache, only a
+  line that the device cache holds, with a free id below ``CQ_DEPTH``. A DMA finishes without
+  waiting on the host link, and its ``dma_done`` never waits on a later ``dma_req``. If the
+  device cache accepts a back-invalidate of the line while the request waits or the id is
+  registered, the engine sends ``dma_done`` at once, moves no data under the id and reads the
+  line over the link (section DMA registration).
+- Host link. The host holds a device read of a line while its own snoop of that line is open
+  (section Host snoop).
+
+Hand-off views
+--------------
+
+=============  ==================================  =================================================
+View           Files                               Made by
+=============  ==================================  =================================================
+GDS            ``snoop_filter.gds``                KLayout's merge of the final DEF with the kit's
+                                                   cell layouts, with the SRAMs as black boxes,
+                                                   since the kit has no layout of them
+abstract LEF   ``views/snoop_filter.lef``          the router's abstract writer, in the SS session
+                                                   of the functional mode, with its
+                                                   obstructions cut back from the notch and
+                                                   those that repeat a pin dropped
+Liberty        ``views/snoop_filter_SS.lib``,      one router session for each corner, in the
+               ``_TT.lib``, ``_FF.lib``            functional mode on the final SPEF, without port
+                                                   driving cells
+SDC            ``views/snoop_filter_func.sdc``,    one session for each mode at SS, with the port
+               ``_shift.sdc``                      budgets resolved against this layout's clock
+                                                   arrival (the reference pins above)
+netlist        ``snoop_filter.v``                  the routed netlist
+SPEF           ``snoop_filter.spef``               OpenROAD's extraction of the final DEF, as
+                                                   sign-off's
+=============  ==================================  =================================================
+
+The written constraints carry their mode's clocks, uncertainties, case analysis, exceptions, SS
+derates, transition limits, port loads and port budgets. ``make views`` builds all six kinds under
+``build/layout/views``, and ``make update-views`` copies the LEF, Liberty and SDC into ``views/``,
+where they are kept. The sign-off configuration compares the kept views with the built ones, and
+run R6 came before that comparison was listed.
+
+``make handoff`` collects the views into ``build/handoff`` together with a whole sign-off run's
+summary, its timing reports (setup at SS, hold at SS and FF, each mode), its drop reports of both
+rails, the trunk audit and the record of the applied derate and limits, and writes the SHA-256 of
+every file to ``MANIFEST.sha256``. It refuses a run that did not pass, or that signed off another
+GDS. The package built from run R6 holds views identical to those in ``views/``.
+
+The Liberty's cell area (16,935.451 um2) is not the outline. Take the outline from the LEF or
+the DEF.
+
+Margins and estimates
+---------------------
+
+- Setup: +147.1 ps at worst, in the functional mode at SS (the device pipe's stall bit).
+- Hold: +15.7 ps at worst, at FF in both modes (a write-buffer word into bank 3's back-pointer
+  SRAM), and +34.9 ps at SS. We hold 10 ps as the least that survives a parent's flat timing,
+  which reads hold 4 to 6 ps worse than the block alone, and the repairs aim at 15 ps ("Snoop
+  filter plan", section Timing repair).
+- The SRAMs have only the kit's typical timing view, derated 10% both ways and at SS also by the
+  aging (late 1.166). Every path through an SRAM is an estimate, the worst hold above among them.
+- The macros count their specified power, 1.2 mW for each 256x34 and 2.0 mW for each 256x64, with
+  the views' placeholder clock energy removed. The power and drop figures are estimates for that
+  reason.
+- Sign-off's DRC drew 89 of the die's 442 windows of 10 um in run R6. Over R6 and seven further
+  seeds, 5 of the 9 windows that hold ATS pins were never drawn, so DRC at the notch pins is
+  unchecked. LVS traces the GDS's metal and vias to the cells' pins, with the SRAMs as black
+  boxes.
