@@ -5,7 +5,7 @@ The snoop filter is placed in the SmartNIC as one hard block, ``snoop_filter``, 
 ASAP7 with 56,858 standard cells and 20 SRAM macros. It runs at 850 MHz and is built for the
 long-life grade. The link's CXL.cache layer lies to its west, the device cache and the DMA engine
 to its south, and the translation cache fills a notch cut from its northeast corner. Measured
-figures below are those of run R6, the routed layout that passed sign-off. What is seen at the
+figures below are those of run R7, the release 1.0, whose layout passed sign-off. What is seen at the
 ports and registers is specified in "Snoop filter interface", and the floorplan and clocking are
 derived in "Snoop filter plan".
 
@@ -190,7 +190,7 @@ VSS    137.5    31.08, 81.08, 131.08
 
 A bump map that puts the pads elsewhere needs the drop run again with its own points.
 
-The static drop of run R6 was taken on the bench's sustained workload, 13,455.792 ns of the
+The static drop of run R7 was taken on the bench's sustained workload, 13,455.792 ns of the
 functional mode at TT, which draws 39.06 mW. The specification allows 3% on each rail (21 mV).
 
 - VDD: 2.89% (20.2 mV), worst at the clock buffer of bank 1's back-pointer SRAM, (74.466, 159.03).
@@ -220,7 +220,7 @@ bounds.
 
 The parent's tree sees each clock as one pin with a tree behind it. ``make clock-check`` measured
 it from the pin to every register and SRAM clock pin on nominal delays, with the 6% aging at SS,
-no OCV and a ``BUFx4_ASAP7_75t_R`` driving the pin (run R6, in ps):
+no OCV and a ``BUFx4_ASAP7_75t_R`` driving the pin (run R7, in ps):
 
 ======  ============  ========  ==========  ========  =========  ===========  =========
 Corner  clk earliest  clk mean  clk latest  clk skew  pclk mean  pclk latest  pclk skew
@@ -290,7 +290,7 @@ that reorders chains finds none there.
 
 ``make scan-shift`` simulates the routed netlist through 1,346 shifts of all 16 chains at 10 ns,
 checks each chain's length and polarity against the chain file, and must fail on a copy with two
-flops of chain 3 exchanged. It passed in run R6.
+flops of chain 3 exchanged. It passed in run R7.
 
 Rules for the neighbours
 ------------------------
@@ -345,13 +345,13 @@ The written constraints carry their mode's clocks, uncertainties, case analysis,
 derates, transition limits, port loads and port budgets. ``make views`` builds all six kinds under
 ``build/layout/views``, and ``make update-views`` copies the LEF, Liberty and SDC into ``views/``,
 where they are kept. The sign-off configuration compares the kept views with the built ones, and
-run R6 came before that comparison was listed.
+in run R7 all six were equal.
 
 ``make handoff`` collects the views into ``build/handoff`` together with a whole sign-off run's
 summary, its timing reports (setup at SS, hold at SS and FF, each mode), its drop reports of both
 rails, the trunk audit and the record of the applied derate and limits, and writes the SHA-256 of
 every file to ``MANIFEST.sha256``. It refuses a run that did not pass, or that signed off another
-GDS. The package built from run R6 holds views identical to those in ``views/``.
+GDS. Run R7 built the package from its release run.
 
 The Liberty's cell area (16,935.451 um2) is not the outline. Take the outline from the LEF or
 the DEF.
@@ -369,7 +369,7 @@ Margins and estimates
 - The macros count their specified power, 1.2 mW for each 256x34 and 2.0 mW for each 256x64, with
   the views' placeholder clock energy removed. The power and drop figures are estimates for that
   reason.
-- Sign-off's DRC drew 89 of the die's 442 windows of 10 um in run R6. Over R6 and seven further
-  seeds, 5 of the 9 windows that hold ATS pins were never drawn, so DRC at the notch pins is
-  unchecked. LVS traces the GDS's metal and vias to the cells' pins, with the SRAMs as black
+- Sign-off's DRC draws 89 of the die's 442 windows of 10 um in a run. Over run R6 and seven
+  further seeds, 5 of the 9 windows that hold ATS pins were never drawn, so DRC at the notch pins
+  is unchecked. LVS traces the GDS's metal and vias to the cells' pins, with the SRAMs as black
   boxes.

@@ -131,6 +131,17 @@ is sign-off's, on the GDS.
      - 8,336
      - 52.9%
      - 56,858
+   * - R7
+     - 254e53c
+     - release 1.0: whole sign-off and release run from a clean checkout, both SIGNOFF PASS
+     - +147.1
+     - 0
+     - +15.7
+     - 0
+     - 0
+     - 8,336
+     - 52.9%
+     - 56,858
 
 The records of the runs are in this folder, one file each, with excerpts of the last sign-off
 run's reports in signoff_excerpts.rst, its worst paths in worst_paths.rst and the DRC windows
