@@ -5,6 +5,12 @@
 # Extra options of the tree builder: the skew aim of the tree, in ps.
 set clock_tree_tool_options {-max_skew 40}
 
+# Extra options of every hold repair: only the ends that miss the hold aim are mended, and ends
+# that meet it get no further padding. With padding, the routed design's repair at FF put 1,451
+# buffers on 108 ends that lay between 11 and 15 ps, and the host link's inputs lost 29 ps of setup
+# at SS, which that session does not load.
+set hold_repair_tool_options {-hold_missed_only}
+
 # A layer range for each net, which the global and detailed routers and the repairs keep to.
 proc route_nets_on_layers {nets layers} {
   set_net_routing -layers $layers $nets
@@ -18,6 +24,7 @@ proc repair_on_extracted_wires {rules setup_margin hold_margin route_options} {
     -extract_args [list -ext_model_file $rules -exact] \
     -setup_margin $setup_margin \
     -hold_margin $hold_margin \
+    -hold_args $::hold_repair_tool_options \
     -route_args $route_options
 }
 
