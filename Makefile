@@ -26,7 +26,7 @@ FORCE:
 # CONTINUOUS INTEGRATION
 # Every step runs, and the summary line counts the steps that passed and failed.
 SIGNOFF_CONFIG := signoff/snoop_filter.toml
-CI_STEPS := ci-tools ci-function ci-sim ci-grade ci-place ci-equivalence ci-early ci-floorplan
+CI_STEPS := ci-tools ci-function ci-function-1g ci-sim ci-grade ci-place ci-equivalence ci-early ci-floorplan
 
 .PHONY: ci $(CI_STEPS)
 ci:
@@ -44,6 +44,11 @@ ci-tools: check-tools
 ci-function: kit place
 	signoff run $(SIGNOFF_CONFIG) -D layout_def=$(BUILD)/layout/3_place.def \
 	  --only lock,design,bench,coverage,mutants,placement,goals --out $(BUILD)/signoff/function -j 8
+
+# The 1.0 GHz grade's own configuration: its limits, its design file (the bench at 1.0 ns) and goals.
+ci-function-1g: kit place
+	signoff run $(SIGNOFF_CONFIG_1G) -D layout_def=$(BUILD)/layout/3_place.def \
+	  --only design,bench,placement,goals --out $(BUILD)/signoff/function_1g -j 8
 
 ci-sim: bench-sim
 
@@ -67,24 +72,31 @@ power-sources: $(BUILD)/layout/final.def
 	python3 scripts/bump_sources.py $< signoff/power_sources.toml
 
 # RUN RECORDS
-# runs/worst_paths.rst is generated from a whole sign-off run's timing reports (SIGNOFF_RUN, the last
-# whole run unless named) and the flow's report of the functional mode at SS. drc-windows lists the
-# DRC windows that the whole run and every further seed's run under build/signoff/drc_seed* drew.
+# runs/worst_paths.rst (850 MHz) and runs/worst_paths_1g.rst (1.0 GHz) are generated from a whole
+# sign-off run's timing reports of each grade (SIGNOFF_RUN and SIGNOFF_RUN_1G, the last whole runs
+# unless named) and the flow's report of the functional mode at SS at that grade. drc-windows lists
+# the DRC windows that the whole run and every further seed's run under build/signoff/drc_seed* drew.
 SIGNOFF_RUN ?= $(BUILD)/signoff/full
+SIGNOFF_RUN_1G ?= $(BUILD)/signoff/full_1g
 .PHONY: path-excerpts drc-windows
 path-excerpts: $(BUILD)/layout/flow_timing.txt
-	python3 scripts/path_excerpts.py $(SIGNOFF_RUN)/timing $(BUILD)/layout/timing_SS_func.rpt runs/worst_paths.rst
+	python3 scripts/path_excerpts.py $(SIGNOFF_RUN)/timing $(BUILD)/layout/timing_850_SS_func.rpt runs/worst_paths.rst
+	python3 scripts/path_excerpts.py $(SIGNOFF_RUN_1G)/timing $(BUILD)/layout/timing_1000_SS_func.rpt runs/worst_paths_1g.rst
 
 drc-windows:
 	$(or $(PYTHON_EXE),python3) scripts/drc_windows.py $(BUILD)/layout/final.gds $(SIGNOFF_RUN) $(wildcard $(BUILD)/signoff/drc_seed*)
 
 # SIGN-OFF
-# The whole sign-off run on the routed design, then the project's own checks of what sign-off does not
-# measure. Every step runs, and the target fails if any step fails.
-SIGNOFF_STEPS := signoff-run scan-shift reset-check clock-check trunk-audit vt-share utilization hold-derate
+# One layout is signed off at two speed grades of the core clock, each by a configuration of its
+# own: 850 MHz (the specification's limits) and 1.0 GHz. The whole sign-off run of each grade on
+# the routed design, then the project's own checks of what sign-off does not measure. Every step
+# runs, and the target fails if any step fails. The two sign-off runs go side by side.
+SIGNOFF_CONFIG_1G := signoff/snoop_filter_1g.toml
+SIGNOFF_STEPS := signoff-runs scan-shift reset-check clock-check trunk-audit vt-share utilization hold-derate
 FINAL_NETLIST := $(BUILD)/layout/final.v
+SIGNOFF_THREADS ?= 4
 
-.PHONY: signoff signoff-run
+.PHONY: signoff signoff-runs signoff-850 signoff-1g
 signoff: views
 	@passed=0; failed=0; \
 	for step in $(SIGNOFF_STEPS); do \
@@ -95,26 +107,44 @@ signoff: views
 	echo "$$passed passed, $$failed failed"; \
 	test $$failed -eq 0
 
-signoff-run: views
-	signoff run $(SIGNOFF_CONFIG) --out $(BUILD)/signoff/full -j 8
+signoff-runs: views
+	@$(MAKE) --no-print-directory -j 2 signoff-850 signoff-1g
+
+signoff-850: views
+	signoff run $(SIGNOFF_CONFIG) --out $(BUILD)/signoff/full -j $(SIGNOFF_THREADS) > $(BUILD)/signoff-850.log 2>&1; \
+	  status=$$?; tail -n 3 $(BUILD)/signoff-850.log; exit $$status
+
+signoff-1g: views
+	signoff run $(SIGNOFF_CONFIG_1G) --out $(BUILD)/signoff/full_1g -j $(SIGNOFF_THREADS) > $(BUILD)/signoff-1g.log 2>&1; \
+	  status=$$?; tail -n 3 $(BUILD)/signoff-1g.log; exit $$status
 
 # HAND-OFF PACKAGE
-# build/handoff holds the views, the grade-derated timing and IR reports of a whole sign-off run
-# that passed on this GDS, the trunk audit, and the grade and limits record, with the SHA-256 of
-# each file in MANIFEST.sha256. SIGNOFF_RUN names another run's folder, such as a release run's.
+# build/handoff holds the layout's views, each signed-off grade's Liberty, constraints, and
+# grade-derated timing and IR reports from a whole sign-off run that passed on this GDS, the trunk
+# audit, and the grade and limits record, with the SHA-256 of each file in MANIFEST.sha256.
+# HANDOFF_RUNS names the runs, as GRADE=FOLDER, such as the release runs.
 HANDOFF_DIR := $(BUILD)/handoff
 HANDOFF_RECORD := signoff/grade_record.txt doc/limits.rst
+HANDOFF_RUNS ?= 850=$(BUILD)/signoff/full 1000=$(BUILD)/signoff/full_1g
 
 .PHONY: handoff
 handoff: views trunk-audit
-	$(CHECKS_PYTHON) scripts/handoff.py --views $(LAYOUT_DIR)/views --signoff $(SIGNOFF_RUN) \
+	$(CHECKS_PYTHON) scripts/handoff.py --views $(LAYOUT_DIR)/views --signoff $(HANDOFF_RUNS) \
 	  --checks $(CHECKS_DIR) --record $(HANDOFF_RECORD) --out $(HANDOFF_DIR)
 
 # RELEASE
-# After make signoff: the release run of sign-off, in a folder of its own, and the hand-off package
-# with that run's reports.
-RELEASE_RUN := $(BUILD)/signoff/release
-.PHONY: release
+# After make signoff: the release run of sign-off for each grade, each in a folder of its own, side
+# by side, and the hand-off package with those runs' reports.
+RELEASE_RUNS := 850=$(BUILD)/signoff/release 1000=$(BUILD)/signoff/release_1g
+.PHONY: release release-850 release-1g
 release: views
-	signoff run $(SIGNOFF_CONFIG) --release --out $(RELEASE_RUN) -j 8
-	$(MAKE) --no-print-directory handoff SIGNOFF_RUN=$(RELEASE_RUN)
+	@$(MAKE) --no-print-directory -j 2 release-850 release-1g
+	$(MAKE) --no-print-directory handoff HANDOFF_RUNS="$(RELEASE_RUNS)"
+
+release-850: views
+	signoff run $(SIGNOFF_CONFIG) --release --out $(BUILD)/signoff/release -j $(SIGNOFF_THREADS) > $(BUILD)/release-850.log 2>&1; \
+	  status=$$?; tail -n 3 $(BUILD)/release-850.log; exit $$status
+
+release-1g: views
+	signoff run $(SIGNOFF_CONFIG_1G) --release --out $(BUILD)/signoff/release_1g -j $(SIGNOFF_THREADS) > $(BUILD)/release-1g.log 2>&1; \
+	  status=$$?; tail -n 3 $(BUILD)/release-1g.log; exit $$status

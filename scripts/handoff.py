@@ -21,43 +21,59 @@ def fail(message):
 
 parser = argparse.ArgumentParser()
 parser.add_argument("--views", type=Path, required=True)
-parser.add_argument("--signoff", type=Path, required=True)
+parser.add_argument("--signoff", nargs="+", required=True, metavar="GRADE=RUN",
+                    help="a speed grade (1000 or 850) and the folder of a sign-off run of it")
 parser.add_argument("--checks", type=Path, required=True)
 parser.add_argument("--record", type=Path, nargs="+", required=True)
 parser.add_argument("--out", type=Path, required=True)
 args = parser.parse_args()
 
-# SIGN-OFF RUN
-# The reports go out only from a run that passed on the GDS of this package.
-report_path = args.signoff / "report.json"
-if not report_path.is_file():
-    fail(f"{report_path} is missing: run make signoff first")
-report = json.loads(report_path.read_text())
-if report.get("verdict") != "PASS":
-    fail(f"{report_path} has the verdict {report.get('verdict')}, not PASS")
+GRADES = ("1000", "850")
+runs = {}
+for entry in args.signoff:
+    grade, _, folder = entry.partition("=")
+    if grade not in GRADES or not folder or grade in runs:
+        fail(f"--signoff {entry}: give each grade ({', '.join(GRADES)}) at most once, as GRADE=RUN")
+    runs[grade] = Path(folder)
+
+# SIGN-OFF RUNS
+# The reports go out only from runs that passed on the GDS of this package.
 gds = args.views / "snoop_filter.gds"
-signed_gds = [digest for name, digest in report.get("inputs", {}).items() if name.endswith("/final.gds")]
-if len(signed_gds) != 1:
-    fail(f"{report_path} names no single final GDS among its inputs")
-if not gds.is_file() or sha256(gds) != signed_gds[0]:
-    fail(f"{gds} is not the GDS that {report_path} signed off")
+if not gds.is_file():
+    fail(f"{gds} is missing: run make views first")
+gds_digest = sha256(gds)
+for grade, run in runs.items():
+    report_path = run / "report.json"
+    if not report_path.is_file():
+        fail(f"{report_path} is missing: run the sign-off of grade {grade} first")
+    report = json.loads(report_path.read_text())
+    if report.get("verdict") != "PASS":
+        fail(f"{report_path} has the verdict {report.get('verdict')}, not PASS")
+    signed_gds = [digest for name, digest in report.get("inputs", {}).items() if name.endswith("/final.gds")]
+    if len(signed_gds) != 1:
+        fail(f"{report_path} names no single final GDS among its inputs")
+    if signed_gds[0] != gds_digest:
+        fail(f"{gds} is not the GDS that {report_path} signed off")
 
 # CONTENTS
+# The layout's files once, and each signed-off grade's views and reports in a folder of its own.
 files = {
     "gds/snoop_filter.gds": gds,
     "lef/snoop_filter.lef": args.views / "snoop_filter.lef",
     "netlist/snoop_filter.v": args.views / "snoop_filter.v",
     "spef/snoop_filter.spef": args.views / "snoop_filter.spef",
-    "reports/signoff_report.json": report_path,
 }
-for corner in ("SS", "TT", "FF"):
-    files[f"lib/snoop_filter_{corner}.lib"] = args.views / f"snoop_filter_{corner}.lib"
-for mode in ("func", "shift"):
-    files[f"sdc/snoop_filter_{mode}.sdc"] = args.views / f"snoop_filter_{mode}.sdc"
-    for corner, check in (("SS", "setup"), ("SS", "hold"), ("FF", "hold")):
-        files[f"reports/timing/{mode}_{corner}_{check}.rpt"] = args.signoff / "timing" / mode / corner / f"{check}.rpt"
-for rail in ("VDD", "VSS"):
-    files[f"reports/ir/{rail}.rpt"] = args.signoff / "ir" / f"{rail}.log"
+for grade, run in runs.items():
+    top = f"grade_{grade}"
+    files[f"{top}/reports/signoff_report.json"] = run / "report.json"
+    for corner in ("SS", "TT", "FF"):
+        files[f"{top}/lib/snoop_filter_{grade}_{corner}.lib"] = args.views / f"snoop_filter_{grade}_{corner}.lib"
+    for mode in ("func", "shift"):
+        files[f"{top}/sdc/snoop_filter_{grade}_{mode}.sdc"] = args.views / f"snoop_filter_{grade}_{mode}.sdc"
+        for corner, check in (("SS", "setup"), ("SS", "hold"), ("FF", "hold")):
+            files[f"{top}/reports/timing/{mode}_{corner}_{check}.rpt"] = run / "timing" / mode / corner / f"{check}.rpt"
+    for rail in ("VDD", "VSS"):
+        files[f"{top}/reports/ir/{rail}.rpt"] = run / "ir" / f"{rail}.log"
 files["reports/trunk_audit.txt"] = args.checks / "trunk-audit.txt"
 for record in args.record:
     files[f"record/{record.name}"] = record
@@ -67,9 +83,10 @@ for name, source in files.items():
         fail(f"{source} is missing or empty (for {name})")
 
 # REPORT CONTENT
-for rail in ("VDD", "VSS"):
-    if "Percentage drop" not in files[f"reports/ir/{rail}.rpt"].read_text():
-        fail(f"the IR report of {rail} has no drop figure")
+for grade in runs:
+    for rail in ("VDD", "VSS"):
+        if "Percentage drop" not in files[f"grade_{grade}/reports/ir/{rail}.rpt"].read_text():
+            fail(f"the IR report of {rail} at grade {grade} has no drop figure")
 if files["reports/trunk_audit.txt"].read_text().splitlines()[0] != "trunk-audit: PASS":
     fail("the trunk audit did not pass")
 
@@ -83,4 +100,4 @@ for name in sorted(files):
     shutil.copyfile(files[name], target)
     manifest.append(f"{sha256(target)}  {name}\n")
 (args.out / "MANIFEST.sha256").write_text("".join(manifest))
-print(f"handoff: {len(manifest)} files in {args.out}, listed in MANIFEST.sha256")
+print(f"handoff: {len(manifest)} files in {args.out} for grade {' and '.join(sorted(runs))}, listed in MANIFEST.sha256")

@@ -15,9 +15,11 @@ gds = "build/layout/final.gds"
 [[mode]]
 name = "func"
 sdc = ["flow/constraints/snoop_filter.sdc"]
+vars = { SPEED_GRADE = "850" }
 [[mode]]
 name = "shift"
 sdc = ["flow/constraints/snoop_filter.sdc"]
+vars = { SPEED_GRADE = "850" }
 
 # CORNERS
 # Run-time copies of the kit with the grade's transition limits; the aging derate is in the SDC.
@@ -91,13 +93,14 @@ names = [
 reason = "only CONTROL bits 0 and 1 are writable, so write-data bits 2 to 31 are not stored"
 
 # HAND-OFF VIEWS
-# The committed LEF, Liberty and constraints of each mode must equal the ones built from this layout.
+# The committed LEF, and this grade's Liberty of each corner and constraints of each mode, must
+# equal the ones built from this layout.
 [[rebuilt]]
 committed = "views/*.lef"
 built = "build/layout/views/*.lef"
 [[rebuilt]]
-committed = "views/*.lib"
-built = "build/layout/views/*.lib"
+committed = "views/snoop_filter_850_*.lib"
+built = "build/layout/views/snoop_filter_850_*.lib"
 [[rebuilt]]
-committed = "views/*.sdc"
-built = "build/layout/views/*.sdc"
+committed = "views/snoop_filter_850_*.sdc"
+built = "build/layout/views/snoop_filter_850_*.sdc"

@@ -18,10 +18,28 @@ if {$mode ni {func shift}} {
   error "snoop_filter.sdc: unknown mode $mode"
 }
 
+# SPEED GRADE
+# One layout is signed off at two speed grades of the core clock: 1000 (1.0 GHz, 1000 ps) and 850
+# (850 MHz, 1176 ps). Each sign-off configuration names its grade (SPEED_GRADE, a variable of each
+# mode); synthesis, the flow and the views take the faster grade, at which the layout is closed,
+# unless SPEED_GRADE is set.
+set speed_grade 1000
+if {[info exists ::SPEED_GRADE]} {
+  set speed_grade $::SPEED_GRADE
+} elseif {[info exists ::env(SPEED_GRADE)]} {
+  set speed_grade $::env(SPEED_GRADE)
+}
+if {$speed_grade ni {1000 850}} {
+  error "snoop_filter.sdc: unknown speed grade $speed_grade"
+}
+set func_period [dict get {1000 1000 850 1176} $speed_grade]
+# Crossings and asynchronous inputs are bounded to one functional core period, in both modes.
+set crossing_bound $func_period
+
 source /opt/signoff/sdc.tcl
 
 # CLOCKS
-set core_period [dict get {func 1176 shift 10000} $mode]
+set core_period [dict get [list func $func_period shift 10000] $mode]
 create_clock -name clk -period $core_period [get_ports clk]
 if {$mode eq "func"} {
   create_clock -name pclk -period 10000 [get_ports pclk]
@@ -103,7 +121,7 @@ foreach {names outside budget} $budgets {
 # RESET INPUTS
 # Each reset input is asynchronous and reaches only its two-flop synchronizer, so it is bounded to
 # one core period in both modes, without a hold check.
-set_max_delay 1176 -ignore_clock_latency -from [get_ports {rst_n presetn}]
+set_max_delay $crossing_bound -ignore_clock_latency -from [get_ports {rst_n presetn}]
 # The reset inputs are asynchronous, so they have no hold check.
 set_false_path -hold -from [get_ports {rst_n presetn}]
 
@@ -113,26 +131,26 @@ if {$mode eq "func"} {
   set into_apb [get_pins -hierarchical {*u_acknowledge_sync.stage_first*/D *u_ready_sync.stage_first*/D}]
   # The APB request enters the core through a two-flop synchronizer, so the path to its first stage
   # is bounded to one core period and has no hold check. Its own reset keeps both checks.
-  set_max_delay 1176 -ignore_clock_latency -from [get_clocks pclk] -to $into_core
+  set_max_delay $crossing_bound -ignore_clock_latency -from [get_clocks pclk] -to $into_core
   # Asynchronous capture has no hold check.
   set_false_path -hold -from [get_clocks pclk] -to $into_core
   # The acknowledge and the core-ready status enter the APB bridge through two-flop synchronizers,
   # bounded and cut for hold in the same way.
-  set_max_delay 1176 -ignore_clock_latency -from [get_clocks clk] -to $into_apb
+  set_max_delay $crossing_bound -ignore_clock_latency -from [get_clocks clk] -to $into_apb
   # Asynchronous capture has no hold check.
   set_false_path -hold -from [get_clocks clk] -to $into_apb
 
   set request_payload [get_cells -hierarchical {*.cfg_write* *.cfg_address*}]
   # The bridge holds the access's direction, address and write data from before it raises the request
   # until the acknowledge has come and gone, and the core reads them only behind its synchronized request.
-  set_max_delay 1176 -ignore_clock_latency -from $request_payload -to [get_clocks clk]
+  set_max_delay $crossing_bound -ignore_clock_latency -from $request_payload -to [get_clocks clk]
   # Held data has no hold check at its asynchronous capture.
   set_false_path -hold -from $request_payload -to [get_clocks clk]
 
   set read_payload [get_cells -hierarchical {*.cfg_read_data* *.cfg_error*}]
   # The core loads its read data and error before it raises the acknowledge, and the bridge samples
   # them only behind the synchronized acknowledge.
-  set_max_delay 1176 -ignore_clock_latency -from $read_payload -to [get_clocks pclk]
+  set_max_delay $crossing_bound -ignore_clock_latency -from $read_payload -to [get_clocks pclk]
   # Held data has no hold check at its asynchronous capture.
   set_false_path -hold -from $read_payload -to [get_clocks pclk]
 
@@ -179,12 +197,12 @@ if {$mode eq "func"} {
     set frontier $next
   }
   if {[llength $pclk_scan_inputs] > 0} {
-    set_max_delay 1176 -ignore_clock_latency -from [get_clocks clk] -to $pclk_scan_inputs
+    set_max_delay $crossing_bound -ignore_clock_latency -from [get_clocks clk] -to $pclk_scan_inputs
     # Asynchronous capture has no hold check.
     set_false_path -hold -from [get_clocks clk] -to $pclk_scan_inputs
   }
   if {[llength $linked_scan_inputs] > 0} {
-    set_max_delay 1176 -ignore_clock_latency -from [get_clocks pclk] -to $linked_scan_inputs
+    set_max_delay $crossing_bound -ignore_clock_latency -from [get_clocks pclk] -to $linked_scan_inputs
     # Asynchronous capture has no hold check.
     set_false_path -hold -from [get_clocks pclk] -to $linked_scan_inputs
   }

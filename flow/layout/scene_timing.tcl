@@ -9,8 +9,10 @@ set_propagated_clock [all_clocks]
 with_output_to_variable limits {
   report_check_types -max_slew -max_capacitance -violators
 }
-set report [open $build_dir/timing_$::env(LAYOUT_SCENE).rpt w]
-puts $report [format "scene %s setup %.1f ps hold %.1f ps, %d slew or capacitance violations" $::env(LAYOUT_SCENE) \
+# The speed grade is the constraints' (SPEED_GRADE, the faster grade unless set).
+set grade [expr {[info exists ::env(SPEED_GRADE)] ? $::env(SPEED_GRADE) : 1000}]
+set report [open $build_dir/timing_${grade}_$::env(LAYOUT_SCENE).rpt w]
+puts $report [format "grade %s scene %s setup %.1f ps hold %.1f ps, %d slew or capacitance violations" $grade $::env(LAYOUT_SCENE) \
   [worst_slack -max] [worst_slack -min] [regexp -all {VIOLATED} $limits]]
 with_output_to_variable paths {
   report_checks -path_delay max -group_path_count 3 -format full_clock_expanded -fields {slew cap fanout}
