@@ -38,6 +38,11 @@ foreach corner $flow_corners {
   }
 }
 
+# CELLS THAT THE REPAIRS MAY NOT USE
+# The list holds in every session that repairs, as in synthesis, placement and the tree: without it
+# the repairs after the tree took the weak xp cells, the hold buffers among them.
+set_dont_use $dont_use_cells
+
 # PHYSICAL VIEWS
 read_lef $tech_lef
 foreach lef [concat $cell_lefs $macro_lefs] {

@@ -46,12 +46,11 @@ clock_tree_synthesis \
   {*}$clock_tree_tool_options
 
 # SRAMS ON THE REGISTER TREE
-# Each SRAM gets a clock buffer of its own beside its clock pin, fed from the same net as the
-# nearest last-level cell of the free tree: a leaf buffer that drives registers, or a clock gate.
-# The registers beside the SRAMs are mostly gated, and the nearest free leaf buffer can lie 50 um
-# away, whose wire made the SRAMs the latest sinks of the tree. A lightly loaded buffer is faster
-# than a leaf buffer or gate with its registers, so the SRAMs come a little before the registers,
-# which eases the SRAMs' hold and speeds the read into the tag compare.
+# Each SRAM gets a clock buffer of its own, fed from the same net as the nearest last-level cell of
+# the free tree: a leaf buffer that drives registers, or a clock gate. The registers beside the
+# SRAMs are mostly gated, and the nearest free leaf buffer can lie 50 um away or more. A lightly
+# loaded buffer is faster than a leaf buffer or gate with its registers, so the SRAMs come a little
+# before the registers, which eases the SRAMs' hold and speeds the read into the tag compare.
 proc last_level_cells {port_name} {
   set block [ord::get_db_block]
   set cells {}
@@ -117,8 +116,11 @@ foreach pin $sram_clock_pins {
   [$buffer findITerm A] connect $feed_net
   [$buffer findITerm Y] connect $net
   $pin connect $net
-  set side [expr {[[$pin getInst] getOrient] eq "MY" ? 1 : -1}]
-  $buffer setLocation [expr {$pin_x + $side * 2000}] $pin_y
+  # The buffer stands halfway between the feed cell and the SRAM's clock pin, so that neither its
+  # input wire nor its output wire is long. Beside the pin, its input wire reached 60 to 75 um from
+  # the nearest feed, and the clock slew at its input passed the 60 ps limit at SS.
+  lassign [$nearest getLocation] feed_x feed_y
+  $buffer setLocation [expr {($pin_x + $feed_x) / 2}] [expr {($pin_y + $feed_y) / 2}]
   $buffer setPlacementStatus PLACED
   puts "clock tree: $name/clk fed from [$feed_net getName], beside [$nearest getName], [format %.1f [expr {$best_distance / 1000.0}]] um away"
 }

@@ -17,6 +17,15 @@ global_placement -incremental -timing_driven -density $place_density
 # Every port gets a buffer of its own beside its pin, so that the parent's wire loads no logic.
 buffer_ports
 
+# The reset inputs reach only their synchronizers and are timed by a bound alone, so the repairs
+# after the tree took presetn's buffer out. Their buffers stay as placed.
+foreach port {rst_n presetn} {
+  set net [[[ord::get_db_block] findBTerm $port] getNet]
+  foreach iterm [$net getITerms] {
+    [$iterm getInst] setDoNotTouch 1
+  }
+}
+
 # DESIGN RULES AND LEGAL PLACES
 # Design repair also builds the buffer tree of the scan enable.
 estimate_parasitics -placement

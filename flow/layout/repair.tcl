@@ -7,7 +7,7 @@ source $layout_dir/fast_slew.tcl
 if {$scene_corner eq "SS" && $scene_mode eq "func"} {
   repair_timing -setup -setup_margin $setup_margin
 }
-repair_timing -hold -hold_margin $hold_margin
+repair_timing -hold -hold_margin $hold_margin {*}$hold_repair_tool_options
 detailed_placement
 estimate_parasitics -placement
 check_placement

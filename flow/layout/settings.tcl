@@ -70,10 +70,13 @@ set macro_rows {
 
 # TIMING REPAIR
 # Slack to aim for, in ps. Sign-off must see 10 ps of hold in every mode and corner, and a parent's
-# flat timing reads hold a few picoseconds worse than the block alone. The setup aim keeps the
-# routed design above the 52 ps of setup slack that the first signed-off layout had.
+# flat timing reads hold a few picoseconds worse than the block alone, so the routed block keeps
+# 15 ps. The hold repairs mend only the ends that miss the aim and pad no others, so the ends lie
+# at the aim as the router extracts them; OpenROAD's final extraction read them 2.2 ps lower at FF,
+# and the aim is 18 ps. The setup aim keeps the routed design above the 52 ps of setup slack that
+# the first signed-off layout had at 850 MHz, now at 1.0 GHz.
 set setup_margin 60
-set hold_margin 15
+set hold_margin 18
 
 # Data slew limit of the repairs at FF, in ps. A net's slew at FF is about 0.48 of its slew at SS
 # (the scan enable's worst pin: 152 ps at FF, 316 ps at SS), so 70 ps at FF keeps a net that a
@@ -108,7 +111,11 @@ set rail_width 0.018
 set rail_pitch 0.54
 set m5_strap {width 0.12 spacing 0.072 pitch 5.4 offset 0.3}
 set m5_macro_strap {width 0.12 spacing 0.072 pitch 2.88 offset 1.0}
-set m8_strap {width 1.6 spacing 10.9 pitch 25.0 offset 5.0}
+# The M8 straps stand in pairs, VSS and VDD 3 um apart, every 12.6 um from y = 3 um to y = 157.2 um
+# (2.9 um below the north edge), so that each rail has a strap along both edges and none lies more
+# than 12.6 um from a point. With one strap of each net every 25 um, the north edge lay 16 um beyond
+# the last VDD strap, the M5 straps carried the current that far, and the drop peaked there.
+set m8_strap {width 1.6 spacing 1.4 pitch 12.6 offset 1.92}
 set m9_strap {width 1.6 spacing 10.9 pitch 25.0 offset 5.0}
 set stack_cut_pitch 0.078
 set top_cut_pitch 0.114
