@@ -5,8 +5,10 @@ The plan was read against the requirements in separate readings, each looking fo
 failure: ordinary operation, limits, errors and mode changes, and the budgets. Each reading
 worked concrete cases through the plan step by step and recomputed its budgets, and a finding was
 kept only with a failing case. The plan was then fixed, and this table keeps the result. R14 to
-R19 come from a second reading of the plan's integration rules, and R20 onward from a reading of
-the routed block's first whole sign-off run (R3) for what a chip team needs at hand-off.
+R19 come from a second reading of the plan's integration rules, and R20 to R25 from a reading of
+the routed block's first whole sign-off run (R3) for what a chip team needs at hand-off. R26 to R30
+come from one reading of the plan for the 1.0 GHz speed grade, R31 to R36 from a second reading of
+its section against the budgets, and R37 and R38 from the layout's first runs at 1.0 GHz.
 
 .. list-table::
    :header-rows: 1
@@ -320,3 +322,126 @@ the routed block's first whole sign-off run (R3) for what a chip team needs at h
        23 sampled nets (integration notes, section Outline).
      - passes: every pin accessible, the sampled nets routed with no violation; a parent with
        power, timing and DRC was not tried
+   * - R26
+     - The 1.0 GHz configuration would take its power and drop at 850 MHz. The design file gives
+       ``clk`` 1.176 ns, and the bench run whose activity power reads runs at that period, so the
+       cells' power would count at 850 MHz beside macro power scaled to 1.0 GHz, and the drop would
+       read about 15% low in the cells' share.
+     - high
+     - The 1.0 GHz configuration has its own design file, ``design_1g.json``, with ``clk`` at
+       1.0 ns (period and target).
+     - The 1.0 GHz configuration's sign-off run: ``power_mw`` near 1.18 times R7's 39.06 mW, and
+       its ``ir`` figures.
+     - passes: 46.07 mW at 1.0 GHz (1.18 times 39.06), drop VDD 2.64%, VSS 1.90% (run R8)
+   * - R27
+     - A missed 1.0 GHz target and a ``--release`` run of that grade cannot both stand, since a
+       release allows nothing open.
+     - medium
+     - If a 1.0 GHz target stayed missed after three attempts, that grade would get no release run,
+       release 1.1 would be the new layout with the 850 MHz release run passing, and the README
+       would say which grade is signed off.
+     - The release runs listed in the run record.
+     - no 1.0 GHz target missed in R8, so both grades get a release run
+   * - R28
+     - The bench is locked. It checks exact latencies at the ports, so a retiming that adds a stage
+       fails it, and a new RTL file breaks the locked file list.
+     - high
+     - A retiming may only move logic between registers within a stage and keep the files, and the
+       bars, not release 1.0's figures, must be met. No retiming was needed.
+     - The locked bench, coverage and mutants in the 1.0 GHz configuration's sign-off run, and
+       ``signoff lock``.
+     - passes: locked bench, coverage and mutants at 1.0 GHz (R8), ``signoff lock``; no retiming
+   * - R29
+     - The worst setup path at 1.0 GHz on release 1.0's layout launches from a register behind a
+       gated branch that takes the clock 58 ps after its capture register (+147.1 ps at 850 MHz,
+       -28.9 ps at 1.0 GHz). A later launch clock, as the first plan had it, makes it worse.
+     - medium
+     - An earlier clock at such a launch register or a later one at its capture register; a later
+       clock for port registers only within sign-off's 5% window, with input hold at FF in both
+       modes checked after it. With the whole flow aimed at 1.0 GHz the path closed without a clock
+       move.
+     - The grade's worst setup and hold paths with their clock arrivals (runs/worst_paths_1g.rst).
+     - passes: closed with no clock move (R8 +46.2 ps), arrivals in runs/worst_paths_1g.rst
+   * - R30
+     - The record check would fail on the new layout: ``runs/signoff.csv`` held only release 1.0's
+       850 MHz rows.
+     - medium
+     - Both configurations were recorded on the new layout (``--record``) and the rows committed
+       before the runs on a fresh clone.
+     - The ``record`` check in both whole runs.
+     - recorded in R8; judged by the record check of the runs on a fresh clone
+   * - R31
+     - A later clock at a port register makes a hold-bound input worse. Hold wants 1.113 ps more
+       delay at SS for each picosecond of later capture clock, so each costs about 0.35 ps of
+       setup, and an output loses the whole of it. A clock gate's enable, the worst port class, is
+       captured at the gate, which no register's clock moves.
+     - medium
+     - The plan states which short port paths hold binds, moves a register's clock only for a path
+       that setup binds and while its hold keeps the aim, and treats the gates' enables apart. The
+       inputs gained their setup from the hold repair instead (R37), and no clock was moved.
+     - The 1.0 GHz sign-off run's setup and hold on the host link's inputs, and its ``clocks``
+       check.
+     - passes: no clock moved; R8 setup +46.2 ps, hold +16.1 ps, ``clocks`` passes
+   * - R32
+     - The plan gave the SRAM paths 54 ps at 1.0 GHz on release 1.0's layout. The worst, from the
+       S1 line to bank 2's SRAM, had +188.6 ps at 850 MHz and so +12.6 ps at 1.0 GHz, on the route
+       of the failing broadcast, which Hard paths estimates at 0.35 ns where it measures 0.72 to
+       0.86 ns. Against 1.000 ns the worst estimate leaves 0.05 ns.
+     - medium
+     - The plan gives the corrected figure, the estimate against 1.000 ns, and names the S1 route to
+       bank 2 as the risk of the grade.
+     - The worst paths into an SRAM in runs/worst_paths_1g.rst.
+     - passes: worst setup into an SRAM input +161.4 ps, read +307.7 ps at 1.0 GHz (R8)
+   * - R33
+     - The plan understated the derate spread of the tree (16% where the timer reads 53 ps, 19%,
+       since slews are derated too) and the hold need of the inputs (40 ps at SS where they need
+       58 ps, and 35 ps at FF, which binds).
+     - low
+     - The plan gives the measured spread and needs, and the scene that binds.
+     - ``make flow-timing`` at 1000, SS and FF, on the host link's inputs.
+     - fixed in the plan
+   * - R34
+     - The plan's port budget table gave only the 850 MHz figures, and said every budget stays in
+       absolute time, while the scan ports' budget is 40% of the period (400 ps at 1.0 GHz).
+     - low
+     - The table gives the time left inside at both grades and states that the scan budget scales.
+     - ``views/snoop_filter_1000_func.sdc`` and sign-off's ``sdc`` check in the 1.0 GHz run.
+     - passes: 400 ps on ``scan_*`` in the 1.0 GHz view, ``sdc`` passes (R8)
+   * - R35
+     - The plan's Timing repair and Clock tree sections no longer matched the flow: the hold aim is
+       18 ps and the hold repairs pad no ends, and the SRAM clock buffers stand halfway to their
+       feed. Trial 3 at a 15 ps aim ended at 12.9 ps at FF.
+     - low
+     - Both sections describe the flow as it is, with the reasons.
+     - ``make flow-timing`` at both grades, sign-off's hold in both configurations, and
+       ``make clock-check``.
+     - passes: hold +16.1 ps at FF in both grades, skew 53.1 and insertion 295.0 ps at SS (R8)
+   * - R36
+     - The grid trial had no baseline, and M8 pairs every 25.2 um, with as many straps as release
+       1.0, dropped 7.52% on VSS, which the stated mechanism does not explain. The chosen grid
+       doubles the via stacks through the trunk layers.
+     - low
+     - The plan gives release 1.0's drop at 1.0 GHz (3.37% and 2.63%) and says the 25.2 um case was
+       not traced. The trunk audit and sign-off's routing and DRC are read on the chosen grid.
+     - Sign-off ``ir`` in both configurations, ``make trunk-audit``, sign-off ``routing`` and ``drc``.
+     - passes: R8 drop at 1.0 GHz, trunk audit, ``routing`` and ``drc``; the 25.2 um case stays untraced
+   * - R37
+     - The repairs after the tree ran without the dont-use list that synthesis and placement keep.
+       They mended hold with ``HB1xp67`` stages (65 ps each at SS) and padded ends that already met
+       the aim: the routed repair at FF put 1,451 buffers on 108 ends between 11 and 15 ps. The host
+       link's inputs carried 160 to 200 ps of hold buffers with 100 ps of hold slack left at SS,
+       and setup at 1.0 GHz was +5 to +14 ps.
+     - high
+     - Every repair session applies the dont-use list, and every hold repair mends only the ends
+       that miss the aim (a router option, in tools/). The aim is 18 ps, since the final extraction
+       reads the ends 2.2 ps lower than the router's.
+     - The attempts of the plan's 1.0 GHz section, and the 1.0 GHz sign-off run.
+     - passes: setup +46.2 ps at 1.0 GHz in R8, from +5.0 ps in the first attempt
+   * - R38
+     - At 1.0 GHz the repairs took ``presetn``'s port buffer out, since nothing times that input
+       beyond its bound, and sign-off's ``electrical`` check refuses a port that meets logic with no
+       buffer.
+     - medium
+     - The reset inputs' port buffers are kept as placed (``flow/layout/place.tcl``).
+     - Sign-off ``electrical`` in both configurations.
+     - passes: ``electrical`` in both R8 runs

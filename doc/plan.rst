@@ -434,9 +434,13 @@ port budgets' reference register for both at once and give the fast corner the s
 derates. The functional mode alone would leave every hold path that exists only in ``shift``
 unrepaired, such as an APB input into an APB register that the test clock mux puts on ``clk``.
 
-Hold aims at 15 ps in every scene. The specification's sign-off needs 10 ps, and a parent that times
+Hold keeps 15 ps in every scene. The specification's sign-off needs 10 ps, and a parent that times
 this block flat reads hold 4 to 6 ps worse than the block alone, so 10 ps is the least that
-survives integration. Setup aims at 60 ps, above the first signed-off layout's 52 ps.
+survives integration. Every repair session applies the dont-use list of synthesis and placement,
+and the hold repairs mend only the ends that miss their aim, with no padding of ends that meet it
+(The 1.0 GHz speed grade). The ends then lie at the aim as the router extracts them, and OpenROAD's
+final extraction read them 2.2 ps lower at FF, so the repairs aim at 18 ps. Setup aims at 60 ps,
+above the first signed-off layout's 52 ps.
 
 Two traps of the router's timer set the order of each session. It fixes the reference register
 and its arrival when the constraints are read, so every session that times the built tree loads
@@ -607,10 +611,11 @@ The tree is built in these steps, each in ``flow/layout/cts.tcl``:
   enable, the tree builder put three buffer levels behind every gate, and gated registers came
   150 ps after the gates against 20 to 30 ps for free ones. The 170 gates become 806.
 - The SRAM clock pins leave the clock net, the tree is built over the registers and gates with a
-  skew aim of 40 ps, and each SRAM then gets a BUFx8 of its own beside its clock pin, fed from the net
-  above the nearest free leaf buffer. Left on the clock net, the SRAMs would get a tree of their own,
-  clocked well before the registers. The lightly loaded buffer is a little faster than a leaf buffer
-  with its registers, which eases the SRAMs' 50 ps hold and speeds the read into the tag compare.
+  skew aim of 40 ps, and each SRAM then gets a BUFx8 of its own, fed from the net
+  above the nearest free leaf buffer, halfway between that cell and the SRAM's clock pin. Left on the
+  clock net, the SRAMs would get a tree of their own, clocked well before the registers. Placed
+  beside the pin, the buffer's input wire reached 60 to 75 um from its feed, and its clock slew
+  passed 60 ps at SS.
 - Every clock net that reaches only tree cells (buffers, inverters, gates and the mux) is a trunk
   net. It gets the ``clock_trunk`` rule of the grade and the layer range M6 to M7. The tree has
   about 970 trunk nets.
@@ -626,6 +631,150 @@ derate (finding R11). OCV is taken in the timing checks instead. With late 1.113
 clock cells, a timing report would show 16% of the unshared latency as skew, 41 to 49 ps for a
 balanced tree, which is not imbalance. The registers on port paths must also lie within 5% of the
 period of the mean arrival, 59 ps in ``func``, at every corner.
+
+The 1.0 GHz speed grade
+-----------------------
+
+A faster speed grade runs the same block, function, grade, outline and bench with ``clk`` at
+1.0 GHz. One layout is made for it and signed off twice: under the 850 MHz configuration with the
+specification's limits, and under a 1.0 GHz configuration whose limits differ only in the core
+period, in the bound on crossings and asynchronous inputs, which follows the period (1.000 ns), and
+in the macro power, which scales with the clock (1.412 mW a ``fakeram7_256x34`` and 2.353 mW a
+``fakeram_256x64``). The constraints take the grade as a variable (``SPEED_GRADE``, 1000 or 850).
+Synthesis, the flow and the views default to the faster grade.
+
+The port budgets of the interfaces stay in absolute time, since they are the neighbours'
+clock-to-output and wire delays. The scan ports' budget is 40% of the period, so it shrinks with
+it. The time left inside is the period less the budget and the setup uncertainty:
+
+=====================  ==============  ==================  ==================
+Interface              Budget, func    Left, 850 MHz       Left, 1.0 GHz
+=====================  ==============  ==================  ==================
+host link              650 ps          491 ps              315 ps
+device cache           470 ps          671 ps              495 ps
+DMA                    530 ps          611 ps              435 ps
+translation            410 ps          731 ps              555 ps
+configuration          5 ns of 10      4,965 ps            4,965 ps
+test                   40%             671 ps (470 ps)     565 ps (400 ps)
+=====================  ==============  ==================  ==================
+
+The crossings and the reset inputs are bounded to 1.000 ns at this grade, and the estimates of
+Hard paths, made against 1.176 ns, leave 0.05 ns of the 1.000 ns period for the worst of them.
+
+Where 1.0 GHz fails on the 850 MHz layout
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Release 1.0's layout, timed by sign-off with the 1.0 GHz constraints before any change, misses
+setup at SS in the functional mode at 42 of 22,295 endpoints, by -28.9 ps at worst and -0.46 ns in
+all. Hold and the shift mode pass. By class, with the clock arrivals at SS (launch late, capture
+early, as sign-off derates them):
+
+==========================================  =========  ========  ===========  ===================
+Class                                       Endpoints  Worst     Total        Clock arrivals
+==========================================  =========  ========  ===========  ===================
+gated launch: device queue's read pointer   1          -28.9 ps  -28.9 ps     launch 299,
+into ``d1_stall``                                                             capture 242 ps
+host link inputs (west edge) into the       15         -21.6 ps  -171.8 ps    capture 228 to
+ingress queue's entries                                                       242 ps
+host link inputs into the ingress queue's   9          -14.6 ps  -85.3 ps     capture 176 to
+clock gates (``ENA``)                                                         182 ps
+``d2h_rsp_ready`` (west edge) into the      1          -24.4 ps  -24.4 ps     capture 237 ps
+response credits
+``dma_done_valid`` (south edge) into the    1          -5.4 ps   -5.4 ps      capture 241 ps
+conflict queue
+broadcast: serialized pipe's S1 line into   14         -11.7 ps  -134.9 ps    launch 281,
+bank 2's write buffer                                                         capture 228 to 239
+conflict queue's hold id into the error     1          -11.7 ps  -11.7 ps     launch 280,
+counters                                                                      capture 237 ps
+SRAM inputs and outputs                     0
+==========================================  =========  ========  ===========  ===================
+
+The worst path into an SRAM, from the S1 line to bank 2, had +188.6 ps at 850 MHz and so +12.6 ps
+at 1.0 GHz, on the same route as the failing broadcast. The port budgets count from the mean
+arrival at the registers, 285 ps late at SS. A port path therefore loses the spread between the
+late and early derates of the tree on top of its budget, 53 ps at SS (19% of the latency, since
+the slews are derated too).
+
+What limits each class, and the fix at its cause
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+- Internal classes (gated launch, the broadcast, the conflict queue's hold id, the S1 route to the
+  SRAMs). The repairs of release 1.0 aimed at 60 ps over 1.176 ns and stopped there, and these paths
+  had no reason to be faster. Fix: synthesis, placement and every repair aim at the 1.0 GHz
+  constraints. Where a path still misses after that, the launch register behind a late gated branch
+  gets an earlier clock, or its capture register a later one (finding R29: the worst launch
+  register already takes the clock 58 ps after its capture register, so a later launch clock would
+  make it worse).
+- Port inputs. Each input is registered next to its pin, so the logic is a buffer and the wire to
+  the register, and hold sets the rest. With the input's minimum delay of 0 against the reference's
+  early arrival and the capture clock late, an input into the ingress queue needs 58 ps of delay at
+  SS and 35 ps at FF to meet hold at all, and FF binds, where a buffer is 2.5 times faster than at
+  SS. The repairs after the tree ran without the dont-use list of synthesis and placement, took the
+  weak hold buffers (``HB1xp67``, 65 ps a stage at SS), and padded ends that already met the aim. The
+  host link's inputs then carried four to six buffers, 160 to 200 ps at SS, with hold slack of
+  +100 ps at SS and +44 ps at FF. Fix: every repair session applies the dont-use list, and the hold
+  repairs mend only the ends that miss the aim and pad no others. A later clock at a port register
+  does not help here: for a hold-bound input each picosecond of later clock costs about 0.35 ps of
+  setup, since hold wants 1.113 ps more delay at SS for it, and an output loses the whole of it. The
+  enable of a clock gate is captured at the gate, 107 ps ahead of the reference, and no register's
+  clock moves it. A port register is moved only for a path that setup binds and while its hold
+  keeps the aim; none needed it.
+- Vt: the SLVT share of release 1.0 is 2.9% of the 35% allowed. The repairs' sizing and Vt swaps
+  may use more SLVT where a path needs it, and the share is checked at sign-off.
+- RTL retiming is the last resort, only where a path can't close otherwise, with the report that
+  shows it. It would move logic between registers inside a stage and keep every port's cycle and
+  the file list (finding R28), because the bench is locked. None was needed.
+
+Attempts
+~~~~~~~~
+
+Each attempt is the whole flow at 1.0 GHz. The flow's figures are its own timing of the final
+database on OpenROAD's extraction, at SS in the functional mode for setup and at FF for hold.
+
+=============================================  ========  =======  ======================================
+Change                                         Setup     Hold FF  Note
+=============================================  ========  =======  ======================================
+1. constraints at 1.0 GHz through synthesis    +5.0 ps   +15.7    sign-off's figures; ``presetn`` lost
+   and every repair, release 1.0's grid                           its port buffer (``electrical``)
+2. as 1, M8 pairs every 12.6 um, and the       +14.3 ps  +16.0    eight clock slews over 60 ps at SRAM
+   dont-use list in every repair session                          clock buffers
+3. as 2, hold repairs pad no ends that meet    +52.0 ps  +12.9    hold at FF under the 15 ps aim
+   the aim, SRAM clock buffers halfway to
+   their feed
+4. as 3, hold aim 18 ps, the reset inputs'     +45.4 ps  +16.1    the layout of release 1.1
+   port buffers kept
+=============================================  ========  =======  ======================================
+
+In the fourth, every endpoint under 60 ps of setup is a host link input into the ingress queue:
+into its occupancy count (+45.4 ps), the enables of its entries' clock gates (+50.9 ps), and its
+entries' tag, address and opcode (+59.5 ps and more). These are mostly the logic levels of the queue's
+write behind the input; the worst also carries one hold buffer of 33 ps at its end. The setup aim of 60 ps is not met there.
+
+Power grid at 1.0 GHz
+~~~~~~~~~~~~~~~~~~~~~
+
+At 1.0 GHz the cells' power grows with the clock and the macros count 1.18 times their 850 MHz
+power. Release 1.0's layout then draws 45.8 mW and drops 3.37% on VDD, which fails, and 2.63% on
+VSS. Its worst point, the clock buffer of bank 1's back-pointer SRAM at the north edge, lay 16 um
+north of the last VDD strap on M8, where only the M5 straps carried the current. The M8 straps now
+stand in pairs of VSS and VDD, 3 um apart, every 12.6 um from y = 3 um to y = 157.2 um, so that each
+rail has a strap along the south and the north edge and no point lies more than 12.6 um from one.
+The bumps, the M9 straps and the feed points stay as they were.
+
+Trial layouts at 1.0 GHz, sign-off's drop:
+
+==========================================  =========  =========
+M8 straps                                   VDD drop   VSS drop
+==========================================  =========  =========
+release 1.0's, one of each net every 25 um  3.37%      2.63%
+pairs every 25.2 um                         3.99%      7.52%
+pairs every 12.6 um (chosen)                2.42%      1.90%
+==========================================  =========  =========
+
+Pairs every 25.2 um have as many straps of each net as release 1.0 and made both rails worse, VSS
+by far. The cause was not traced, so the straps' number alone does not explain the gain at 12.6 um.
+The chosen grid doubles the via stacks from M5 to M8 through the trunk layers M6 and M7, so the
+trunk audit and sign-off's routing and DRC checks are read on it.
 
 Size
 ----
