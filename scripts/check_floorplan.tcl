@@ -335,7 +335,7 @@ proc source_of {net} {
     set master [[$inst getMaster] getName]
     if {[regexp {^(BUF|HB)} $master]} {
       set net [[$inst findITerm A] getNet]
-    } elseif {[regexp {^INV} $master]} {
+    } elseif {[regexp {^(INV|CKINV)} $master]} {
       incr inversions
       set net [[$inst findITerm A] getNet]
     } else {
