@@ -84,7 +84,8 @@ path-excerpts: $(BUILD)/layout/flow_timing.txt
 	python3 scripts/path_excerpts.py $(SIGNOFF_RUN_1G)/timing $(BUILD)/layout/timing_1000_SS_func.rpt runs/worst_paths_1g.rst
 
 drc-windows:
-	$(or $(PYTHON_EXE),python3) scripts/drc_windows.py $(BUILD)/layout/final.gds $(SIGNOFF_RUN) $(wildcard $(BUILD)/signoff/drc_seed*)
+	$(or $(PYTHON_EXE),python3) scripts/drc_windows.py $(BUILD)/layout/final.gds $(SIGNOFF_RUN) \
+	  $(patsubst %/report.json,%,$(wildcard $(BUILD)/signoff/drc_seed*/report.json))
 
 # SIGN-OFF
 # One layout is signed off at two speed grades of the core clock, each by a configuration of its
