@@ -341,7 +341,7 @@ its section against the budgets, and R37 and R38 from the layout's first runs at
        release 1.1 would be the new layout with the 850 MHz release run passing, and the README
        would say which grade is signed off.
      - The release runs listed in the run record.
-     - no 1.0 GHz target missed in R8, so both grades get a release run
+     - no 1.0 GHz target missed; both grades' release runs are listed in run R9
    * - R28
      - The bench is locked. It checks exact latencies at the ports, so a retiming that adds a stage
        fails it, and a new RTL file breaks the locked file list.
@@ -369,7 +369,7 @@ its section against the budgets, and R37 and R38 from the layout's first runs at
      - Both configurations were recorded on the new layout (``--record``) and the rows committed
        before the runs on a fresh clone.
      - The ``record`` check in both whole runs.
-     - recorded in R8; judged by the record check of the runs on a fresh clone
+     - passes: ``record`` in both whole runs of R9 on a fresh clone (19 of 19 each)
    * - R31
      - A later clock at a port register makes a hold-bound input worse. Hold wants 1.113 ps more
        delay at SS for each picosecond of later capture clock, so each costs about 0.35 ps of

@@ -2,12 +2,15 @@ Snoop filter integration notes
 ==============================
 
 The snoop filter is placed in the SmartNIC as one hard block, ``snoop_filter``, laid out flat on
-ASAP7 with 56,858 standard cells and 20 SRAM macros. It runs at 850 MHz and is built for the
-long-life grade. The link's CXL.cache layer lies to its west, the device cache and the DMA engine
-to its south, and the translation cache fills a notch cut from its northeast corner. Measured
-figures below are those of run R7, the release 1.0, whose layout passed sign-off. What is seen at the
-ports and registers is specified in "Snoop filter interface", and the floorplan and clocking are
-derived in "Snoop filter plan".
+ASAP7 with 55,048 standard cells and 20 SRAM macros, and built for the long-life grade. Release 1.1
+is one layout, closed at 1.0 GHz, that is signed off at two speed grades of the core clock: 1.0 GHz
+and 850 MHz, the specification's frequency. The link's CXL.cache layer lies to its west, the device
+cache and the DMA engine to its south, and the translation cache fills a notch cut from its
+northeast corner. Measured figures below are those of run R8, whose two sign-off runs, one under
+each grade's configuration, passed on this layout. Where the grades differ, both figures are given.
+What is seen at the ports and registers is specified in "Snoop filter interface", and the
+floorplan and clocking are derived in "Snoop filter plan", the faster grade in its section The
+1.0 GHz speed grade.
 
 Outline
 -------
@@ -57,8 +60,8 @@ notch in two ways:
   (``flow/layout/abstract_edit.py``), and the notch is free of obstructions on every layer. The
   same step drops the obstructions that only repeat a pin's shape on the pin's layer.
 
-We tried the abstract in a small parent in OpenROAD (a die of 300 by 200 um, no power grid): the
-block, a 256x34 SRAM in the notch, and 23 nets to pins on every edge and to the SRAM.
+We tried release 1.0's abstract in a small parent in OpenROAD (a die of 300 by 200 um, no power
+grid): the block, a 256x34 SRAM in the notch, and 23 nets to pins on every edge and to the SRAM.
 
 - With every one of the block's pins connected, the router found an access point on each. Before
   the pin-shaped obstructions were dropped, 14 ``ats_inv_page`` pins on the notch's south side had
@@ -76,7 +79,10 @@ block, a 256x34 SRAM in the notch, and 23 nets to pins on every edge and to the 
   Such wires are in neither our timing nor our DRC against the block's metal, so the parent
   should put a routing blockage over the L on M1 to M7 unless it checks them.
 
-Power, timing and DRC were not part of this trial.
+Power, timing and DRC were not part of this trial, and it was not repeated with the abstract of
+release 1.1. That abstract has the same outline and pins, and its obstructions cover about as much
+of the L as before (51% on M5, 55% on M6 and 26% on M7, in run R8's views), so the gaps and the
+advice above still apply. Whether every pin still has an access point was not checked.
 
 Pins
 ----
@@ -120,39 +126,47 @@ The order inside each group:
 Port budgets
 ~~~~~~~~~~~~
 
-The parent must meet these input and output delays on its side. They are the specification's,
-and the minimum delays are 0.
+The parent must meet these input and output delays on its side. They are the specification's
+at both grades, in absolute time, except the scan ports' budget, which is 40% of the core period
+and so shrinks at 1.0 GHz. The minimum delays are 0.
 
-=============  ==================  ===========================  ===============
-Interface      Ports               Budget, ``func``             Budget, ``shift``
-=============  ==================  ===========================  ===============
-host link      ``h2d_*  d2h_*``    650 ps                       4 ns
-DMA            ``dma_*``           530 ps                       4 ns
-device cache   ``dc_*``            470 ps                       4 ns
-translation    ``ats_*``           410 ps                       4 ns
-configuration  ``apb_*``           5 ns of ``pclk``'s 10 ns     4 ns
-test           ``scan_*``          40% of the period, 470.4 ps  4 ns
-resets         ``rst_n presetn``   none, bounded inside         none
-=============  ==================  ===========================  ===============
+=============  ==================  ========================  ==========================  ===============
+Interface      Ports               ``func``, 1.0 GHz         ``func``, 850 MHz           ``shift``
+=============  ==================  ========================  ==========================  ===============
+host link      ``h2d_*  d2h_*``    650 ps                    650 ps                      4 ns
+DMA            ``dma_*``           530 ps                    530 ps                      4 ns
+device cache   ``dc_*``            470 ps                    470 ps                      4 ns
+translation    ``ats_*``           410 ps                    410 ps                      4 ns
+configuration  ``apb_*``           5 ns of ``pclk``'s 10 ns  5 ns of ``pclk``'s 10 ns    4 ns
+test           ``scan_*``          400 ps (40% of 1.0 ns)    470.4 ps (40% of 1.176 ns)  4 ns
+resets         ``rst_n presetn``   none, bounded inside      none, bounded inside        none
+=============  ==================  ========================  ==========================  ===============
 
 A budget counts from the block's mean clock arrival at its registers, not from the clock pin.
 The constraints take as reference pin the register clock pin that stays nearest the mean over all
 corners, and the written constraints name it. The means below (ps) are sign-off's, with the
-derates, midway between early and late.
+derates, midway between early and late. The two grades share the layout and its tree, so they
+have the same reference pins and the same means (run R8).
 
-=============  ==============================================  ======================
-Mode, clock    Reference pin                                   Mean, SS / TT / FF
-=============  ==============================================  ======================
-func, clk      ``u_bank0.g_wb[0].word[32]$_DFF_P_/CLK``        257.6 / 186.3 / 150.8
-func, pclk     ``u_apb_bridge.cfg_address[6]$_DFFE_PP_/CLK``   196.7 / 140.8 / 112.7
-shift, clk     ``u_bank3.result_tag[0][2]$_DFF_P_/CLK``        257.6 / 186.3 / 150.9
-=============  ==============================================  ======================
+=============  =================================================  ======================
+Mode, clock    Reference pin                                      Mean, SS / TT / FF
+=============  =================================================  ======================
+func, clk      ``u_bank1.g_wb[2].backptr_word[37]$_DFF_P_/CLK``   255.2 / 184.2 / 148.9
+func, pclk     ``u_apb_bridge.apb_rdata[7]$_DFF_P_/CLK``          169.7 / 119.9 / 94.9
+shift, clk     ``u_bank1.g_wb[2].backptr_word[37]$_DFF_P_/CLK``   255.2 / 184.2 / 148.9
+=============  =================================================  ======================
 
-Every port register takes the clock within 16.2 ps of the mean at SS, where the specification
-allows 5% of the period (58.8 ps on ``clk``), over 749 port registers on ``clk`` and 49 on
-``pclk``. A parent register at these ports that takes the clock at the block's mean arrival thus
-has the whole budget for its own clock-to-output, wire and setup. Inside, the worst port path keeps
-+151.5 ps of setup at SS (``d2h_rsp_ready`` into the response credits).
+Every port register takes the clock within 14.5 ps of the mean at SS (11.9 ps at TT, 10.2 ps at
+FF), over 746 port registers on ``clk`` and 49 on ``pclk`` in ``func`` and 795 on ``clk`` in
+``shift``. The specification allows 5% of the period, which is 50 ps on ``clk`` at 1.0 GHz and
+58.8 ps at 850 MHz. The farthest is ``u_snoop_ingress.g_entry[1].tag[7]``, 14.5 ps late. A parent
+register at these ports that takes the clock at the block's mean arrival thus has the whole budget
+for its own clock-to-output, wire and setup.
+
+Inside, the worst port path at SS is also the block's worst setup path at both grades. It runs
+from ``h2d_req_valid`` into the ingress queue's occupancy count, and its slack is +46.2 ps at
+1.0 GHz and +222.2 ps at 850 MHz. The worst output, ``d2h_rsp_tag[5]``, has a slack of +142.9 ps
+at 1.0 GHz and +318.9 ps at 850 MHz (run R8).
 
 Sign-off drove every input with a ``BUFx4_ASAP7_75t_R`` and loaded every port with 5 fF. A weaker
 driver or a heavier load must be timed in the parent.
@@ -166,9 +180,12 @@ and drop at TT, at 0.7 V.
 - M9 carries vertical straps 1.6 um wide, each net's 25 um apart, ten of each. VSS stands at
   x = 6.08 + 25k and VDD at x = 18.58 + 25k (centres). West of the notch they run from y = 1.071
   to 159.039, and the four of each net in the east arm stop at y = 87.02, 1 um below the notch.
-- M8 carries horizontal straps 1.6 um wide at the same pitch, VSS at y = 6.08 + 25k (seven) and
-  VDD at y = 18.58 + 25k (six). Above the notch line they stop at x = 147.432 (VDD) and 152.64
-  (VSS), and below it they reach x = 249.84 to 253.178.
+- M8 carries horizontal straps 1.6 um wide in pairs, VSS below and VDD 3 um above it, one pair
+  every 12.6 um. VSS stands at y = 3 + 12.6k and VDD at y = 6 + 12.6k (centres), thirteen of
+  each, from y = 3 to the last VDD strap at y = 157.2, 2.9 um below the north edge. Above the
+  notch line they stop at x = 147.432 (VDD) and 152.64 (VSS), and below it they reach x = 249.84
+  to 253.178. Release 1.0 had one strap of each net every 25 um, and the pairs replace them
+  ("Snoop filter plan", section Power grid at 1.0 GHz).
 - Below the mesh lie M5 straps and the M1 and M2 rails. M6 and M7 hold no straps, and the via
   stacks that pass them are at most two cuts tall, to leave the tracks to the clock trunks.
 
@@ -190,51 +207,66 @@ VSS    137.5    31.08, 81.08, 131.08
 
 A bump map that puts the pads elsewhere needs the drop run again with its own points.
 
-The static drop of run R7 was taken on the bench's sustained workload, 13,455.792 ns of the
-functional mode at TT, which draws 39.06 mW. The specification allows 3% on each rail (21 mV).
+Run R8 took the static drop of each grade at TT on the bench's sustained workload in the
+functional mode, 11,548 ns long at 1.0 GHz and 13,455.792 ns at 850 MHz, with that grade's clock
+and macro power. The specification allows 3% on each rail (21 mV) at both grades. The last two
+columns give what is left of the 3% for the parent.
 
-- VDD: 2.89% (20.2 mV), worst at the clock buffer of bank 1's back-pointer SRAM, (74.466, 159.03).
-- VSS: 2.23% (15.6 mV), worst at bank 2's way-0 SRAM, (208.641, 21.888).
+=======  ========  ===============  ===============  ====================  ====================
+Grade    Power     VDD drop         VSS drop         Left on VDD           Left on VSS
+=======  ========  ===============  ===============  ====================  ====================
+1.0 GHz  46.07 mW  2.64% (18.4 mV)  1.90% (13.3 mV)  0.36 points (2.6 mV)  1.10 points (7.7 mV)
+850 MHz  39.29 mW  2.24% (15.7 mV)  1.61% (11.3 mV)  0.76 points (5.3 mV)  1.39 points (9.7 mV)
+=======  ========  ===============  ===============  ====================  ====================
+
+Each rail is worst at the same place at both grades:
+
+- VDD at (74.709, 156.33), near the north edge beside the clock buffer of bank 1's way-0 SRAM.
+- VSS at bank 2's way-0 SRAM, (208.641, 21.888).
 
 The figures run from ideal supplies at the feed points to the cell rails. The limit is divided
 between the levels of the chip, because their drops add, so the parent's drop down to our M9
-points comes on top of ours. If the chip holds each rail to 3% from the bumps down, the block's
-2.89% on VDD leaves 0.11 points for the parent's share.
+points comes on top of ours. If the chip holds each rail to 3% from the bumps down, the parent
+keeps the shares in the table. VDD at 1.0 GHz binds, where the parent's own drop to our VDD feed
+points must stay within 0.36 points (2.6 mV). A chip that runs the block at 850 MHz only can give
+the parent 0.76 points on VDD.
 
 Clocks
 ------
 
-======  ===========================  =====================  =========================
-Clock   Pin                          ``func``               ``shift``
-======  ===========================  =====================  =========================
-clk     south, x = 128.076, M5       1.176 ns (850 MHz)     10 ns (100 MHz)
-pclk    north, x = 139.308, M5       10 ns, asynchronous    idle
-======  ===========================  =====================  =========================
+======  ===========================  ======================================  =================
+Clock   Pin                          ``func``                                ``shift``
+======  ===========================  ======================================  =================
+clk     south, x = 128.076, M5       1.0 ns (1.0 GHz) or 1.176 ns (850 MHz)  10 ns (100 MHz)
+pclk    north, x = 139.308, M5       10 ns, asynchronous                     idle
+======  ===========================  ======================================  =================
 
 The test clock mux (``u_clock_mux``) puts the ``pclk`` registers on ``clk`` when ``scan_mode`` is
 1. In ``func`` the parent holds ``scan_mode`` and ``scan_en`` at 0, and in ``shift`` both at 1.
 The crossings between ``clk`` and ``pclk`` are bounded by ``set_max_delay -ignore_clock_latency``
-of 1.176 ns with the hold check cut, and the written constraints keep these bounds. A parent that
-times the block flat must not declare the two clocks asynchronous groups, which would remove the
-bounds.
+of one core period (1.000 ns at 1.0 GHz, 1.176 ns at 850 MHz) with the hold check cut, and the
+written constraints of each grade keep its bounds. A parent that times the block flat must not
+declare the two clocks asynchronous groups, which would remove the bounds.
 
 The parent's tree sees each clock as one pin with a tree behind it. ``make clock-check`` measured
 it from the pin to every register and SRAM clock pin on nominal delays, with the 6% aging at SS,
-no OCV and a ``BUFx4_ASAP7_75t_R`` driving the pin (run R7, in ps):
+no OCV and a ``BUFx4_ASAP7_75t_R`` driving the pin (run R8, in ps). The check has no period in
+it, so its figures hold at both grades.
 
 ======  ============  ========  ==========  ========  =========  ===========  =========
 Corner  clk earliest  clk mean  clk latest  clk skew  pclk mean  pclk latest  pclk skew
 ======  ============  ========  ==========  ========  =========  ===========  =========
-SS      246.2         256.5     302.0       55.8      191.4      199.9        14.8
-TT      174.8         182.7     210.3       35.5      135.5      140.5        9.9
-FF      141.4         149.0     167.8       26.3      109.4      114.0        8.7
+SS      241.9         253.9     295.0       53.1      163.3      168.8        8.7
+TT      170.2         180.5     211.2       40.9      114.2      118.6        7.2
+FF      136.5         146.9     172.6       36.1      91.4       95.1         6.6
 ======  ============  ========  ==========  ========  =========  ===========  =========
 
 The latest ``clk`` sinks are the SRAM clock pins of the north row. The parent balances its tree to
 these insertion delays (the specification allows 350 ps, and 80 ps of skew), and its registers at
 our ports to the mean arrival given under Port budgets. The specification's 60 ps limit holds on
 every clock net from the pin on, so the parent must deliver ``clk`` and ``pclk`` with faster
-transitions than that. Sign-off measured 30.41 ps at worst on the register clock pins, at TT.
+transitions than that. Sign-off measured 29.51 ps at worst on the register clock pins, at TT
+(run R8, both grades).
 
 Sign-off timed the block with a ``BUFx4_ASAP7_75t_R`` at the clock pins, as at every input. The
 Liberty and SDC views are written without port driving cells, because a driver on the clock
@@ -248,14 +280,15 @@ Resets
 ``rst_n`` (south, x = 119.484) resets the core and ``presetn`` (north, x = 140.988) the APB
 bridge. Both are active low with asynchronous assertion, and each passes through a two-flop
 synchronizer in its own domain. They have no port budget. The constraints bound each input's path
-to its synchronizer by 1.176 ns, without a hold check.
+to its synchronizer by one core period, 1.000 ns at 1.0 GHz and 1.176 ns at 850 MHz, without a
+hold check.
 
 - Each reset must stay low for at least three cycles of its own clock, with the clock running.
   It takes effect at the third rising edge, and from power-up a domain's outputs are defined only
   from that edge ("Snoop filter interface", section Clocks and resets).
 - After ``rst_n`` rises the core clears the directory for 256 cycles, and the request ports open
-  in the cycle after the clear, about 258 cycles (0.30 us) after ``rst_n`` rises ("Snoop filter
-  plan", section Reset and initialization).
+  in the cycle after the clear, about 258 cycles after ``rst_n`` rises (0.26 us at 1.0 GHz, 0.30 us
+  at 850 MHz, "Snoop filter plan", section Reset and initialization).
 - The specification sets no order between the two releases. It defines each reset alone. An APB
   reset alone resets only the bridge and leaves the configuration, the counters and the coherent
   ports working. A core reset alone drops every tracked line, queued snoop, DMA registration,
@@ -290,7 +323,7 @@ that reorders chains finds none there.
 
 ``make scan-shift`` simulates the routed netlist through 1,346 shifts of all 16 chains at 10 ns,
 checks each chain's length and polarity against the chain file, and must fail on a copy with two
-flops of chain 3 exchanged. It passed in run R7.
+flops of chain 3 exchanged. It passed in run R8.
 
 Rules for the neighbours
 ------------------------
@@ -320,6 +353,9 @@ Rules for the neighbours
 Hand-off views
 --------------
 
+The layout has one GDS, abstract, netlist and SPEF. Each speed grade G, 1000 (1.0 GHz) or 850
+(850 MHz), has Liberty and SDC views of its own.
+
 =============  ==================================  =================================================
 View           Files                               Made by
 =============  ==================================  =================================================
@@ -327,49 +363,80 @@ GDS            ``snoop_filter.gds``                KLayout's merge of the final 
                                                    cell layouts, with the SRAMs as black boxes,
                                                    since the kit has no layout of them
 abstract LEF   ``views/snoop_filter.lef``          the router's abstract writer, in the SS session
-                                                   of the functional mode, with its
+                                                   of the functional mode at 1.0 GHz, with its
                                                    obstructions cut back from the notch and
-                                                   those that repeat a pin dropped
-Liberty        ``views/snoop_filter_SS.lib``,      one router session for each corner, in the
-               ``_TT.lib``, ``_FF.lib``            functional mode on the final SPEF, without port
-                                                   driving cells
-SDC            ``views/snoop_filter_func.sdc``,    one session for each mode at SS, with the port
-               ``_shift.sdc``                      budgets resolved against this layout's clock
-                                                   arrival (the reference pins above)
+                                                   those that repeat a pin dropped, one for both
+                                                   grades
+Liberty        ``views/snoop_filter_G_SS.lib``,    one router session for each grade and corner,
+               ``_TT.lib``, ``_FF.lib``            in the functional mode on the final SPEF,
+                                                   without port driving cells, as the libraries
+                                                   ``snoop_filter_G_SS``, ``_TT`` and ``_FF``
+SDC            ``views/snoop_filter_G_func.sdc``,  one session for each grade and mode at SS, with
+               ``_shift.sdc``                      the port budgets resolved against this layout's
+                                                   clock arrival (the reference pins above)
 netlist        ``snoop_filter.v``                  the routed netlist
 SPEF           ``snoop_filter.spef``               OpenROAD's extraction of the final DEF, as
                                                    sign-off's
 =============  ==================================  =================================================
 
 The written constraints carry their mode's clocks, uncertainties, case analysis, exceptions, SS
-derates, transition limits, port loads and port budgets. ``make views`` builds all six kinds under
-``build/layout/views``, and ``make update-views`` copies the LEF, Liberty and SDC into ``views/``,
-where they are kept. The sign-off configuration compares the kept views with the built ones, and
-in run R7 all six were equal.
+derates, transition limits, port loads and port budgets. The two grades' constraints differ only
+in the period of ``clk`` in ``func``, the scan ports' budget and the bounds on the crossings and
+the reset inputs. Their Liberty views differ only in the library name, since no arc of the view
+depends on the period. ``make views`` builds every view under ``build/layout/views``, and
+``make update-views`` replaces the LEF, Liberty and SDC in ``views/``, where they are kept, eleven
+files in all. Each grade's sign-off configuration compares the kept LEF and that grade's Liberty
+and SDC with the built ones, and in run R8 all eleven were equal.
 
-``make handoff`` collects the views into ``build/handoff`` together with a whole sign-off run's
-summary, its timing reports (setup at SS, hold at SS and FF, each mode), its drop reports of both
-rails, the trunk audit and the record of the applied derate and limits, and writes the SHA-256 of
-every file to ``MANIFEST.sha256``. It refuses a run that did not pass, or that signed off another
-GDS. Run R7 built the package from its release run.
+``make handoff`` collects the views into ``build/handoff`` with the SHA-256 of every file in
+``MANIFEST.sha256``. The layout's files stand once (``gds/``, ``lef/``, ``netlist/``, ``spef/``),
+and a folder for each signed-off grade, ``grade_1000/`` and ``grade_850/``, holds that grade's
+files:
 
-The Liberty's cell area (16,935.451 um2) is not the outline. Take the outline from the LEF or
+- its Liberty and SDC views, in ``lib/`` and ``sdc/``
+- the summary of its whole sign-off run, ``reports/signoff_report.json``
+- that run's timing reports in ``reports/timing/`` (setup at SS, hold at SS and FF, each mode)
+- that run's drop reports of both rails in ``reports/ir/``
+
+The trunk audit (``reports/``) and the record of the applied derate and limits (``record/``) stand
+once. By default the package takes the two runs that ``make signoff`` writes, and ``make release``
+builds it from the release runs of both grades. It refuses a run that did not pass, or that signed
+off another GDS. In run R9, the release 1.1, it was built from the release runs of both grades:
+35 files.
+
+The Liberty's cell area (16,900.911 um2) is not the outline. Take the outline from the LEF or
 the DEF.
 
 Margins and estimates
 ---------------------
 
-- Setup: +147.1 ps at worst, in the functional mode at SS (the device pipe's stall bit).
-- Hold: +15.7 ps at worst, at FF in both modes (a write-buffer word into bank 3's back-pointer
-  SRAM), and +34.9 ps at SS. We hold 10 ps as the least that survives a parent's flat timing,
-  which reads hold 4 to 6 ps worse than the block alone, and the repairs aim at 15 ps ("Snoop
-  filter plan", section Timing repair).
+Run R8 measured these margins, in the functional mode unless stated:
+
+=============================  ===========  ===========  =================================================
+Check                          1.0 GHz      850 MHz      Worst path
+=============================  ===========  ===========  =================================================
+setup at SS                    +46.2 ps     +222.2 ps    ``h2d_req_valid`` into the ingress queue's
+                                                         occupancy count
+setup at SS, ``shift``         +908.0 ps    +1,084.0 ps  ``presetn`` into its synchronizer, under the
+                                                         bound of one core period
+hold at FF, both modes         +16.1 ps     +16.1 ps     a write-buffer word of bank 2 into its way-1
+                                                         SRAM
+hold at SS, both modes         +20.5 ps     +20.5 ps     ``h2d_req_addr[9]`` into an ingress queue entry
+=============================  ===========  ===========  =================================================
+
+- Setup at 1.0 GHz is below the flow's aim of 60 ps on the host link inputs into the ingress queue
+  ("Snoop filter plan", section The 1.0 GHz speed grade). Hold does not depend on the grade.
+- We keep 10 ps of hold as the least that survives a parent's flat timing, which reads hold 4 to
+  6 ps worse than the block alone. The repairs aim at 18 ps, because OpenROAD's extraction reads
+  the repaired ends about 2 ps lower at FF than the router's, and the routed block is meant to keep
+  15 ps ("Snoop filter plan", section Timing repair).
 - The SRAMs have only the kit's typical timing view, derated 10% both ways and at SS also by the
   aging (late 1.166). Every path through an SRAM is an estimate, the worst hold above among them.
-- The macros count their specified power, 1.2 mW for each 256x34 and 2.0 mW for each 256x64, with
-  the views' placeholder clock energy removed. The power and drop figures are estimates for that
-  reason.
-- Sign-off's DRC draws 89 of the die's 442 windows of 10 um in a run. Over run R6 and seven
-  further seeds, 5 of the 9 windows that hold ATS pins were never drawn, so DRC at the notch pins
-  is unchecked. LVS traces the GDS's metal and vias to the cells' pins, with the SRAMs as black
-  boxes.
+- The macros count their specified power, 1.2 mW for each 256x34 and 2.0 mW for each 256x64 at
+  850 MHz, scaled with the clock to 1.412 and 2.353 mW at 1.0 GHz, with the views' placeholder
+  clock energy removed. The power and drop figures are estimates for that reason.
+- Sign-off's DRC draws 89 of the die's 442 windows in a run. R8's runs and four further seeds drew
+  181 windows of this layout, among them the notch corner but only 3 of the 9 windows that hold
+  ATS pins and 15 of the 70 between facing SRAM pin edges ("DRC windows drawn", in runs/). DRC at
+  the other notch pins and channels is unchecked on this layout. LVS traces the GDS's metal and vias to the cells' pins,
+  with the SRAMs as black boxes.

@@ -664,10 +664,12 @@ Hard paths, made against 1.176 ns, leave 0.05 ns of the 1.000 ns period for the 
 Where 1.0 GHz fails on the 850 MHz layout
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-Release 1.0's layout, timed by sign-off with the 1.0 GHz constraints before any change, misses
-setup at SS in the functional mode at 42 of 22,295 endpoints, by -28.9 ps at worst and -0.46 ns in
-all. Hold and the shift mode pass. By class, with the clock arrivals at SS (launch late, capture
-early, as sign-off derates them):
+Release 1.0's layout, timed by sign-off with the 1.0 GHz constraints before any change
+(``signoff run signoff/snoop_filter_1g.toml --only timing`` on the layout of run R7), misses setup
+at SS in the functional mode at 42 of 22,295 endpoints, by -28.9 ps at worst and -0.46 ns in all.
+Hold and the shift mode pass. We listed the failing endpoints from that run's database and
+parasitics with OpenROAD's ``report_checks`` and sorted them by hand. By class, with the clock
+arrivals at SS (launch late, capture early, as sign-off derates them):
 
 ==========================================  =========  ========  ===========  ===================
 Class                                       Endpoints  Worst     Total        Clock arrivals
@@ -771,8 +773,9 @@ pairs every 25.2 um                         3.99%      7.52%
 pairs every 12.6 um (chosen)                2.42%      1.90%
 ==========================================  =========  =========
 
-Pairs every 25.2 um have as many straps of each net as release 1.0 and made both rails worse, VSS
-by far. The cause was not traced, so the straps' number alone does not explain the gain at 12.6 um.
+The trials' figures are of trial layouts; on the layout of release 1.1 the chosen grid drops 2.64%
+on VDD and 1.90% on VSS at 1.0 GHz (run R8). Pairs every 25.2 um have as many straps of each net as
+release 1.0 and made both rails worse, VSS by far. The cause was not traced, so the straps' number alone does not explain the gain at 12.6 um.
 The chosen grid doubles the via stacks from M5 to M8 through the trunk layers M6 and M7, so the
 trunk audit and sign-off's routing and DRC checks are read on it.
 

@@ -3,7 +3,8 @@ Runs
 
 One row for each run of the layout flow that decided something. Setup slack is at SS with the
 aging and OCV derates and 35 ps of uncertainty, on estimated wires and ideal clocks in the P runs
-and by sign-off on extracted wires over both modes and all corners in the R runs. Hold is not
+and by sign-off on extracted wires over both modes and all corners in the R runs, at 850 MHz up to
+R7 and at the grade named after. Hold is not
 judged before the tree. Utilization is cells, taps and macros over the core of the L. The DRC count
 is sign-off's, on the GDS.
 
@@ -142,9 +143,68 @@ is sign-off's, on the GDS.
      - 8,336
      - 52.9%
      - 56,858
+   * - A1
+     - uncommitted trial
+     - GDS at 1.0 GHz, sign-off's timing checks only: constraints at 1.0 GHz, release 1.0's grid
+     - +5.0
+     - 0
+     - +15.7
+     - not recorded
+     - not run
+     - 8,498 (flow's count)
+     - 52.9%
+     - 63,328 with taps
+   * - A2
+     - uncommitted trial
+     - GDS at 1.0 GHz, flow's timing: M8 pairs every 12.6 um, dont-use list in every repair
+     - +14.3 (flow)
+     - 0
+     - +16.0 (flow)
+     - not recorded
+     - not run
+     - 8,582 (flow's count)
+     - 53.1%
+     - 62,063 with taps
+   * - A3
+     - uncommitted trial
+     - GDS at 1.0 GHz, flow's timing: hold repairs pad no ends, SRAM clock buffers halfway
+     - +52.0 (flow)
+     - 0
+     - +12.9 (flow)
+     - not recorded
+     - not run
+     - 8,356 (flow's count)
+     - 52.4%
+     - 59,233 with taps
+   * - R8
+     - 2a77dd4
+     - GDS, whole sign-off of both grades with ``--record``, both SIGNOFF PASS
+     - +46.2 at 1.0 GHz, +222.2 at 850 MHz
+     - 0
+     - +16.1
+     - 0
+     - 0
+     - 8,301
+     - 52.8%
+     - 55,048
+   * - R9
+     - 0883161
+     - release 1.1: whole sign-off and release run of both grades from a clean checkout, all
+       SIGNOFF PASS
+     - +46.2 at 1.0 GHz, +222.2 at 850 MHz
+     - 0
+     - +16.1
+     - 0
+     - 0
+     - 8,301
+     - 52.8%
+     - 55,048
 
 The records of the runs are in this folder, one file each, with excerpts of the last sign-off
-run's reports in signoff_excerpts.rst, its worst paths in worst_paths.rst and the DRC windows
-drawn in drc_windows.rst. The R runs' cell areas include the taps, and their cell counts do not.
-``signoff.csv`` holds the main figures of the last recorded whole sign-off run, against which
-sign-off's record check holds later runs.
+run's reports in signoff_excerpts.rst, its worst paths at 850 MHz in worst_paths.rst and at
+1.0 GHz in worst_paths_1g.rst, and the DRC windows drawn in drc_windows.rst. The A runs are trial
+layouts at 1.0 GHz from uncommitted states of the flow, which the plan's section The 1.0 GHz speed
+grade describes as attempts 1 to 3; their cell figures are the flow's own, with the taps. The R runs' cell areas include the taps, and their cell counts do not.
+``signoff.csv`` holds the main figures of the last recorded whole sign-off run of each
+configuration (``snoop_filter`` at 850 MHz, ``snoop_filter_1g`` at 1.0 GHz), against which
+sign-off's record check holds later runs of that configuration.
