@@ -217,6 +217,7 @@ module snoop_filter_tb;
   int ack_delay_max = 4;
   int cpl_ready_pct = 100;
   bit ack_hold;                          // acknowledgements held back by the test
+  bit exact_edges;                       // requests sent for an edge must be accepted at it
 
   // DEVICE CACHE MODEL
   typedef struct {
@@ -503,6 +504,8 @@ module snoop_filter_tb;
 
   task automatic monitor_edge();
     bit [4:0] readies;
+    bit miss_return = 0;
+    longint miss_accepted;
     readies = {ats_inv_ready === 1'b1, dma_done_ready === 1'b1, dma_req_ready === 1'b1,
                dc_req_ready === 1'b1, h2d_req_ready === 1'b1};
 
@@ -580,6 +583,10 @@ module snoop_filter_tb;
         rsp_hold_opcode = d2h_rsp_opcode;
         rsp_hold_tag = d2h_rsp_tag;
         line = model.rsp_present(d2h_rsp_opcode, d2h_rsp_tag, accepted);
+        if (model.rsp_q.size() != 0 && model.rsp_q[0].kind == SNP_INV && d2h_rsp_opcode == RSP_IHITI) begin
+          miss_return = 1;
+          miss_accepted = accepted;
+        end
         note($sformatf("response %0d tag %h for %h", d2h_rsp_opcode, d2h_rsp_tag, line));
         if (accepted >= 0) begin
           lat_last = cycle - accepted;
@@ -654,6 +661,8 @@ module snoop_filter_tb;
       dev_item_t d = dev_q.pop_front();
       int s = set_of(d.addr);
       check_payload(d.addr == dc_req_addr && d.op == dc_req_op, "device queue");
+      if (exact_edges && d.at != 0 && cycle != d.at)
+        fail($sformatf("bench fault: device request accepted at edge %0d, planned for %0d", cycle, d.at));
       if (!d.bad) begin
         if (!d.op) dev_hold(d.addr, d.index);
         else dev_release(d.addr);
@@ -670,6 +679,8 @@ module snoop_filter_tb;
     if (h2d_req_valid && h2d_req_ready) begin
       snoop_item_t h = host_q.pop_front();
       check_payload(h.addr == h2d_req_addr && h.tag == h2d_req_tag, "snoop queue");
+      if (exact_edges && h.at != 0 && cycle != h.at)
+        fail($sformatf("bench fault: snoop accepted at edge %0d, planned for %0d", cycle, h.at));
       note($sformatf("snoop %0d %h tag %h", h.opcode, h.addr, h.tag));
       model.snoop_accept(h.tag, h.opcode, h.addr);
       snoop_accepts++;
@@ -710,7 +721,7 @@ module snoop_filter_tb;
       walk_accept_edge = cycle;
       last_progress = cycle;
     end
-    turn_watch_edge();
+    turn_watch_edge(miss_return, miss_accepted);
     record_history();
   endtask
 
@@ -757,13 +768,15 @@ module snoop_filter_tb;
   // The ports show neither the edge at which an allocation reaches the device issue stage nor the
   // edge at which it reads its bank, only their sum with the delay to the offer of its victim, which
   // an allocation alone gives. The watch tries every split of that sum that the pipeline allows, and
-  // a wait fails only when it breaks the bound under each of them.
+  // a wait fails only when it breaks the bound under each of them. This edge form of the bound is
+  // stated for a stream of SnpInv hits, so it is checked only where a test sets turn_edge_bound.
   localparam int TURN_ACKS = 2;          // the first or second entry that frees
   localparam int TURN_READ_LIMIT = 4;    // edges from its acknowledgement to the bank read
   localparam int ISSUE_MIN = 1;          // acceptance to the issue stage
   localparam int OFFER_MIN = 4;          // bank read to the offer, as for a SnpInv hit
   localparam int UNJUDGED = -1000000;    // fewer acknowledgements passed than the bound allows
   bit turn_watch;
+  bit turn_edge_bound;
   bit turn_waiting;
   int turn_bank;
   line_t turn_line;
@@ -776,6 +789,55 @@ module snoop_filter_tb;
   int turn_waits;
   int turn_worst_delay;
   int turn_worst_excess;
+
+  // ENTRY COUNT
+  // The bound itself, in table entries. A lookup that waits for an entry may see the other pipe take
+  // at most one of the entries that free after it reaches its issue stage. Frees are the
+  // acknowledgements and the entries that SnpInv misses return. The other pipe's takes show as its
+  // back-invalidates and SnpInv misses. Every edge is bounded on the side that favours the block,
+  // so the count never exceeds what happened. The lookup judged must reach its issue stage at a
+  // known edge, so the tests send it with nothing of its own pipe ahead of it.
+  localparam int ENTRY_BOUND = 1;        // entries the other pipe may take first
+  localparam int FREE_TO_GRANT = 2;      // acknowledgement to the first grant that can use its entry
+  localparam int DEVICE_GRANT_TO_OFFER = 8;  // issue-stage grant to the victim's offer, allocation alone
+  localparam int SERIAL_GRANT_TO_OFFER = 4;  // S1 grant to the offer of a SnpInv hit, or to a miss's response
+  localparam int SERIAL_ARRIVAL = 2;     // acceptance of a snoop to S1
+  localparam int MISS_RETURN = 5;        // acceptance of a SnpInv miss to the edge that returns its entry
+
+  typedef struct {
+    longint first;                       // earliest edge the ports allow
+    longint last;                        // latest edge the ports allow
+  } span_t;
+
+  span_t table_frees[$];
+  span_t serial_takes[$];
+  span_t device_takes[$];
+  int turn_missed;                       // entries missed by the last allocation judged
+  int turn_worst_missed;
+  int turn_frees;                        // frees counted for it
+  bit serial_waiting;
+  line_t serial_line;
+  longint serial_accept_edge;
+  int serial_missed = -1;
+  int serial_frees;
+
+  function automatic void table_count_clear();
+    table_frees.delete();
+    serial_takes.delete();
+    device_takes.delete();
+  endfunction
+
+  // Entries that the other pipe took, of those that freed between the arrival and the grant.
+  function automatic int entries_missed(longint arrival, longint grant_min, ref span_t takes[$], output int frees);
+    int taken = 0;
+    frees = 0;
+    foreach (table_frees[i])
+      if (table_frees[i].first >= arrival && table_frees[i].last + FREE_TO_GRANT <= grant_min) frees++;
+    foreach (takes[i])
+      if (takes[i].first >= arrival && takes[i].last < grant_min) taken++;
+    if (frees == 0) return 0;
+    return frees - 1 < taken ? frees - 1 : taken;
+  endfunction
 
   // Edges by which an offer at edge offer, behind run offers in a row, is later than the bound
   // allows under the split kindest to the block. Zero or less keeps the bound.
@@ -797,11 +859,30 @@ module snoop_filter_tb;
     return kindest;
   endfunction
 
-  function automatic void turn_watch_edge();
+  // Frees and takes seen at this edge, before the judgements.
+  function automatic void table_count_edge(bit offered, int earlier_run, bit miss_return, longint miss_accepted);
+    if (dc_ack_valid === 1'b1) table_frees.push_back('{first: cycle, last: cycle});
+    if (miss_return) begin
+      table_frees.push_back('{first: miss_accepted + MISS_RETURN, last: cycle - 1});
+      serial_takes.push_back('{first: miss_accepted + SERIAL_ARRIVAL, last: cycle - SERIAL_GRANT_TO_OFFER});
+    end
+    // A back-invalidate of a set that the model left open has no known source and counts for neither.
+    if (offered && model.binv_of_line.exists(dc_binv_addr)) begin
+      int source = model.binv_of_line[dc_binv_addr].source;
+      if (source == SOURCE_VICTIM)
+        device_takes.push_back('{first: cycle - DEVICE_GRANT_TO_OFFER - earlier_run, last: cycle - DEVICE_GRANT_TO_OFFER});
+      else if (source != SOURCE_UNKNOWN)
+        serial_takes.push_back('{first: cycle - SERIAL_GRANT_TO_OFFER - earlier_run, last: cycle - SERIAL_GRANT_TO_OFFER});
+    end
+  endfunction
+
+  function automatic void turn_watch_edge(bit miss_return, longint miss_accepted);
     bit offered = last_binv_present_edge == cycle;
     int earlier_run = turn_offer_run;
     turn_offer_run = offered ? turn_offer_run + 1 : 0;
     if (!turn_watch) return;
+    if (walk_open) fail("bench fault: a page walk hides table frees from the turn watch");
+    table_count_edge(offered, earlier_run, miss_return, miss_accepted);
     if (turn_waiting) begin
       if (offered && int'(dc_binv_addr[1:0]) == turn_bank) begin
         turn_waiting = 0;
@@ -811,28 +892,41 @@ module snoop_filter_tb;
           turn_allocations++;
           if (turn_last_delay > turn_worst_delay) turn_worst_delay = turn_last_delay;
           if (turn_last_delay > turn_alone) turn_waits++;
-          if (excess > turn_worst_excess) turn_worst_excess = excess;
-          if (excess > 0)
-            fail($sformatf("victim of the allocation of %h offered %0d edges after its acceptance, %0d edges past the bound",
-                           turn_line, turn_last_delay, excess));
+          if (turn_edge_bound) begin
+            if (excess > turn_worst_excess) turn_worst_excess = excess;
+            if (excess > 0)
+              fail($sformatf("victim of the allocation of %h offered %0d edges after its acceptance, %0d edges past the bound",
+                             turn_line, turn_last_delay, excess));
+          end
         end
+        turn_missed = entries_missed(turn_accept_edge + ISSUE_MIN, cycle - DEVICE_GRANT_TO_OFFER - earlier_run,
+                                     serial_takes, turn_frees);
+        if (turn_missed > turn_worst_missed) turn_worst_missed = turn_missed;
+        if (turn_missed > ENTRY_BOUND)
+          fail($sformatf("allocation of %h missed %0d table entries of the %0d that freed while it waited, the bound is %0d",
+                         turn_line, turn_missed, turn_frees, ENTRY_BOUND));
       end else begin
         if (dc_ack_valid === 1'b1) turn_ack_edges.push_back(cycle);
-        if (turn_alone >= 0 && turn_excess(cycle + 1, turn_offer_run) > 0) begin
+        if (turn_edge_bound && turn_alone >= 0 && turn_excess(cycle + 1, turn_offer_run) > 0) begin
           fail($sformatf("allocation of %h still waits %0d edges after its acceptance, and %0d acknowledgements came since",
                          turn_line, cycle - turn_accept_edge, turn_ack_edges.size()));
           turn_waiting = 0;
         end
       end
     end
+    if (serial_waiting && offered && dc_binv_addr == serial_line) begin
+      serial_waiting = 0;
+      serial_missed = entries_missed(serial_accept_edge + SERIAL_ARRIVAL, cycle - SERIAL_GRANT_TO_OFFER - earlier_run,
+                                     device_takes, serial_frees);
+    end
     if (dc_req_valid === 1'b1 && dc_req_ready === 1'b1 && dc_req_op === 1'b0 && int'(dc_req_addr[1:0]) == turn_bank) begin
       turn_waiting = 1;
       turn_line = dc_req_addr;
       turn_accept_edge = cycle;
       turn_ack_edges.delete();
+      if (!serial_waiting) table_count_clear();
     end
   endfunction
-
   // DRIVERS
   task automatic drive_edge();
     // Payloads of idle ports carry noise, because the block must sample them only at transfers.
@@ -3334,6 +3428,7 @@ module snoop_filter_tb;
     evictions_held = 1;
     turn_bank = 0;
     turn_watch = 1;
+    turn_edge_bound = 1;
 
     // Alone
     turn_allocate(allocation++);
@@ -3342,6 +3437,9 @@ module snoop_filter_tb;
     if (turn_last_delay != turn_alone)
       fail($sformatf("victims of two allocations alone offered after %0d and %0d edges", turn_alone, turn_last_delay));
     if (turn_alone < ISSUE_MIN + 1 + OFFER_MIN) finish_fail($sformatf("victim offered %0d edges after an allocation alone", turn_alone));
+    if (turn_alone != ISSUE_MIN + DEVICE_GRANT_TO_OFFER)
+      fail($sformatf("bench fault: the entry count takes %0d edges from acceptance to the victim's offer, the block %0d",
+                     ISSUE_MIN + DEVICE_GRANT_TO_OFFER, turn_alone));
     $display("table_turn: victim offered %0d edges after an allocation alone", turn_alone);
 
     // Against the SnpInv stream
@@ -3352,6 +3450,7 @@ module snoop_filter_tb;
       turn_waits = 0;
       turn_worst_delay = 0;
       turn_worst_excess = UNJUDGED;
+      turn_worst_missed = 0;
       turn_stream = 1;
       for (int i = 0; i < 400 && model.outstanding_accepted() < 16; i++) tick();
       for (int k = 0; k < TURN_ROUNDS; k++) begin
@@ -3362,10 +3461,13 @@ module snoop_filter_tb;
       if (turn_worst_excess == UNJUDGED) fail("bench fault: no allocation met two acknowledgements before its victim's offer");
       $display("table_turn: acknowledgements %0d edges late, %0d of %0d allocations waited, the longest %0d edges to its victim's offer, nearest %0d edges inside the bound",
                delays[d], turn_waits, turn_allocations, turn_worst_delay, -turn_worst_excess);
+      $display("table_turn: acknowledgements %0d edges late, at most %0d entry taken by the serialized pipe before an allocation",
+               delays[d], turn_worst_missed);
       if (turn_worst_delay > worst_delay) worst_delay = turn_worst_delay;
       for (int i = 0; i < 5000 && (model.outstanding_any() != 0 || host_q.size() != 0 || model.rsp_q.size() != 0); i++) tick();
     end
     turn_watch = 0;
+    turn_edge_bound = 0;
     $display("table_turn: worst wait %0d cycles beyond the %0d edges alone", worst_delay - turn_alone, turn_alone);
     ack_delay_min = 1;
     ack_delay_max = 4;
@@ -3373,6 +3475,176 @@ module snoop_filter_tb;
     refill_pct = 50;
     wait_quiet();
     full_readback(32);
+    check_counters();
+    check_status();
+  endtask
+
+  // ACKNOWLEDGEMENTS AT CHOSEN EDGES
+  localparam int ACK_HELD = 1000000000;  // a delay that no run reaches
+
+  function automatic bit ack_is_held(int position);
+    return ack_q[position].due >= cycle + ACK_HELD / 2;
+  endfunction
+
+  // Moves the oldest held acknowledgement to the given due.
+  function automatic void ack_at(longint due);
+    foreach (ack_q[i]) begin
+      if (ack_is_held(i)) begin
+        bit [3:0] id = ack_q[i].id;
+        ack_q.delete(i);
+        insert_ack(id, due);
+        return;
+      end
+    end
+    fail("bench fault: no acknowledgement held");
+  endfunction
+
+  function automatic void acks_release();
+    ack_item_t held[$];
+    for (int i = ack_q.size() - 1; i >= 0; i--) begin
+      if (ack_is_held(i)) begin
+        held.push_front(ack_q[i]);
+        ack_q.delete(i);
+      end
+    end
+    foreach (held[i]) insert_ack(held[i].id, cycle + 2 + i);
+    ack_delay_min = 1;
+    ack_delay_max = 4;
+  endfunction
+
+  // Sixteen SnpInv hits of the given lines, acknowledgements held, so the table is full.
+  task automatic table_fill(line_t lines[$]);
+    int waited = 0;
+    ack_delay_min = ACK_HELD;
+    ack_delay_max = ACK_HELD;
+    foreach (lines[i]) void'(push_snoop(SNP_INV, lines[i]));
+    while (model.outstanding_accepted() < 16 || model.rsp_q.size() != 0 || host_q.size() != 0) begin
+      tick();
+      if (++waited > 400) finish_fail($sformatf("%0d back-invalidates outstanding, expected 16", model.outstanding_accepted()));
+    end
+    tick(8);
+  endtask
+
+  // 14. TABLE TURN AGAINST SNOOPS OF THE ALLOCATION'S SET
+  // Allocation A into the full set S of bank 0 waits for a table entry, while SnpInv hits in banks
+  // 1 to 3 hold all sixteen. For each acknowledgement the host sends a SnpCur of another line of S,
+  // accepted the due before it so that it is at S1 when the entry shows, and a SnpInv hit in bank 1
+  // at the due of the acknowledgement. The SnpCur holds A back by the same-set rule, and the SnpInv
+  // reaches S1 with the entry free. Acknowledgements are far apart, so each entry lost is one whole
+  // gap and no split of edges can hide it.
+  localparam int TURN_GAP = 24;          // edges between acknowledgements
+  localparam int TURN_CASE_ROUNDS = 3;
+
+  task automatic turn_set_snoop();
+    line_t stream[$];
+    line_t set_lines[$];
+    line_t others[$];
+    line_t allocation = line_at(0, 90, 32'h6E10_0000);
+    longint first;
+    int waited = 0;
+    for (int i = 0; i < 16 + TURN_CASE_ROUNDS; i++) stream.push_back(line_at(1 + i % 3, 80 + i, 32'h6D00_0000 + 32'(i)));
+    allocate(stream, 14'h0D1D);
+    fill_set(0, 90, 32'h6E00_0000, set_lines);
+    evictions_held = 1;
+    turn_bank = 0;
+    turn_watch = 1;
+    turn_edge_bound = 0;
+    table_fill(stream[0:15]);
+
+    exact_edges = 1;
+    push_dev(0, allocation, 14'h0E0E, STATE_E, 0, cycle + 4);
+    first = cycle + 4 + TURN_GAP;
+    for (int k = 0; k < TURN_CASE_ROUNDS; k++) begin
+      longint due = first + k * TURN_GAP;
+      others.push_back(line_at(0, 90, 32'h6F00_0000 + 32'(k)));
+      void'(push_snoop(SNP_CUR, others[k], due - 1));
+      void'(push_snoop(SNP_INV, stream[16 + k], due));
+      ack_at(due);
+    end
+    ack_at(first + TURN_CASE_ROUNDS * TURN_GAP);
+    tick(8);
+    while (turn_waiting || dev_q.size() != 0) begin
+      tick();
+      if (++waited > 2000) finish_fail("allocation against snoops of its set never offered its victim");
+    end
+    $display("turn_set_snoop: allocation of %h offered its victim %0d edges after its acceptance, %0d of the %0d entries that freed meanwhile taken by the serialized pipe first",
+             turn_line, turn_last_delay, turn_missed, turn_frees);
+    if (turn_frees < TURN_ACKS) fail($sformatf("bench fault: the allocation met %0d entries that freed", turn_frees));
+    exact_edges = 0;
+    turn_watch = 0;
+    acks_release();
+    evictions_held = 0;
+    wait_quiet();
+    foreach (set_lines[i]) stream.push_back(set_lines[i]);
+    foreach (others[i]) stream.push_back(others[i]);
+    stream.push_back(allocation);
+    readback(stream);
+    check_counters();
+    check_status();
+  endtask
+
+  // 15. SERIALIZED LOOKUP AGAINST EVICTIONS OF ITS SET
+  // SnpInv X of bank 1, set T, waits at S1 for a table entry. For each acknowledgement the device
+  // sends an eviction of another line of T, accepted at the due of the acknowledgement so that it
+  // is at the issue stage when the entry shows, and an allocation into a full set of bank 2 behind
+  // it. The eviction holds X back by the same-set rule and the allocation takes the entry. The
+  // specification bounds the wait of allocations only and lists this case as open, so the entries
+  // that X missed are printed and not judged. X must still be answered, as the model expects.
+  task automatic turn_serial_evictions();
+    line_t stream[$];
+    line_t set_lines[$];
+    line_t lines[$];
+    line_t newcomers[$];
+    line_t snoop;
+    longint accept;
+    longint first;
+    int waited = 0;
+    for (int i = 0; i < 16; i++) stream.push_back(line_at(1 + i % 3, 120 + i, 32'h7900_0000 + 32'(i)));
+    allocate(stream, 14'h0F1F);
+    fill_set(1, 100, 32'h7A00_0000, set_lines);
+    snoop = set_lines[0];
+    for (int k = 0; k < TURN_CASE_ROUNDS; k++) begin
+      fill_set(2, 110 + k, 32'h7B00_0000 + 32'(16 * k), lines);
+      foreach (lines[i]) stream.push_back(lines[i]);
+      newcomers.push_back(line_at(2, 110 + k, 32'h7C00_0000 + 32'(k)));
+    end
+    evictions_held = 1;
+    turn_bank = 0;
+    turn_watch = 1;
+    turn_edge_bound = 0;
+    table_fill(stream[0:15]);
+
+    exact_edges = 1;
+    accept = cycle + 4;
+    table_count_clear();
+    serial_waiting = 1;
+    serial_line = snoop;
+    serial_accept_edge = accept;
+    serial_missed = -1;
+    void'(push_snoop(SNP_INV, snoop, accept));
+    first = accept + TURN_GAP;
+    for (int k = 0; k < TURN_CASE_ROUNDS; k++) begin
+      longint due = first + k * TURN_GAP;
+      push_dev(1, set_lines[1 + k], 14'h0, STATE_E, 0, due);
+      push_dev(0, newcomers[k], 14'(16'h0F20 + k), STATE_E, 0, due + 1);
+      ack_at(due);
+    end
+    ack_at(first + TURN_CASE_ROUNDS * TURN_GAP);
+    while (serial_waiting) begin
+      tick();
+      if (++waited > 2000) finish_fail($sformatf("SnpInv of %h never took a table entry", snoop));
+    end
+    $display("turn_serial: SnpInv of %h missed %0d of the %0d entries that freed while it waited, not judged, because the specification bounds allocations only",
+             snoop, serial_missed, serial_frees);
+    if (serial_frees != TURN_CASE_ROUNDS + 1) fail($sformatf("bench fault: the SnpInv met %0d entries that freed", serial_frees));
+    exact_edges = 0;
+    turn_watch = 0;
+    acks_release();
+    evictions_held = 0;
+    wait_quiet();
+    foreach (set_lines[i]) stream.push_back(set_lines[i]);
+    foreach (newcomers[i]) stream.push_back(newcomers[i]);
+    readback(stream);
     check_counters();
     check_status();
   endtask
@@ -3394,9 +3666,18 @@ module snoop_filter_tb;
         test_credits();
         restart_core();
         test_table_turn();
+        restart_core();
+        turn_set_snoop();
+        restart_core();
+        turn_serial_evictions();
       end
       "random": test_random();
       "table_turn": test_table_turn();
+      "turn_cases": begin
+        turn_set_snoop();
+        restart_core();
+        turn_serial_evictions();
+      end
       default: finish_fail($sformatf("unknown test %s", name));
     endcase
   endtask
