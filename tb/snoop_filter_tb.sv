@@ -128,7 +128,8 @@ module snoop_filter_tb;
 
   // RANDOM NUMBERS
   // A private generator keeps runs identical across simulators and seeds.
-  bit [63:0] prng_state = 64'h9E37_79B9_7F4A_7C15;
+  bit [63:0] prng_state;
+  int seed = 1;
 
   function automatic bit [31:0] rand32();
     prng_state ^= prng_state << 13;
@@ -144,6 +145,11 @@ module snoop_filter_tb;
 
   function automatic bit chance(int percent);
     return rand_below(100) < percent;
+  endfunction
+
+  function automatic void prng_start(longint stream);
+    prng_state = 64'h9E37_79B9_7F4A_7C15 ^ (64'(seed) * 64'h2545_F491_4F6C_DD1D) ^ (64'(stream) * 64'hBF58_476D_1CE4_E5B9);
+    for (int i = 0; i < 8; i++) void'(rand32());
   endfunction
 
   // BENCH STATE
@@ -930,7 +936,9 @@ module snoop_filter_tb;
   // DRIVERS
   task automatic drive_edge();
     // Payloads of idle ports carry noise, because the block must sample them only at transfers.
-    bit [63:0] noise = {rand32(), rand32()};
+    bit [63:0] noise;
+    noise[63:32] = rand32();
+    noise[31:0] = rand32();
     nx_h2d_valid = 0;
     nx_h2d_opcode = noise[2:0];
     nx_h2d_addr = {noise[41:0]};
@@ -1018,6 +1026,20 @@ module snoop_filter_tb;
     dev_q.push_back(d);
     dev_pending[line] = 1;
     dev_inflight[set_of(line)]++;
+  endfunction
+
+  // Index and state of an eviction are ignored, so they carry noise. Draws are made one statement
+  // at a time, because the order in which a call's arguments are evaluated differs between simulators.
+  function automatic void push_eviction(line_t line);
+    bit [31:0] index = rand32();
+    bit [31:0] state = rand32();
+    push_dev(1, line, 14'(index), 2'(state));
+  endfunction
+
+  function automatic void push_allocation(line_t line);
+    bit [13:0] index = index_for(line);
+    bit [1:0] state = chance(50) ? STATE_S : STATE_E;
+    push_dev(0, line, index, state);
   endfunction
 
   function automatic void push_dma_req(bit [5:0] id, line_t line, longint at = 0);
@@ -1130,7 +1152,10 @@ module snoop_filter_tb;
   function automatic void make_pages();
     for (int p = 0; p < 256; p++) begin
       bit [35:0] page;
-      do page = {rand32(), rand32()}; while (page_slot.exists(page));
+      do begin
+        page[35:32] = 4'(rand32());
+        page[31:0] = rand32();
+      end while (page_slot.exists(page));
       // Pages 0 to 255 of the pool cover every set: bits [3:0] of the page select addr[9:6].
       page[3:0] = p[3:0];
       pool_page[p] = page;
@@ -1388,14 +1413,14 @@ module snoop_filter_tb;
         line = dev_bank_lines[bank][rand_below(dev_bank_lines[bank].size())];
         if (!set_free_for_device(set_of(line)) || dma_line_open.exists(line) || dev_pending.exists(line)) continue;
         if (binv_busy(line) && !chance(gen_evict_crossing_pct)) continue;
-        push_dev(1, line, 14'(rand32()), 2'(rand32()));
+        push_eviction(line);
         dev_bank_next = (dev_bank_next + 1) % 4;
         return;
       end
       line = pool_line(bank);
       if (dev_held.exists(line) || dev_pending.exists(line) || binv_busy(line) || owes_eviction(line)) continue;
       if (!set_free_for_device(set_of(line))) continue;
-      push_dev(0, line, index_for(line), chance(50) ? STATE_S : STATE_E);
+      push_allocation(line);
       dev_bank_next = (dev_bank_next + 1) % 4;
       return;
     end
@@ -1434,7 +1459,10 @@ module snoop_filter_tb;
 
   function automatic void gen_errors();
     int r = rand_below(3);
-    if (r == 0) push_dma_req(6'(32 + rand_below(32)), pool_line(0));
+    if (r == 0) begin
+      int id = 32 + rand_below(32);
+      push_dma_req(6'(id), pool_line(0));
+    end
     if (r == 1) begin
       for (int i = 0; i < 32; i++) begin
         if (!dma_open[i] && !pending_done(i)) begin
@@ -1485,6 +1513,8 @@ module snoop_filter_tb;
 
   function automatic void steady_snoop(int bank);
     line_t line;
+    int set;
+    int tag;
     bit found = 0;
     bit hit = chance(steady_hit_pct) && dev_bank_lines[bank].size() != 0;
     for (int t = 0; t < 24 && !found; t++) begin
@@ -1493,7 +1523,9 @@ module snoop_filter_tb;
       found = snoop_line_free(line);
     end
     for (int t = 0; t < 512 && !found; t++) begin
-      line = line_at(bank, rand_below(256), 32'h6600_0000 + 32'(rand_below(65536)));
+      set = rand_below(256);
+      tag = rand_below(65536);
+      line = line_at(bank, set, 32'h6600_0000 + 32'(tag));
       found = snoop_line_free(line) && !dev_held.exists(line);
     end
     if (!found) return;
@@ -1504,6 +1536,8 @@ module snoop_filter_tb;
 
   function automatic void steady_device(int bank);
     line_t line;
+    int set;
+    int tag;
     bit evict = dev_held.size() > dev_target ? chance(75) : chance(25);
     foreach (refill_q[i]) begin
       line = refill_q[i];
@@ -1518,17 +1552,19 @@ module snoop_filter_tb;
         line = dev_bank_lines[bank][rand_below(dev_bank_lines[bank].size())];
         if (!device_line_free(line) || cycle < dev_held[line].filled) continue;
         set_lookup_edge[set_of(line)] = cycle;
-        push_dev(1, line, 14'(rand32()), 2'(rand32()));
+        push_eviction(line);
         return;
       end
       line = pool_line(bank);
       if (dev_held.exists(line) || !device_line_free(line)) continue;
       set_lookup_edge[set_of(line)] = cycle;
-      push_dev(0, line, index_for(line), chance(50) ? STATE_S : STATE_E);
+      push_allocation(line);
       return;
     end
     for (int t = 0; t < 512; t++) begin
-      line = line_at(bank, rand_below(256), 32'h6700_0000 + 32'(rand_below(65536)));
+      set = rand_below(256);
+      tag = rand_below(65536);
+      line = line_at(bank, set, 32'h6700_0000 + 32'(tag));
       if (dev_held.exists(line) || !device_line_free(line)) continue;
       set_lookup_edge[set_of(line)] = cycle;
       push_dev(0, line, index_for(line), STATE_E);
@@ -1548,7 +1584,7 @@ module snoop_filter_tb;
     line_t line = refill_q[position];
     refill_q.delete(position);
     set_lookup_edge[set_of(line)] = cycle;
-    push_dev(1, line, 14'(rand32()), 2'(rand32()));
+    push_eviction(line);
     owed_evictions++;
     if (refill_wanted.exists(line)) begin
       if (refill_wanted[line]) realloc_q.push_back(line);
@@ -1664,6 +1700,17 @@ module snoop_filter_tb;
   endtask
 
   // POWER-UP
+  // Resets are timed in ns and so take a different number of clk edges at each period. Every test
+  // therefore starts at a fixed edge after the reset began, with the generator started afresh, so
+  // that its traffic is the same cycle for cycle at every period.
+  localparam int START_EDGES = 400;      // edges from the start of a reset to the test
+
+  task automatic start_at(longint first);
+    if (cycle > first + START_EDGES) finish_fail($sformatf("bench fault: reset and clear took %0d edges", cycle - first));
+    while (cycle < first + START_EDGES) tick();
+    prng_start(first + START_EDGES);
+  endtask
+
   task automatic power_up();
     rst_n = 0;
     presetn = 0;
@@ -1675,6 +1722,7 @@ module snoop_filter_tb;
     // The bridge learns that the clear is over through two pclk flops.
     #40;
     tick(4);
+    start_at(0);
   endtask
 
   // ---------------------------------------------------------------------------------------------
@@ -3368,10 +3416,12 @@ module snoop_filter_tb;
   // The bench allows twelve runs, so the credits run also carries the table turn, from a fresh
   // core reset.
   task automatic restart_core();
+    longint first = cycle;
     core_reset(20.0);
     wait_open();
     #40;
     tick(4);
+    start_at(first);
   endtask
 
   // 13. TABLE TURN
@@ -3683,15 +3733,12 @@ module snoop_filter_tb;
   endtask
 
   initial begin
-    int seed;
-    seed = 1;
     trace = $test$plusargs("trace_all");
     port_dump = $test$plusargs("port_dump");
     void'($value$plusargs("trace_from=%d", trace_from));
     void'($value$plusargs("test=%s", test_name));
     void'($value$plusargs("seed=%d", seed));
-    prng_state ^= 64'(seed) * 64'h2545_F491_4F6C_DD1D;
-    for (int i = 0; i < 8; i++) void'(rand32());
+    prng_start(0);
     for (int s = 0; s < 1024; s++) begin
       last_dev_edge[s] = -1000;
       set_lookup_edge[s] = -1000;
