@@ -804,11 +804,12 @@ module snoop_filter_tb;
   // so the count never exceeds what happened. The lookup judged must reach its issue stage at a
   // known edge, so the tests send it with nothing of its own pipe ahead of it.
   localparam int ENTRY_BOUND = 1;        // entries the other pipe may take first
+  // Offers and responses are counted at the edge that samples them, as everywhere in the bench.
   localparam int FREE_TO_GRANT = 2;      // acknowledgement to the first grant that can use its entry
   localparam int DEVICE_GRANT_TO_OFFER = 8;  // issue-stage grant to the victim's offer, allocation alone
-  localparam int SERIAL_GRANT_TO_OFFER = 4;  // S1 grant to the offer of a SnpInv hit, or to a miss's response
+  localparam int SERIAL_GRANT_TO_OFFER = 5;  // S1 grant to the offer of a SnpInv hit, or to a miss's response
   localparam int SERIAL_ARRIVAL = 2;     // acceptance of a snoop to S1
-  localparam int MISS_RETURN = 5;        // acceptance of a SnpInv miss to the edge that returns its entry
+  localparam int MISS_RETURN = 5;        // acceptance of a SnpInv miss to its return, taken as an acknowledgement
 
   typedef struct {
     longint first;                       // earliest edge the ports allow
@@ -869,7 +870,7 @@ module snoop_filter_tb;
   function automatic void table_count_edge(bit offered, int earlier_run, bit miss_return, longint miss_accepted);
     if (dc_ack_valid === 1'b1) table_frees.push_back('{first: cycle, last: cycle});
     if (miss_return) begin
-      table_frees.push_back('{first: miss_accepted + MISS_RETURN, last: cycle - 1});
+      table_frees.push_back('{first: miss_accepted + MISS_RETURN, last: cycle - (SERIAL_ARRIVAL + SERIAL_GRANT_TO_OFFER - MISS_RETURN)});
       serial_takes.push_back('{first: miss_accepted + SERIAL_ARRIVAL, last: cycle - SERIAL_GRANT_TO_OFFER});
     end
     // A back-invalidate of a set that the model left open has no known source and counts for neither.
@@ -3619,6 +3620,12 @@ module snoop_filter_tb;
     end
     $display("turn_set_snoop: allocation of %h offered its victim %0d edges after its acceptance, %0d of the %0d entries that freed meanwhile taken by the serialized pipe first",
              turn_line, turn_last_delay, turn_missed, turn_frees);
+    // The first SnpInv takes the first entry in both releases, as soon as it shows.
+    if (!model.binv_of_line.exists(stream[16]))
+      fail("bench fault: the first SnpInv of the rounds gave no back-invalidate");
+    else if (model.binv_of_line[stream[16]].presented != first + FREE_TO_GRANT + SERIAL_GRANT_TO_OFFER)
+      fail($sformatf("bench fault: the first SnpInv of the rounds offered at edge %0d, the count takes %0d",
+                     model.binv_of_line[stream[16]].presented, first + FREE_TO_GRANT + SERIAL_GRANT_TO_OFFER));
     if (turn_frees < TURN_ACKS) fail($sformatf("bench fault: the allocation met %0d entries that freed", turn_frees));
     exact_edges = 0;
     turn_watch = 0;
@@ -3699,6 +3706,55 @@ module snoop_filter_tb;
     check_status();
   endtask
 
+  // 16. TABLE TURN WITH ENTRIES THAT FREE TOGETHER
+  // As case 14, with acknowledgements on consecutive edges and one SnpCur of the set ahead of
+  // them. The SnpInv hits behind it reach S1 one a cycle while the same-set rule holds the
+  // allocation back, the first ones with more than one entry free.
+  task automatic turn_close_frees(int frees);
+    line_t stream[$];
+    line_t set_lines[$];
+    line_t other = line_at(0, 92, 32'h6F10_0000);
+    line_t allocation = line_at(0, 92, 32'h6E30_0000);
+    longint first;
+    int waited = 0;
+    for (int i = 0; i < 16 + frees; i++) stream.push_back(line_at(1 + i % 3, 140 + i, 32'h6D40_0000 + 32'(i)));
+    allocate(stream, 14'h0D2D);
+    fill_set(0, 92, 32'h6E20_0000, set_lines);
+    evictions_held = 1;
+    turn_bank = 0;
+    turn_watch = 1;
+    turn_edge_bound = 0;
+    table_fill(stream[0:15]);
+
+    exact_edges = 1;
+    push_dev(0, allocation, 14'h0E1E, STATE_E, 0, cycle + 4);
+    first = cycle + 4 + TURN_GAP;
+    void'(push_snoop(SNP_CUR, other, first - 1));
+    for (int k = 0; k < frees; k++) begin
+      void'(push_snoop(SNP_INV, stream[16 + k], first + k));
+      ack_at(first + k);
+    end
+    ack_at(first + TURN_GAP);
+    tick(8);
+    while (turn_waiting || dev_q.size() != 0) begin
+      tick();
+      if (++waited > 2000) finish_fail("allocation against entries freed together never offered its victim");
+    end
+    $display("turn_close_frees: %0d entries freed on consecutive edges, allocation of %h offered its victim %0d edges after its acceptance, %0d of the %0d entries that freed meanwhile taken by the serialized pipe first",
+             frees, turn_line, turn_last_delay, turn_missed, turn_frees);
+    exact_edges = 0;
+    turn_watch = 0;
+    acks_release();
+    evictions_held = 0;
+    wait_quiet();
+    foreach (set_lines[i]) stream.push_back(set_lines[i]);
+    stream.push_back(other);
+    stream.push_back(allocation);
+    readback(stream);
+    check_counters();
+    check_status();
+  endtask
+
   task automatic run_test(string name);
     case (name)
       "smoke": test_smoke();
@@ -3720,9 +3776,18 @@ module snoop_filter_tb;
         turn_set_snoop();
         restart_core();
         turn_serial_evictions();
+        restart_core();
+        turn_close_frees(2);
+        restart_core();
+        turn_close_frees(3);
       end
       "random": test_random();
       "table_turn": test_table_turn();
+      "turn_close": begin
+        turn_close_frees(2);
+        restart_core();
+        turn_close_frees(3);
+      end
       "turn_cases": begin
         turn_set_snoop();
         restart_core();
