@@ -1703,13 +1703,17 @@ module snoop_filter_tb;
   // POWER-UP
   // Resets are timed in ns and so take a different number of clk edges at each period. Every test
   // therefore starts at a fixed edge after the reset began, with the generator started afresh, so
-  // that its traffic is the same cycle for cycle at every period.
+  // that its traffic is the same cycle for cycle at every period. The generator's stream is the
+  // number of the start and not its edge, because a restart follows register reads on pclk, whose
+  // length in clk edges also depends on the period.
   localparam int START_EDGES = 400;      // edges from the start of a reset to the test
+  int starts;
 
   task automatic start_at(longint first);
     if (cycle > first + START_EDGES) finish_fail($sformatf("bench fault: reset and clear took %0d edges", cycle - first));
     while (cycle < first + START_EDGES) tick();
-    prng_start(first + START_EDGES);
+    prng_start(START_EDGES + starts);
+    starts++;
   endtask
 
   task automatic power_up();
