@@ -7,9 +7,11 @@ module bank_crossbar (
   input  logic             s1_needs_wb,
   input  logic             s1_needs_table,
   output logic             s1_fire,
+  input  logic             d1_valid,
   input  logic             d1_pending,
   input  logic [41:0]      d1_line,
   input  logic             d1_allocation,
+  input  logic             d1_table_claim,
   input  logic             d1_urgent,
   output logic             d1_fire,
   input  logic [4:0]       table_credits,
@@ -64,22 +66,26 @@ module bank_crossbar (
 
   // BANK GRANT
   // The serialized lookup has the bank unless the device request has waited its four cycles.
-  // When both want the last table credit they take it in turn, so that a SnpInv stream in other
-  // banks cannot hold an allocation for ever.
+  // When the serialized pipe takes the last table entry while an allocation waits at D1, the turn
+  // passes to the device, and the next last entry is kept for that allocation whatever stalls it,
+  // unless it waits on its own line's back-invalidate. The turn returns when the allocation takes
+  // an entry. A SnpInv stream in other banks therefore cannot hold an allocation for ever.
   logic [1:0] s1_bank;
   logic [1:0] d1_bank;
   logic       same_bank;
+  logic       table_last;
   logic       table_contest;
   logic       device_turn;
-  logic       device_takes_table;
+  logic       table_kept;
 
   assign s1_bank = s1_line[1:0];
   assign d1_bank = d1_line[1:0];
   assign same_bank = s1_bank == d1_bank;
-  assign table_contest = s1_needs_table & d1_allocation & (table_credits < 5'd2);
-  assign device_takes_table = d1_pending & table_contest & device_turn & !bank_wb_full[d1_bank];
+  assign table_last = table_credits < 5'd2;
+  assign table_contest = s1_needs_table & d1_allocation & table_last;
+  assign table_kept = s1_needs_table & table_last & device_turn & d1_table_claim;
 
-  assign s1_fire = s1_pending & !bank_wb_full[s1_bank] & !(d1_pending & d1_urgent & same_bank) & !device_takes_table;
+  assign s1_fire = s1_pending & !bank_wb_full[s1_bank] & !(d1_pending & d1_urgent & same_bank) & !table_kept;
   assign d1_fire = d1_pending & !bank_wb_full[d1_bank] & !(s1_fire & (same_bank | table_contest));
 
   // TABLE TURN
@@ -87,10 +93,10 @@ module bank_crossbar (
     if (rst) begin
       device_turn <= 1'b0;
     end
-    else if (s1_fire & d1_pending & table_contest) begin
+    else if (s1_fire & s1_needs_table & table_last & d1_valid & d1_allocation) begin
       device_turn <= 1'b1;
     end
-    else if (d1_fire & s1_pending & table_contest) begin
+    else if (d1_fire & d1_allocation) begin
       device_turn <= 1'b0;
     end
   end

@@ -21,9 +21,11 @@ module device_pipe (
   input  logic [41:0]     s2_line,
   input  logic [3:0][2:0] wb_credits,
   input  logic [4:0]      table_credits,
+  output logic            d1_valid,
   output logic            d1_pending,                // D1 holds a request whose stall bit is clear
   output logic [41:0]     d1_line,
   output logic            d1_allocation,
+  output logic            d1_table_claim,            // an allocation at D1 that waits on nothing of its own line
   output logic            d1_urgent,                 // waited four cycles for its bank
   input  logic            d1_fire,
   output logic            d2_valid,
@@ -56,8 +58,8 @@ module device_pipe (
   localparam logic [1:0] STATE_RESERVED = 2'b11;
 
   // STAGE REGISTERS
-  logic        d1_valid;
   logic        d1_stall;
+  logic        d1_line_wait;
   logic        d1_op;
   logic [1:0]  d1_state;
   logic [13:0] d1_index;
@@ -86,6 +88,7 @@ module device_pipe (
   assign head_pop = head_valid & take;
   assign d1_pending = d1_valid & !d1_stall;
   assign d1_allocation = !d1_op;
+  assign d1_table_claim = d1_valid & !d1_op & !d1_line_wait;
   assign d1_urgent = d1_bank_waits == 3'd4;
 
   assign enter_op = hold ? d1_op : head_op;
@@ -126,15 +129,22 @@ module device_pipe (
     if (rst) begin
       d1_valid <= 1'b0;
       d1_stall <= 1'b0;
+      d1_line_wait <= 1'b0;
       d1_bank_waits <= '0;
     end
     else if (take) begin
       d1_valid <= head_valid;
       d1_stall <= head_valid & stall_next;
+      d1_line_wait <= head_valid & line_conflict;
       d1_bank_waits <= '0;
     end
     else begin
       d1_stall <= lost | stall_next;
+
+      // After a lost grant the check was of the queue head, so the wait of D1 is kept.
+      if (hold) begin
+        d1_line_wait <= line_conflict;
+      end
 
       // Every cycle at D1 counts toward the bank priority, same-set and credit waits too,
       // so the wait is bounded in cycles and not in lost grants.

@@ -157,6 +157,8 @@ module snoop_filter #(
   logic             d1_pending;
   logic [41:0]      d1_line;
   logic             d1_allocation;
+  logic             d1_valid;
+  logic             d1_table_claim;
   logic             d1_urgent;
   logic             d1_fire;
   logic             d2_valid;
@@ -390,9 +392,11 @@ module snoop_filter #(
     .s2_line(s2_line),
     .wb_credits(wb_credits),
     .table_credits(table_credits),
+    .d1_valid(d1_valid),
     .d1_pending(d1_pending),
     .d1_line(d1_line),
     .d1_allocation(d1_allocation),
+    .d1_table_claim(d1_table_claim),
     .d1_urgent(d1_urgent),
     .d1_fire(d1_fire),
     .d2_valid(d2_valid),
@@ -531,9 +535,11 @@ module snoop_filter #(
     .s1_needs_wb(s1_needs_wb),
     .s1_needs_table(s1_needs_table),
     .s1_fire(s1_fire),
+    .d1_valid(d1_valid),
     .d1_pending(d1_pending),
     .d1_line(d1_line),
     .d1_allocation(d1_allocation),
+    .d1_table_claim(d1_table_claim),
     .d1_urgent(d1_urgent),
     .d1_fire(d1_fire),
     .table_credits(table_credits),
