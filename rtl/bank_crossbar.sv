@@ -66,8 +66,8 @@ module bank_crossbar (
 
   // BANK GRANT
   // The serialized lookup has the bank unless the device request has waited its four cycles.
-  // When the serialized pipe takes the last table entry while an allocation waits at D1, the turn
-  // passes to the device, and the next last entry is kept for that allocation whatever stalls it,
+  // When the serialized pipe takes a table entry while an allocation waits at D1, the turn passes
+  // to the device, and the next last entry is kept for that allocation whatever stalls it,
   // unless it waits on its own line's back-invalidate. The turn returns when the allocation takes
   // an entry. A SnpInv stream in other banks therefore cannot hold an allocation for ever.
   logic [1:0] s1_bank;
@@ -93,11 +93,11 @@ module bank_crossbar (
     if (rst) begin
       device_turn <= 1'b0;
     end
-    else if (s1_fire & s1_needs_table & table_last & d1_valid & d1_allocation) begin
-      device_turn <= 1'b1;
-    end
     else if (d1_fire & d1_allocation) begin
       device_turn <= 1'b0;
+    end
+    else if (s1_fire & s1_needs_table & d1_valid & d1_allocation) begin
+      device_turn <= 1'b1;
     end
   end
 
