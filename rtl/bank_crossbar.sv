@@ -67,9 +67,9 @@ module bank_crossbar (
   // BANK GRANT
   // The serialized lookup has the bank unless the device request has waited its four cycles.
   // When the serialized pipe takes a table entry while an allocation waits at D1, the turn passes
-  // to the device, and the next last entry is kept for that allocation whatever stalls it,
-  // unless it waits on its own line's back-invalidate. The turn returns when the allocation takes
-  // an entry. A SnpInv stream in other banks therefore cannot hold an allocation for ever.
+  // to the device, and S1 takes no further entry until that allocation has taken one, whatever
+  // stalls it, unless it waits on its own line's back-invalidate. A SnpInv stream in other banks
+  // therefore cannot hold an allocation for ever.
   logic [1:0] s1_bank;
   logic [1:0] d1_bank;
   logic       same_bank;
@@ -83,7 +83,7 @@ module bank_crossbar (
   assign same_bank = s1_bank == d1_bank;
   assign table_last = table_credits < 5'd2;
   assign table_contest = s1_needs_table & d1_allocation & table_last;
-  assign table_kept = s1_needs_table & table_last & device_turn & d1_table_claim;
+  assign table_kept = s1_needs_table & device_turn & d1_table_claim;
 
   assign s1_fire = s1_pending & !bank_wb_full[s1_bank] & !(d1_pending & d1_urgent & same_bank) & !table_kept;
   assign d1_fire = d1_pending & !bank_wb_full[d1_bank] & !(s1_fire & (same_bank | table_contest));
