@@ -20,6 +20,7 @@ proc route_nets_on_layers {nets layers} {
 # the given detailed-route options and extracts once more, and a round that makes timing worse is
 # taken back.
 proc repair_on_extracted_wires {rules setup_margin hold_margin route_options} {
+  weigh_setup_repair
   repair_routed_timing \
     -extract_args [list -ext_model_file $rules -exact] \
     -setup_margin $setup_margin \
@@ -36,4 +37,13 @@ proc repair_limits_on_extracted_wires {rules route_options} {
     -skip_hold \
     -setup_margin 0 \
     -route_args $route_options
+}
+
+# Setup repair weighs each step's gain against the area it adds. At the stock weight the repairs
+# stopped 20 ps short of the setup aim on a handful of host-link input paths, with room to spare
+# (about 165% of the cell area free in the core), because one percent of the period was valued at
+# under three percent of area. A weight of 20 lets them go on where area counts for little. The
+# setting needs the design loaded, so each repair session calls this first.
+proc weigh_setup_repair {} {
+  set_opt_config -area_per_period 20
 }
