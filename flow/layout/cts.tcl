@@ -46,8 +46,11 @@ clock_tree_synthesis \
   {*}$clock_tree_tool_options
 
 # SRAMS ON THE REGISTER TREE
-# Each SRAM gets a clock buffer of its own, fed from the same net as the nearest last-level cell of
-# the free tree: a leaf buffer that drives registers, or a clock gate. The registers beside the
+# Each SRAM gets a clock buffer of its own, fed from the same net as a last-level cell of the free
+# tree: a leaf buffer that drives registers, or a clock gate. The feed is chosen by the distance
+# from its net's driver, not from the cell, since a clock gate can sit at the far end of a long
+# net of an upper level. Chosen by the cell, four SRAM buffers of bank 0 joined such a net 50 um
+# from its driver, and the clock slew at its far end reached 66 ps at SS. The registers beside the
 # SRAMs are mostly gated, and the nearest free leaf buffer can lie 50 um away or more. A lightly
 # loaded buffer is faster than a leaf buffer or gate with its registers, so the SRAMs come a little
 # before the registers, which eases the SRAMs' hold and speeds the read into the tag compare.
@@ -88,6 +91,15 @@ proc last_level_cells {port_name} {
   return $cells
 }
 
+proc net_driver {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return [$iterm getInst]
+    }
+  }
+  error "clock net [$net getName] has no driving cell"
+}
+
 set last_cells [last_level_cells $clock_port]
 if {$last_cells eq {}} {
   error "no leaf buffer or clock gate found on the $clock_port tree"
@@ -100,7 +112,7 @@ foreach pin $sram_clock_pins {
   set best_cell {}
   set best_distance {}
   foreach cell $last_cells {
-    lassign [[lindex $cell 0] getLocation] x y
+    lassign [[net_driver [[[lindex $cell 0] findITerm [lindex $cell 1]] getNet]] getLocation] x y
     set distance [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
     if {$best_distance eq {} || $distance < $best_distance} {
       set best_distance $distance
@@ -116,10 +128,10 @@ foreach pin $sram_clock_pins {
   [$buffer findITerm A] connect $feed_net
   [$buffer findITerm Y] connect $net
   $pin connect $net
-  # The buffer stands halfway between the feed cell and the SRAM's clock pin, so that neither its
-  # input wire nor its output wire is long. Beside the pin, its input wire reached 60 to 75 um from
-  # the nearest feed, and the clock slew at its input passed the 60 ps limit at SS.
-  lassign [$nearest getLocation] feed_x feed_y
+  # The buffer stands halfway between the feed net's driver and the SRAM's clock pin, so that
+  # neither its input wire nor its output wire is long. Beside the pin, its input wire reached 60 to
+  # 75 um from the nearest feed, and the clock slew at its input passed the 60 ps limit at SS.
+  lassign [[net_driver $feed_net] getLocation] feed_x feed_y
   $buffer setLocation [expr {($pin_x + $feed_x) / 2}] [expr {($pin_y + $feed_y) / 2}]
   $buffer setPlacementStatus PLACED
   puts "clock tree: $name/clk fed from [$feed_net getName], beside [$nearest getName], [format %.1f [expr {$best_distance / 1000.0}]] um away"

@@ -11,6 +11,7 @@ global_route -congestion_iterations 100 -congestion_report_file $build_dir/conge
 estimate_parasitics -global_routing
 global_route -start_incremental
 repair_design
+weigh_setup_repair
 repair_timing -setup -setup_margin $setup_margin
 repair_timing -hold -hold_margin $hold_margin {*}$hold_repair_tool_options
 detailed_placement

@@ -5,6 +5,7 @@
 estimate_parasitics -placement
 source $layout_dir/fast_slew.tcl
 if {$scene_corner eq "SS" && $scene_mode eq "func"} {
+  weigh_setup_repair
   repair_timing -setup -setup_margin $setup_margin
 }
 repair_timing -hold -hold_margin $hold_margin {*}$hold_repair_tool_options
