@@ -1,10 +1,10 @@
 #!/usr/bin/env python3
-"""List the 10 um windows that sign-off's DRC runs drew, and the markers found in each.
+"""List the windows that sign-off's DRC runs drew, and the markers found in each.
 
 Usage: drc_windows.py FINAL.gds RUN_DIR [RUN_DIR ...]
 
-Sign-off checks a large die on a sample of its windows (a grid of 10 um squares over the die's
-bounding box) and writes each sampled window's layout as drc/windowN.gds with its markers in
+Sign-off checks a large die on a sample of its windows (a grid of squares over the die's bounding
+box, whose size the script reads from sign-off's own description of its decks) and writes each sampled window's layout as drc/windowN.gds with its markers in
 drc/windowN.lyrdb. Each window is placed on the grid by the middle of its cell shapes. The output
 names each run's seed, its windows as column:row, the markers of each window and, at the end, which
 windows of the notch edges, the notch corner and the macro channels were drawn by any run. A run
@@ -13,17 +13,27 @@ folder without windows, or a window whose place can't be read, stops the script 
 import math
 import os
 import re
+import subprocess
 import sys
 import xml.etree.ElementTree as ElementTree
 from pathlib import Path
 
 import klayout.db as db
 
-WINDOW_UM = 10.0
-
-
 class WindowError(Exception):
     pass
+
+
+# WINDOW SIZE
+def window_size():
+    text = subprocess.run(["signoff", "help", "decks"], capture_output=True, text=True, check=True).stdout
+    sizes = set(re.findall(r"windows of (\d+(?:\.\d+)?) um", text))
+    if len(sizes) != 1:
+        raise WindowError(f"sign-off's description of its decks gives {len(sizes)} window sizes, not one")
+    return float(sizes.pop())
+
+
+WINDOW_UM = None
 
 
 # DIE GRID
@@ -37,8 +47,8 @@ def grid(gds):
 
 
 def square(box, columns, rows, x, y):
-    column = min(int((x - box.left) / (box.width() / columns)), columns - 1)
-    row = min(int((y - box.bottom) / (box.height() / rows)), rows - 1)
+    column = min(int((x - box.left) / WINDOW_UM), columns - 1)
+    row = min(int((y - box.bottom) / WINDOW_UM), rows - 1)
     return column, row
 
 
@@ -84,9 +94,11 @@ def markers(run, box, columns, rows):
 def main():
     if len(sys.argv) < 3:
         sys.exit(__doc__)
+    global WINDOW_UM
+    WINDOW_UM = window_size()
     box, columns, rows = grid(Path(sys.argv[1]))
     drawn = set()
-    lines = [f"die {box.width():.3f} x {box.height():.3f} um, {columns} columns by {rows} rows of windows"]
+    lines = [f"die {box.width():.3f} x {box.height():.3f} um, {columns} columns by {rows} rows of {WINDOW_UM:g} um windows"]
     for run in map(Path, sys.argv[2:]):
         windows = sorted((run / "drc").glob("window*.gds"), key=lambda path: int(re.sub(r"\D", "", path.stem)))
         if not windows:
@@ -163,5 +175,5 @@ def channels(box, columns, rows, text, units):
 if __name__ == "__main__":
     try:
         main()
-    except (WindowError, OSError, KeyError, ElementTree.ParseError, AttributeError) as error:
+    except (WindowError, OSError, KeyError, subprocess.CalledProcessError, ElementTree.ParseError, AttributeError) as error:
         sys.exit(f"drc_windows: {error}")
