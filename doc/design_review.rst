@@ -8,7 +8,10 @@ kept only with a failing case. The plan was then fixed, and this table keeps the
 R19 come from a second reading of the plan's integration rules, and R20 to R25 from a reading of
 the routed block's first whole sign-off run (R3) for what a chip team needs at hand-off. R26 to R30
 come from one reading of the plan for the 1.0 GHz speed grade, R31 to R36 from a second reading of
-its section against the budgets, and R37 and R38 from the layout's first runs at 1.0 GHz.
+its section against the budgets, and R37 and R38 from the layout's first runs at 1.0 GHz. R39 to
+R43 come from one reading of the plan of the table-turn fix of release 1.2, R44 from a reading of
+the fixed grant against the pipeline's rules (deadlock, bank aging, hazard window, page walk,
+response order) before its layout, and R45 from a bench case written against the fixed grant.
 
 .. list-table::
    :header-rows: 1
@@ -445,3 +448,86 @@ its section against the budgets, and R37 and R38 from the layout's first runs at
      - The reset inputs' port buffers are kept as placed (``flow/layout/place.tcl``).
      - Sign-off ``electrical`` in both configurations.
      - passes: ``electrical`` in both R8 runs
+   * - R39
+     - The bound that release 1.1 states for an allocation (the first or the second entry that frees)
+       breaks. SnpInv hits in banks 1 to 3 fill the table, and allocation A into a full set S of bank
+       0 waits. For each acknowledgement the host puts a SnpCur of another line of S at S1 in the
+       cycle the entry shows, with a SnpInv hit in bank 1 behind it. A's re-check sees the SnpCur on
+       its set and stalls, the SnpInv takes the entry alone, and the turn, which changes only with
+       ``d1_pending``, never passes to A. Three entries are missed after three acknowledgements.
+     - high
+     - The fault is stated as an allocation that is not pending when the entry is taken, from any
+       stall term that a serialized lookup sets (``set_conflict``, ``wb_short``).
+     - Two-bank turn model, release 1.1's grant as a bad variant. Bench case of this trace at the
+       ports, run on release 1.1 and 1.2.
+     - TBD
+   * - R40
+     - The first draft of the fix never engages on the trace of R39. Its turn is ``device_turn``,
+       which the trace never sets, ``table_contest`` uses ``d1_allocation``, a payload flop that keeps
+       its value after D1 empties, and the turn clears only with ``s1_pending``.
+     - high
+     - The turn passes when the serialized pipe takes an entry while an allocation is valid at D1
+       (``d1_valid``). A single free entry is then kept for the allocation, except while it waits on
+       its own line's table entry (``d1_line_wait``). The turn clears whenever the allocation takes
+       an entry.
+     - The R39 trace in the model and at the ports, and the model's deadlock check.
+     - TBD
+   * - R41
+     - A bound for serialized lookups fails on the fixed RTL. SnpInv X (bank 1, set T) waits at S1.
+       For each acknowledgement the device sends an eviction of a line in T, pending at D1 when the
+       entry shows, with an allocation in bank 2 behind it. X stalls and the allocation takes the
+       entry, three times. Keeping the entry for a stalled X deadlocks when X waits on an allocation
+       of its own line that waits for the kept entry.
+     - medium
+     - The specification states the bound for allocations alone and gives the serialized case, with
+       the reasons against a kept entry for S1 (a deadlock without a condition, a livelock with the
+       bank aging with one).
+     - Two-bank model with eviction events and the serialized check, expected to fail. Bench case of
+       this trace, measured and not asserted.
+     - TBD
+   * - R42
+     - The pipeline model's check could not fail. It counted contests lost, and a contest needs both
+       lookups ready, so a loser that is never ready passed. Its readiness came from the current
+       cycle, where the RTL's stall bits are registered a cycle early and count the other pipe's
+       pending lookup. A two-bank model with tag contents would not fit in the time limit.
+     - high
+     - A credit-and-grant model with two banks and line identities but no tag contents, both
+       registered stall bits, ``d1_valid`` against ``d1_pending`` and the stall after a lost grant.
+       Its check counts the entries that the other pipe takes while a lookup waits. The one-bank
+       model keeps the R1 invariant and runs again with the new grant.
+     - ``make model`` and ``make model-bad``.
+     - TBD
+   * - R43
+     - The bench's watch could not see entries freed by a returned credit and absorbed one lost
+       entry. It counted only ``dc_ack`` handshakes as frees and saw the allocation only through its
+       victim's offer, and it failed only when the bound broke under every split of arrival and read
+       edges.
+     - medium
+     - The new cases use SnpInv hits and victimizing allocations only, so every entry frees on an
+       acknowledgement that the bench sees, with acknowledgements 20 or more edges apart.
+     - The R39 case fails on release 1.1 by more than the watch's slack.
+     - TBD
+   * - R44
+     - With the fix of R40 the turn passed only when S1 took the last entry. The table is full and
+       allocation A (no victim) waits. Two acknowledgements land on consecutive edges while a SnpCur
+       of A's set is at S1 and S2, so A is stalled. SnpInv X takes an entry with two free, which left
+       the turn clear, and SnpInv X2 then wins the contest for the last entry. A takes the third
+       entry that frees.
+     - medium
+     - The turn passes on any entry that S1 takes while an allocation is valid at D1, and an
+       allocation's own take clears it first, since with two entries free both pipes can take one in
+       the same cycle.
+     - Bench case of this trace and the model with two frees in consecutive cycles.
+     - TBD
+   * - R45
+     - With the fixes of R40 and R44 only the last entry was kept for the allocation. The table is
+       full and allocation A waits, stalled by a SnpCur of its set. Three acknowledgements land on
+       consecutive edges with a SnpInv hit behind each. The first SnpInv takes an entry and passes
+       the turn, the second takes one while two are free, and A takes the third entry that frees.
+     - medium
+     - While the turn is the device's and the allocation waits on nothing of its own line, S1 takes
+       no table entry at all, so the serialized pipe takes at most one entry while an allocation
+       waits.
+     - Bench case of this trace in run ``credits``, failing on the grant of R44 and passing on
+       release 1.2.
+     - TBD

@@ -595,15 +595,31 @@ cycle when they use different banks. On the same bank the serialized lookup goes
 that a device lookup that has waited four cycles for its bank takes it.
 
 A SnpInv, a walk lookup and an allocation each take an entry of the outstanding back-invalidate
-table before they read their bank. When a serialized lookup and an allocation both wait for the
-last free entry, they take it in turn, the serialized lookup first after reset. An entry frees on
-an acknowledgement, or when a lookup that took one issues no back-invalidate (a SnpInv or walk
-lookup that misses). An allocation that waits at the device issue stage for a table entry
-therefore takes the first or the second entry that frees, whatever the snoop stream does. Under
-a stream of SnpInv hits every entry frees on an acknowledgement, and the allocation reads its
-bank at most four cycles after the second ``dc_ack`` handshake that follows its arrival at the
-issue stage. Its wait is thus bounded by the time the device cache takes for two
-acknowledgements (see Back-invalidates), and a serialized lookup's wait by the same rule.
+table before they read their bank. An entry frees on an acknowledgement, or when a lookup that took
+one issues no back-invalidate (a SnpInv or walk lookup that misses, an allocation without a victim).
+
+A table entry goes to the serialized lookup first after reset. When the serialized pipe takes an
+entry while an allocation waits at the device issue stage, the turn passes to the device. From then
+on no SnpInv or walk lookup takes an entry until that allocation has taken one, even in cycles when
+the allocation itself is stalled by a lookup of its set or by its bank's write-buffer credits. This
+does not apply while the allocation waits for the acknowledgement of a back-invalidate of its own
+line. The turn returns to the serialized pipe when an allocation takes an entry. An allocation
+that waits at the issue stage for a table entry, and on nothing of its own line, therefore takes the
+first or the second entry that frees, whatever the snoop stream does, and the serialized pipe takes
+at most one entry while it waits. Under a stream of SnpInv hits in the other banks every entry
+frees on an acknowledgement, and the allocation reads its bank at most four cycles after the second
+``dc_ack`` handshake that follows its arrival at the issue stage. Its wait is thus bounded by the
+time the device cache takes for two acknowledgements (see Back-invalidates).
+
+A serialized lookup has no such bound. A SnpInv or walk lookup that is stalled by a device request
+of its own set, or of its bank's last write-buffer credit, in each cycle that an entry frees can
+lose every entry to allocations in other banks, for as long as the device keeps sending such
+requests. Its wait ends when the device cache stops sending requests to the lookup's set. The entry
+is not kept for a serialized lookup, for two reasons. Kept without a condition, it deadlocks when
+the lookup waits on an allocation of its own line that waits for the kept entry. Kept only while the
+lookup waits on no device request of its own line, it meets the device lookup's bank aging: an
+allocation that has waited its four cycles on the same bank refuses the bank to S1 while the kept
+entry refuses the table to D1, and both lose the grant in every cycle.
 
 A device lookup that changes the directory uses its bank twice, a read and a later write from the
 write buffer, which drains in cycles when neither pipe reads that bank. A stream of such lookups

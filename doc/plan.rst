@@ -152,14 +152,35 @@ Each bank does one access a cycle, a read of its five macros or a write from its
 pipes want one bank in the same cycle, the serialized lookup goes first, except that a device lookup
 that has waited four cycles for its bank takes it.
 
-The last free entry of the outstanding table is shared in the same spirit. When a SnpInv or walk
-lookup at S1 and an allocation at the device issue stage both wait for it, a turn flop in the bank
-grant gives it to them alternately, the serialized lookup first after reset. Before the turn, the
-serialized lookup won every such contest, and a stream of SnpInv hits in the other banks could keep
-an allocation waiting for ever (finding R22). An allocation now takes the first or the second entry
-that frees, a bound that the specification states under Throughput and latency, the pipeline model
-checks and the bench's ``credits`` run measures at the ports. The flop adds one term to the grant,
-from registered signals only.
+The entries of the outstanding table are shared in the same spirit. A turn flop in the bank grant
+gives them to the serialized lookup after reset. When a SnpInv or walk lookup takes an entry while
+an allocation is valid at the device issue stage (``d1_valid``, not only pending), the turn passes
+to the device. While the turn is the device's and an allocation is valid at D1, the grant refuses
+every table entry to S1 (``table_kept``), whether or not the allocation's stall bit is set in that
+cycle. The entries are not kept while the allocation waits for a back-invalidate of its own line
+(``d1_line_wait``, the registered line check of its re-check), because a snoop would then wait on
+an unrelated acknowledgement. The turn clears whenever an allocation takes an entry, and that clear
+wins over a take by S1 in the same cycle. An allocation that waits for an entry, and on nothing of
+its own line, takes the first or the second entry that frees, a bound that the specification states
+under Throughput and latency, the pipeline models check and the bench measures at the ports. The
+terms come from registered signals only.
+
+The turn acts only while an allocation waits at D1 after S1 took an entry. A stream of lookups in
+different banks, which never stalls at D1, never sets it, so the nine-cycle SnpInv hit and the rate
+of two lookups a cycle do not change, and the bench's mixed-traffic figure is the same as with
+release 1.1's grant.
+
+Release 1.0 and 1.1 passed the turn only on a contest of two pending lookups. An allocation whose
+stall bit was set, by a snoop of its set at S1 or by its bank's last write-buffer credit, in each
+cycle that an entry freed was never pending at that moment, so the turn never passed and a SnpInv
+stream behind the snoops took every entry (findings R39 and R40). Two readings of the fix found two
+more ways round it. The turn first passed only when S1 took the last entry, so two entries that
+freed one or two cycles apart while the allocation was stalled both went to S1 (finding R44). With
+only the last entry kept, three entries that freed on consecutive edges went two to S1, each taken
+while two were free (finding R45). A serialized lookup gets no kept
+entry, and its wait has no bound when device requests of its set stall it in each cycle that an
+entry frees (finding R41). The specification gives the reasons, a deadlock or a livelock with the
+bank aging, for which the entry is kept only for allocations.
 
 Two lookups, one in each pipe, are taken in a cycle exactly when all of these hold:
 
