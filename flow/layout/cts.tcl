@@ -104,7 +104,11 @@ set last_cells [last_level_cells $clock_port]
 if {$last_cells eq {}} {
   error "no leaf buffer or clock gate found on the $clock_port tree"
 }
+# A feed net takes at most three SRAM buffers. Nine joined one leaf net that lay nearest to the
+# SRAMs of banks 0 and 1, and the clock slew on it passed 60 ps at SS.
 set sram_buffer_master [$db findMaster BUFx8_ASAP7_75t_L]
+set sram_buffers_per_feed 3
+array set feed_buffers {}
 foreach pin $sram_clock_pins {
   set box [$pin getBBox]
   set pin_x [expr {([$box xMin] + [$box xMax]) / 2}]
@@ -112,6 +116,10 @@ foreach pin $sram_clock_pins {
   set best_cell {}
   set best_distance {}
   foreach cell $last_cells {
+    set cell_net [[[lindex $cell 0] findITerm [lindex $cell 1]] getNet]
+    if {[info exists feed_buffers([$cell_net getName])] && $feed_buffers([$cell_net getName]) >= $sram_buffers_per_feed} {
+      continue
+    }
     lassign [[net_driver [[[lindex $cell 0] findITerm [lindex $cell 1]] getNet]] getLocation] x y
     set distance [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
     if {$best_distance eq {} || $distance < $best_distance} {
@@ -121,6 +129,7 @@ foreach pin $sram_clock_pins {
   }
   lassign $best_cell nearest input
   set feed_net [[$nearest findITerm $input] getNet]
+  incr feed_buffers([$feed_net getName])
   set name [[$pin getInst] getName]
   set buffer [odb::dbInst_create $block $sram_buffer_master clkbuf_sram_[string map {. _} $name]]
   set net [odb::dbNet_create $block clknet_sram_[string map {. _} $name]]
