@@ -348,7 +348,12 @@ Rules for the neighbours
   registered, the engine sends ``dma_done`` at once, moves no data under the id and reads the
   line over the link (section DMA registration).
 - Host link. The host holds a device read of a line while its own snoop of that line is open
-  (section Host snoop).
+  (section Host snoop). From release 1.2 a SnpInv or walk lookup that needs an entry of the
+  outstanding table waits while an allocation that was passed over holds the turn, so a snoop's
+  answer can wait for the device cache's next acknowledgement when the table is full. An
+  allocation's wait for a table entry is bounded by two acknowledgements. A serialized lookup's
+  is not, while the device cache keeps sending requests of its set (section Throughput and
+  latency).
 
 Hand-off views
 --------------
