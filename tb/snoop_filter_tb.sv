@@ -3759,6 +3759,82 @@ module snoop_filter_tb;
     check_status();
   endtask
 
+  // 17. TABLE TURN RETURNS TO THE SERIALIZED PIPE
+  // Allocation A into a full set of bank 0 waits for a table entry with SnpInv hit X1 (bank 2), and
+  // allocation B into a full set of bank 1 waits behind A. X1 takes the first entry, so the turn
+  // passes to the device, and A takes the second. SnpInv hit X2 (bank 3) reaches S1 after that,
+  // and B reaches the issue stage. The turn is the serialized pipe's again, so X2 takes the third
+  // entry and B the fourth. A turn that stayed with the device would give the third to B.
+  task automatic turn_returns();
+    line_t stream[$];
+    line_t set_a[$];
+    line_t set_b[$];
+    line_t allocation_a = line_at(0, 94, 32'h6E50_0000);
+    line_t allocation_b = line_at(1, 220, 32'h6E70_0000);
+    longint first;
+    longint b_offer;
+    int waited = 0;
+    for (int i = 0; i < 18; i++) stream.push_back(line_at(1 + i % 3, 160 + i, 32'h6D60_0000 + 32'(i)));
+    allocate(stream, 14'h0D3D);
+    fill_set(0, 94, 32'h6E40_0000, set_a);
+    fill_set(1, 220, 32'h6E60_0000, set_b);
+    evictions_held = 1;
+    turn_bank = 0;
+    turn_watch = 1;
+    turn_edge_bound = 0;
+    table_fill(stream[0:15]);
+
+    exact_edges = 1;
+    push_dev(0, allocation_a, 14'h0E2E, STATE_E, 0, cycle + 4);
+    push_dev(0, allocation_b, 14'h0E3E, STATE_E, 0, cycle + 5);
+    void'(push_snoop(SNP_INV, stream[16], cycle + 6));
+    first = cycle + 4 + TURN_GAP;
+    ack_at(first);
+    ack_at(first + TURN_GAP);
+    serial_line = stream[17];
+    serial_accept_edge = first + TURN_GAP + 4;
+    serial_missed = -1;
+    void'(push_snoop(SNP_INV, stream[17], serial_accept_edge));
+    ack_at(first + 2 * TURN_GAP);
+    ack_at(first + 3 * TURN_GAP);
+    while (cycle < serial_accept_edge) tick();
+    serial_waiting = 1;
+    while (serial_waiting || turn_waiting || dev_q.size() != 0) begin
+      tick();
+      if (++waited > 2000) finish_fail("SnpInv or allocations of the returned turn never took a table entry");
+    end
+    $display("turn_returns: allocation of %h offered its victim %0d edges after its acceptance, %0d of the %0d entries that freed meanwhile taken by the serialized pipe first",
+             turn_line, turn_last_delay, turn_missed, turn_frees);
+    $display("turn_returns: SnpInv of %h, which reached S1 after that allocation took its entry, missed %0d of the %0d entries that freed while it waited",
+             stream[17], serial_missed, serial_frees);
+    b_offer = -1;
+    for (int i = 0; i < 200 && b_offer < 0; i++) begin
+      foreach (set_b[k])
+        if (model.binv_of_line.exists(set_b[k]) && model.binv_of_line[set_b[k]].presented >= 0)
+          b_offer = model.binv_of_line[set_b[k]].presented;
+      if (b_offer < 0) tick();
+    end
+    if (serial_frees < 1) fail($sformatf("bench fault: the second SnpInv met %0d entries that freed", serial_frees));
+    else if (serial_missed != 0)
+      fail($sformatf("SnpInv of %h missed %0d of the %0d entries that freed after the allocation ahead took its entry, the turn did not return to the serialized pipe",
+                     stream[17], serial_missed, serial_frees));
+    // B must still wait when X2 takes its entry, or the case shows no contest.
+    else if (b_offer < 0 || !model.binv_of_line.exists(stream[17]) || b_offer <= model.binv_of_line[stream[17]].presented)
+      fail("bench fault: allocation B was not waiting for an entry after the second SnpInv took one");
+    exact_edges = 0;
+    turn_watch = 0;
+    acks_release();
+    evictions_held = 0;
+    wait_quiet();
+    foreach (set_a[i]) stream.push_back(set_a[i]);
+    foreach (set_b[i]) stream.push_back(set_b[i]);
+    stream.push_back(allocation_a);
+    stream.push_back(allocation_b);
+    readback(stream);
+    check_counters();
+    check_status();
+  endtask
+
   task automatic run_test(string name);
     case (name)
       "smoke": test_smoke();
@@ -3784,6 +3860,8 @@ module snoop_filter_tb;
         turn_close_frees(2);
         restart_core();
         turn_close_frees(3);
+        restart_core();
+        turn_returns();
       end
       "random": test_random();
       "table_turn": test_table_turn();
@@ -3797,6 +3875,7 @@ module snoop_filter_tb;
         restart_core();
         turn_serial_evictions();
       end
+      "turn_returns": turn_returns();
       default: finish_fail($sformatf("unknown test %s", name));
     endcase
   endtask
