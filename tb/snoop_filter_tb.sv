@@ -3762,19 +3762,52 @@ module snoop_filter_tb;
   // 17. TABLE TURN RETURNS TO THE SERIALIZED PIPE
   // Allocation A into a full set of bank 0 waits for a table entry with SnpInv hit X1 (bank 2), and
   // allocation B into a full set of bank 1 waits behind A. X1 takes the first entry, so the turn
-  // passes to the device, and A takes the second. SnpInv hit X2 (bank 3) reaches S1 after that,
-  // and B reaches the issue stage. The turn is the serialized pipe's again, so X2 takes the third
-  // entry and B the fourth. A turn that stayed with the device would give the third to B.
+  // passes to the device, and A takes the second. A SnpCur of a free line, which needs no entry,
+  // is answered in its seven edges while the turn is the device's. SnpInv hit X2 (bank 3) reaches
+  // S1 after A took its entry, and B reaches the issue stage. The turn is the serialized pipe's
+  // again, so X2 takes the third entry and B the fourth. A turn that stayed with the device would
+  // give the third to B. Then SnpInv X3 takes the fifth entry in the cycle that an eviction E
+  // reaches the issue stage, which passes no turn, so SnpInv X4 takes the sixth ahead of
+  // allocation C, which waits with it.
+  localparam int FREE_SNOOP_EDGES = 7;   // acceptance to the response of a snoop of a free line
+
+  // Waits for the victim of an allocation into the given lines' set, and returns its offer edge.
+  task automatic victim_offer(line_t lines[$], output longint offer);
+    offer = -1;
+    for (int i = 0; i < 200 && offer < 0; i++) begin
+      foreach (lines[k])
+        if (model.binv_of_line.exists(lines[k]) && model.binv_of_line[lines[k]].presented >= 0)
+          offer = model.binv_of_line[lines[k]].presented;
+      if (offer < 0) tick();
+    end
+  endtask
+
+  // A serialized lookup that must take the first entry that frees after it reaches S1, ahead of an
+  // allocation that waits with it. The allocation's victim must come after it, or the case shows
+  // no contest.
+  function automatic void judge_serial_first(string name, line_t snoop, longint allocation_offer);
+    if (serial_frees < 1) fail($sformatf("bench fault: %s met %0d entries that freed", name, serial_frees));
+    else if (serial_missed != 0)
+      fail($sformatf("%s of %h missed %0d of the %0d entries that freed while the turn was the serialized pipe's",
+                     name, snoop, serial_missed, serial_frees));
+    else if (allocation_offer < 0 || !model.binv_of_line.exists(snoop) || allocation_offer <= model.binv_of_line[snoop].presented)
+      fail($sformatf("bench fault: no allocation was waiting for an entry after %s took one", name));
+  endfunction
+
   task automatic turn_returns();
     line_t stream[$];
     line_t set_a[$];
     line_t set_b[$];
+    line_t candidates[$];
     line_t allocation_a = line_at(0, 94, 32'h6E50_0000);
     line_t allocation_b = line_at(1, 220, 32'h6E70_0000);
+    line_t allocation_c = line_at(1, 220, 32'h6E70_0001);
+    line_t free_line = line_at(3, 230, 32'h6E90_0000);
     longint first;
-    longint b_offer;
+    longint free_accept;
+    longint offer;
     int waited = 0;
-    for (int i = 0; i < 18; i++) stream.push_back(line_at(1 + i % 3, 160 + i, 32'h6D60_0000 + 32'(i)));
+    for (int i = 0; i < 21; i++) stream.push_back(line_at(1 + i % 3, 160 + i, 32'h6D60_0000 + 32'(i)));
     allocate(stream, 14'h0D3D);
     fill_set(0, 94, 32'h6E40_0000, set_a);
     fill_set(1, 220, 32'h6E60_0000, set_b);
@@ -3784,11 +3817,14 @@ module snoop_filter_tb;
     turn_edge_bound = 0;
     table_fill(stream[0:15]);
 
+    // Turn passes and returns
     exact_edges = 1;
     push_dev(0, allocation_a, 14'h0E2E, STATE_E, 0, cycle + 4);
     push_dev(0, allocation_b, 14'h0E3E, STATE_E, 0, cycle + 5);
     void'(push_snoop(SNP_INV, stream[16], cycle + 6));
     first = cycle + 4 + TURN_GAP;
+    free_accept = first + 12;
+    void'(push_snoop(SNP_CUR, free_line, free_accept));
     ack_at(first);
     ack_at(first + TURN_GAP);
     serial_line = stream[17];
@@ -3797,6 +3833,13 @@ module snoop_filter_tb;
     void'(push_snoop(SNP_INV, stream[17], serial_accept_edge));
     ack_at(first + 2 * TURN_GAP);
     ack_at(first + 3 * TURN_GAP);
+    while (cycle < free_accept + FREE_SNOOP_EDGES + 2) tick();
+    if (model.binv_of_line.exists(set_a[0]) || model.binv_of_line.exists(set_a[1]) ||
+        model.binv_of_line.exists(set_a[2]) || model.binv_of_line.exists(set_a[3]))
+      fail("bench fault: allocation A took its entry before the SnpCur of a free line");
+    else if (lat_last != FREE_SNOOP_EDGES)
+      fail($sformatf("SnpCur of free line %h answered after %0d edges while an allocation had the turn, alone %0d",
+                     free_line, lat_last, FREE_SNOOP_EDGES));
     while (cycle < serial_accept_edge) tick();
     serial_waiting = 1;
     while (serial_waiting || turn_waiting || dev_q.size() != 0) begin
@@ -3807,20 +3850,39 @@ module snoop_filter_tb;
              turn_line, turn_last_delay, turn_missed, turn_frees);
     $display("turn_returns: SnpInv of %h, which reached S1 after that allocation took its entry, missed %0d of the %0d entries that freed while it waited",
              stream[17], serial_missed, serial_frees);
-    b_offer = -1;
-    for (int i = 0; i < 200 && b_offer < 0; i++) begin
-      foreach (set_b[k])
-        if (model.binv_of_line.exists(set_b[k]) && model.binv_of_line[set_b[k]].presented >= 0)
-          b_offer = model.binv_of_line[set_b[k]].presented;
-      if (b_offer < 0) tick();
+    victim_offer(set_b, offer);
+    judge_serial_first("the SnpInv after the allocation's entry", stream[17], offer);
+
+    // An eviction at the issue stage passes no turn
+    candidates = {};
+    foreach (set_b[i]) if (!model.binv_of_line.exists(set_b[i])) candidates.push_back(set_b[i]);
+    candidates.push_back(allocation_b);
+    first = cycle + 2 * TURN_GAP;
+    void'(push_snoop(SNP_INV, stream[19], first - 14));
+    push_dev(1, allocation_a, 14'h0, STATE_E, 0, first + ISSUE_MIN);
+    push_dev(0, allocation_c, 14'h0E4E, STATE_E, 0, first + 10);
+    serial_line = stream[20];
+    serial_accept_edge = first + 12;
+    serial_missed = -1;
+    void'(push_snoop(SNP_INV, stream[20], serial_accept_edge));
+    ack_at(first);
+    ack_at(first + TURN_GAP);
+    ack_at(first + 2 * TURN_GAP);
+    while (cycle < serial_accept_edge) tick();
+    serial_waiting = 1;
+    waited = 0;
+    while (serial_waiting || dev_q.size() != 0) begin
+      tick();
+      if (++waited > 2000) finish_fail("SnpInv after an eviction at the issue stage never took a table entry");
     end
-    if (serial_frees < 1) fail($sformatf("bench fault: the second SnpInv met %0d entries that freed", serial_frees));
-    else if (serial_missed != 0)
-      fail($sformatf("SnpInv of %h missed %0d of the %0d entries that freed after the allocation ahead took its entry, the turn did not return to the serialized pipe",
-                     stream[17], serial_missed, serial_frees));
-    // B must still wait when X2 takes its entry, or the case shows no contest.
-    else if (b_offer < 0 || !model.binv_of_line.exists(stream[17]) || b_offer <= model.binv_of_line[stream[17]].presented)
-      fail("bench fault: allocation B was not waiting for an entry after the second SnpInv took one");
+    $display("turn_returns: SnpInv of %h, after an eviction reached the issue stage as the serialized pipe took an entry, missed %0d of the %0d entries that freed while it waited",
+             stream[20], serial_missed, serial_frees);
+    // X3 must read its bank in the cycle that E reaches the issue stage.
+    if (!model.binv_of_line.exists(stream[19]) || model.binv_of_line[stream[19]].presented != first + FREE_TO_GRANT + SERIAL_GRANT_TO_OFFER)
+      fail($sformatf("bench fault: the SnpInv ahead of the eviction did not take its entry at edge %0d", first + FREE_TO_GRANT));
+    victim_offer(candidates, offer);
+    judge_serial_first("the SnpInv after the eviction", stream[20], offer);
+
     exact_edges = 0;
     turn_watch = 0;
     acks_release();
@@ -3829,7 +3891,8 @@ module snoop_filter_tb;
     foreach (set_a[i]) stream.push_back(set_a[i]);
     foreach (set_b[i]) stream.push_back(set_b[i]);
     stream.push_back(allocation_a);
-    stream.push_back(allocation_b);
+    stream.push_back(allocation_c);
+    stream.push_back(free_line);
     readback(stream);
     check_counters();
     check_status();
