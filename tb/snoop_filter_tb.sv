@@ -3898,6 +3898,65 @@ module snoop_filter_tb;
     check_status();
   endtask
 
+  // 18. TABLE TURN WITH AN ALLOCATION THAT WAITS ON ITS OWN LINE
+  // A SnpInv hit of line L of bank 0 leaves L's back-invalidate outstanding, acknowledgement held,
+  // and the device allocates L again, so the allocation waits at the issue stage on L's entry. A
+  // SnpInv hit Z takes an entry while it waits, which passes the turn to the device. The
+  // allocation waits on its own line, so a later SnpInv hit Y must still be answered in its nine
+  // edges, and not wait for L's acknowledgement.
+  localparam int INV_HIT_EDGES = 9;      // acceptance to the response of a SnpInv hit, alone
+  localparam int OWN_LINE_WAIT = 100;    // edges for which L's acknowledgement is held
+
+  task automatic turn_own_line();
+    line_t stream[$];
+    line_t set_lines[$];
+    line_t own;
+    longint start;
+    longint y_accept;
+    int waited = 0;
+    for (int i = 0; i < 2; i++) stream.push_back(line_at(1 + i, 180 + i, 32'h6DA0_0000 + 32'(i)));
+    allocate(stream, 14'h0D4D);
+    fill_set(0, 96, 32'h6EA0_0000, set_lines);
+    own = set_lines[0];
+    evictions_held = 1;
+    ack_delay_min = ACK_HELD;
+    ack_delay_max = ACK_HELD;
+
+    exact_edges = 1;
+    start = cycle + 4;
+    void'(push_snoop(SNP_INV, own, start));
+    push_dev(0, own, 14'h0E5E, STATE_E, 0, start + 20);
+    void'(push_snoop(SNP_INV, stream[0], start + 24));
+    y_accept = start + 40;
+    void'(push_snoop(SNP_INV, stream[1], y_accept));
+    while (cycle < start + 20) tick();
+    ack_at(start + OWN_LINE_WAIT);
+    while (cycle < start + 24 + INV_HIT_EDGES + 1) tick();
+    if (model.rsp_q.size() != 0 || lat_last != INV_HIT_EDGES)
+      fail($sformatf("bench fault: SnpInv of %h, which passes the turn, was not answered in %0d edges", stream[0], INV_HIT_EDGES));
+    while (cycle < y_accept + INV_HIT_EDGES + 1) tick();
+    if (model.rsp_q.size() != 0)
+      fail($sformatf("SnpInv of %h not answered %0d edges after its acceptance while the allocation of %h waited on its own line with the turn, alone %0d",
+                     stream[1], cycle - y_accept, own, INV_HIT_EDGES));
+    else if (lat_last != INV_HIT_EDGES)
+      fail($sformatf("SnpInv of %h answered after %0d edges while the allocation of %h waited on its own line with the turn, alone %0d",
+                     stream[1], lat_last, own, INV_HIT_EDGES));
+    while (dev_q.size() != 0) begin
+      tick();
+      if (++waited > 2000) finish_fail($sformatf("allocation of %h never went through after its own acknowledgement", own));
+    end
+    $display("turn_own_line: allocation of %h held for its own line's acknowledgement until edge %0d, SnpInv behind the turn answered in %0d edges",
+             own, start + OWN_LINE_WAIT, INV_HIT_EDGES);
+    exact_edges = 0;
+    acks_release();
+    evictions_held = 0;
+    wait_quiet();
+    foreach (set_lines[i]) stream.push_back(set_lines[i]);
+    readback(stream);
+    check_counters();
+    check_status();
+  endtask
+
   task automatic run_test(string name);
     case (name)
       "smoke": test_smoke();
@@ -3925,6 +3984,8 @@ module snoop_filter_tb;
         turn_close_frees(3);
         restart_core();
         turn_returns();
+        restart_core();
+        turn_own_line();
       end
       "random": test_random();
       "table_turn": test_table_turn();
@@ -3938,7 +3999,11 @@ module snoop_filter_tb;
         restart_core();
         turn_serial_evictions();
       end
-      "turn_returns": turn_returns();
+      "turn_returns": begin
+        turn_returns();
+        restart_core();
+        turn_own_line();
+      end
       default: finish_fail($sformatf("unknown test %s", name));
     endcase
   endtask
