@@ -314,5 +314,28 @@ Each counterexample, and each case that a bad variant showed, becomes a bench te
    * - ``table_turn`` (in run ``credits``)
      - SnpInv hits in banks 1 to 3 keep the table busy, acknowledged 20, 40 and 100 cycles late,
        while victimizing allocations into bank 0 wait for an entry; each allocation reads its bank
-       within four cycles of the second acknowledgement after it reaches the issue stage (the case
-       of pipeline fault 6)
+       within four cycles of the second acknowledgement after it reaches the issue stage, and the
+       serialized pipe takes at most one of the entries that free while it waits (the case of
+       pipeline fault 6)
+   * - ``turn_set_snoop`` (in run ``credits``)
+     - SnpInv hits in banks 1 to 3 fill the table, and an allocation into a full set of bank 0
+       waits; for each of three acknowledgements 24 cycles apart a SnpCur of the allocation's set
+       is accepted one cycle before it and a SnpInv hit in bank 1 with it; the allocation takes the
+       first or second entry that frees (review finding R39)
+   * - ``turn_serial_evictions`` (in run ``credits``)
+     - a SnpInv hit of bank 1 waits for a full table; with each acknowledgement the device sends
+       an eviction of the snoop's set and an allocation into a full set of bank 2; the entries the
+       snoop misses are printed, not judged, and it must be answered (review finding R41)
+   * - ``turn_close_frees`` (in run ``credits``)
+     - as ``turn_set_snoop`` with one SnpCur of the set and then two or three SnpInv hits and
+       acknowledgements on consecutive cycles; the allocation takes the first or second entry
+       that frees
+   * - ``turn_returns`` (in run ``credits``)
+     - an allocation waits with a SnpInv hit for a full table and takes the second entry, after
+       which a second SnpInv takes the next entry ahead of a second allocation; a SnpCur of a free
+       line is answered in seven cycles while the allocation has the turn; an eviction at the
+       issue stage when a SnpInv takes an entry passes no turn
+   * - ``turn_own_line`` (in run ``credits``)
+     - the device allocates a line again while that line's back-invalidate waits for its
+       acknowledgement, and a SnpInv hit passes the turn to it; a later SnpInv hit is answered in
+       nine cycles
