@@ -3759,6 +3759,204 @@ module snoop_filter_tb;
     check_status();
   endtask
 
+  // 17. TABLE TURN RETURNS TO THE SERIALIZED PIPE
+  // Allocation A into a full set of bank 0 waits for a table entry with SnpInv hit X1 (bank 2), and
+  // allocation B into a full set of bank 1 waits behind A. X1 takes the first entry, so the turn
+  // passes to the device, and A takes the second. A SnpCur of a free line, which needs no entry,
+  // is answered in its seven edges while the turn is the device's. SnpInv hit X2 (bank 3) reaches
+  // S1 after A took its entry, and B reaches the issue stage. The turn is the serialized pipe's
+  // again, so X2 takes the third entry and B the fourth. A turn that stayed with the device would
+  // give the third to B. Then SnpInv X3 takes the fifth entry in the cycle that an eviction E
+  // reaches the issue stage, which passes no turn, so SnpInv X4 takes the sixth ahead of
+  // allocation C, which waits with it.
+  localparam int FREE_SNOOP_EDGES = 7;   // acceptance to the response of a snoop of a free line
+
+  // Waits for the victim of an allocation into the given lines' set, and returns its offer edge.
+  task automatic victim_offer(line_t lines[$], output longint offer);
+    offer = -1;
+    for (int i = 0; i < 200 && offer < 0; i++) begin
+      foreach (lines[k])
+        if (model.binv_of_line.exists(lines[k]) && model.binv_of_line[lines[k]].presented >= 0)
+          offer = model.binv_of_line[lines[k]].presented;
+      if (offer < 0) tick();
+    end
+  endtask
+
+  // A serialized lookup that must take the first entry that frees after it reaches S1, ahead of an
+  // allocation that waits with it. The allocation's victim must come after it, or the case shows
+  // no contest.
+  function automatic void judge_serial_first(string name, line_t snoop, longint allocation_offer);
+    if (serial_frees < 1) fail($sformatf("bench fault: %s met %0d entries that freed", name, serial_frees));
+    else if (serial_missed != 0)
+      fail($sformatf("%s of %h missed %0d of the %0d entries that freed while the turn was the serialized pipe's",
+                     name, snoop, serial_missed, serial_frees));
+    else if (allocation_offer < 0 || !model.binv_of_line.exists(snoop) || allocation_offer <= model.binv_of_line[snoop].presented)
+      fail($sformatf("bench fault: no allocation was waiting for an entry after %s took one", name));
+  endfunction
+
+  task automatic turn_returns();
+    line_t stream[$];
+    line_t set_a[$];
+    line_t set_b[$];
+    line_t candidates[$];
+    line_t allocation_a = line_at(0, 94, 32'h6E50_0000);
+    line_t allocation_b = line_at(1, 220, 32'h6E70_0000);
+    line_t allocation_c = line_at(1, 220, 32'h6E70_0001);
+    line_t free_line = line_at(3, 230, 32'h6E90_0000);
+    longint first;
+    longint free_accept;
+    longint offer;
+    int waited = 0;
+    for (int i = 0; i < 21; i++) stream.push_back(line_at(1 + i % 3, 160 + i, 32'h6D60_0000 + 32'(i)));
+    allocate(stream, 14'h0D3D);
+    fill_set(0, 94, 32'h6E40_0000, set_a);
+    fill_set(1, 220, 32'h6E60_0000, set_b);
+    evictions_held = 1;
+    turn_bank = 0;
+    turn_watch = 1;
+    turn_edge_bound = 0;
+    table_fill(stream[0:15]);
+
+    // Turn passes and returns
+    exact_edges = 1;
+    push_dev(0, allocation_a, 14'h0E2E, STATE_E, 0, cycle + 4);
+    push_dev(0, allocation_b, 14'h0E3E, STATE_E, 0, cycle + 5);
+    void'(push_snoop(SNP_INV, stream[16], cycle + 6));
+    first = cycle + 4 + TURN_GAP;
+    free_accept = first + 12;
+    void'(push_snoop(SNP_CUR, free_line, free_accept));
+    ack_at(first);
+    ack_at(first + TURN_GAP);
+    serial_line = stream[17];
+    serial_accept_edge = first + TURN_GAP + 4;
+    serial_missed = -1;
+    void'(push_snoop(SNP_INV, stream[17], serial_accept_edge));
+    ack_at(first + 2 * TURN_GAP);
+    ack_at(first + 3 * TURN_GAP);
+    while (cycle < free_accept + FREE_SNOOP_EDGES + 2) tick();
+    if (model.binv_of_line.exists(set_a[0]) || model.binv_of_line.exists(set_a[1]) ||
+        model.binv_of_line.exists(set_a[2]) || model.binv_of_line.exists(set_a[3]))
+      fail("bench fault: allocation A took its entry before the SnpCur of a free line");
+    else if (lat_last != FREE_SNOOP_EDGES)
+      fail($sformatf("SnpCur of free line %h answered after %0d edges while an allocation had the turn, alone %0d",
+                     free_line, lat_last, FREE_SNOOP_EDGES));
+    while (cycle < serial_accept_edge) tick();
+    serial_waiting = 1;
+    while (serial_waiting || turn_waiting || dev_q.size() != 0) begin
+      tick();
+      if (++waited > 2000) finish_fail("SnpInv or allocations of the returned turn never took a table entry");
+    end
+    $display("turn_returns: allocation of %h offered its victim %0d edges after its acceptance, %0d of the %0d entries that freed meanwhile taken by the serialized pipe first",
+             turn_line, turn_last_delay, turn_missed, turn_frees);
+    $display("turn_returns: SnpInv of %h, which reached S1 after that allocation took its entry, missed %0d of the %0d entries that freed while it waited",
+             stream[17], serial_missed, serial_frees);
+    victim_offer(set_b, offer);
+    judge_serial_first("the SnpInv after the allocation's entry", stream[17], offer);
+
+    // An eviction at the issue stage passes no turn
+    candidates = {};
+    foreach (set_b[i]) if (!model.binv_of_line.exists(set_b[i])) candidates.push_back(set_b[i]);
+    candidates.push_back(allocation_b);
+    first = cycle + 2 * TURN_GAP;
+    void'(push_snoop(SNP_INV, stream[19], first - 14));
+    push_dev(1, allocation_a, 14'h0, STATE_E, 0, first + ISSUE_MIN);
+    push_dev(0, allocation_c, 14'h0E4E, STATE_E, 0, first + 10);
+    serial_line = stream[20];
+    serial_accept_edge = first + 12;
+    serial_missed = -1;
+    void'(push_snoop(SNP_INV, stream[20], serial_accept_edge));
+    ack_at(first);
+    ack_at(first + TURN_GAP);
+    ack_at(first + 2 * TURN_GAP);
+    while (cycle < serial_accept_edge) tick();
+    serial_waiting = 1;
+    waited = 0;
+    while (serial_waiting || dev_q.size() != 0) begin
+      tick();
+      if (++waited > 2000) finish_fail("SnpInv after an eviction at the issue stage never took a table entry");
+    end
+    $display("turn_returns: SnpInv of %h, after an eviction reached the issue stage as the serialized pipe took an entry, missed %0d of the %0d entries that freed while it waited",
+             stream[20], serial_missed, serial_frees);
+    // X3 must read its bank in the cycle that E reaches the issue stage.
+    if (!model.binv_of_line.exists(stream[19]) || model.binv_of_line[stream[19]].presented != first + FREE_TO_GRANT + SERIAL_GRANT_TO_OFFER)
+      fail($sformatf("bench fault: the SnpInv ahead of the eviction did not take its entry at edge %0d", first + FREE_TO_GRANT));
+    victim_offer(candidates, offer);
+    judge_serial_first("the SnpInv after the eviction", stream[20], offer);
+
+    exact_edges = 0;
+    turn_watch = 0;
+    acks_release();
+    evictions_held = 0;
+    wait_quiet();
+    foreach (set_a[i]) stream.push_back(set_a[i]);
+    foreach (set_b[i]) stream.push_back(set_b[i]);
+    stream.push_back(allocation_a);
+    stream.push_back(allocation_c);
+    stream.push_back(free_line);
+    readback(stream);
+    check_counters();
+    check_status();
+  endtask
+
+  // 18. TABLE TURN WITH AN ALLOCATION THAT WAITS ON ITS OWN LINE
+  // A SnpInv hit of line L of bank 0 leaves L's back-invalidate outstanding, acknowledgement held,
+  // and the device allocates L again, so the allocation waits at the issue stage on L's entry. A
+  // SnpInv hit Z takes an entry while it waits, which passes the turn to the device. The
+  // allocation waits on its own line, so a later SnpInv hit Y must still be answered in its nine
+  // edges, and not wait for L's acknowledgement.
+  localparam int INV_HIT_EDGES = 9;      // acceptance to the response of a SnpInv hit, alone
+  localparam int OWN_LINE_WAIT = 100;    // edges for which L's acknowledgement is held
+
+  task automatic turn_own_line();
+    line_t stream[$];
+    line_t set_lines[$];
+    line_t own;
+    longint start;
+    longint y_accept;
+    int waited = 0;
+    for (int i = 0; i < 2; i++) stream.push_back(line_at(1 + i, 180 + i, 32'h6DA0_0000 + 32'(i)));
+    allocate(stream, 14'h0D4D);
+    fill_set(0, 96, 32'h6EA0_0000, set_lines);
+    own = set_lines[0];
+    evictions_held = 1;
+    ack_delay_min = ACK_HELD;
+    ack_delay_max = ACK_HELD;
+
+    exact_edges = 1;
+    start = cycle + 4;
+    void'(push_snoop(SNP_INV, own, start));
+    push_dev(0, own, 14'h0E5E, STATE_E, 0, start + 20);
+    void'(push_snoop(SNP_INV, stream[0], start + 24));
+    y_accept = start + 40;
+    void'(push_snoop(SNP_INV, stream[1], y_accept));
+    while (cycle < start + 20) tick();
+    ack_at(start + OWN_LINE_WAIT);
+    while (cycle < start + 24 + INV_HIT_EDGES + 1) tick();
+    if (model.rsp_q.size() != 0 || lat_last != INV_HIT_EDGES)
+      fail($sformatf("bench fault: SnpInv of %h, which passes the turn, was not answered in %0d edges", stream[0], INV_HIT_EDGES));
+    while (cycle < y_accept + INV_HIT_EDGES + 1) tick();
+    if (model.rsp_q.size() != 0)
+      fail($sformatf("SnpInv of %h not answered %0d edges after its acceptance while the allocation of %h waited on its own line with the turn, alone %0d",
+                     stream[1], cycle - y_accept, own, INV_HIT_EDGES));
+    else if (lat_last != INV_HIT_EDGES)
+      fail($sformatf("SnpInv of %h answered after %0d edges while the allocation of %h waited on its own line with the turn, alone %0d",
+                     stream[1], lat_last, own, INV_HIT_EDGES));
+    while (dev_q.size() != 0) begin
+      tick();
+      if (++waited > 2000) finish_fail($sformatf("allocation of %h never went through after its own acknowledgement", own));
+    end
+    $display("turn_own_line: allocation of %h held for its own line's acknowledgement until edge %0d, SnpInv behind the turn answered in %0d edges",
+             own, start + OWN_LINE_WAIT, INV_HIT_EDGES);
+    exact_edges = 0;
+    acks_release();
+    evictions_held = 0;
+    wait_quiet();
+    foreach (set_lines[i]) stream.push_back(set_lines[i]);
+    readback(stream);
+    check_counters();
+    check_status();
+  endtask
+
   task automatic run_test(string name);
     case (name)
       "smoke": test_smoke();
@@ -3784,6 +3982,10 @@ module snoop_filter_tb;
         turn_close_frees(2);
         restart_core();
         turn_close_frees(3);
+        restart_core();
+        turn_returns();
+        restart_core();
+        turn_own_line();
       end
       "random": test_random();
       "table_turn": test_table_turn();
@@ -3796,6 +3998,11 @@ module snoop_filter_tb;
         turn_set_snoop();
         restart_core();
         turn_serial_evictions();
+      end
+      "turn_returns": begin
+        turn_returns();
+        restart_core();
+        turn_own_line();
       end
       default: finish_fail($sformatf("unknown test %s", name));
     endcase
