@@ -4,19 +4,25 @@ MODEL_DIR := $(BUILD)/model
 MODEL_THREADS := 4
 MODEL_SECONDS := 300
 MODEL_CFLAGS := -O2 -mcx16
-MODEL_NAMES := message pipeline
+MODEL_NAMES := message pipeline turn
 
 # Each number switches on one broken rule, and every one must be caught.
 MESSAGE_FAULTS := 1 2 3 4 5 6 7 8
 PIPELINE_FAULTS := 1 2 3 5 6
+TURN_FAULTS := 1 2 3 4 5 6
 
 MODEL_BAD := $(foreach f,$(MESSAGE_FAULTS),message-fault$(f)) \
-             $(foreach f,$(PIPELINE_FAULTS),pipeline-fault$(f))
+             $(foreach f,$(PIPELINE_FAULTS),pipeline-fault$(f)) \
+             $(foreach f,$(TURN_FAULTS),turn-fault$(f))
+
+# The serialized lookup has no bound on the entries it loses, so this check must fail.
+MODEL_EXPECTED_FAIL := turn-serial
+SERIAL_BOUND := 3
 
 .PHONY: model model-bad
 .PRECIOUS: $(MODEL_DIR)/%.c $(MODEL_DIR)/%.verifier
 
-model: $(MODEL_NAMES:%=$(MODEL_DIR)/%.pass)
+model: $(MODEL_NAMES:%=$(MODEL_DIR)/%.pass) $(MODEL_EXPECTED_FAIL:%=$(MODEL_DIR)/%.caught)
 	@cat $^
 
 model-bad: $(MODEL_BAD:%=$(MODEL_DIR)/%.caught)
@@ -34,6 +40,12 @@ endef
 $(foreach m,$(MODEL_NAMES),$(eval $(call model_source,$(m),0)))
 $(foreach f,$(MESSAGE_FAULTS),$(eval $(call model_source,message,$(f))))
 $(foreach f,$(PIPELINE_FAULTS),$(eval $(call model_source,pipeline,$(f))))
+$(foreach f,$(TURN_FAULTS),$(eval $(call model_source,turn,$(f))))
+
+$(MODEL_DIR)/turn-serial.m: model/turn.m
+	@mkdir -p $(@D)
+	sed 's/^  SERIAL_BOUND : 0;/  SERIAL_BOUND : $(SERIAL_BOUND);/' $< > $@
+	@test "$$(grep -c '^  SERIAL_BOUND : $(SERIAL_BOUND);' $@)" = 1 || { echo "model: no SERIAL_BOUND switch in $<"; rm -f $@; exit 1; }
 
 # VERIFIERS
 $(MODEL_DIR)/%.c: $(MODEL_DIR)/%.m

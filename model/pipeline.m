@@ -91,8 +91,8 @@ var
   d3 : Result;
   d4 : Result;
   device_wait : 0..AGING_LIMIT;
-  device_turn : boolean;               -- the device takes the next table contest
-  contests_lost : 0..2;                -- table contests lost by the allocation at D1
+  device_turn : boolean;               -- S1 takes no table entry from the allocation at D1
+  entries_lost : 0..2;                 -- table entries S1 took from the allocation at D1
 
   binv_table : array [Entry] of TableEntry;
   issue_queue : array [Entry] of Entry;
@@ -440,7 +440,7 @@ begin
   empty_result(d4);
   device_wait := 0;
   device_turn := false;
-  contests_lost := 0;
+  entries_lost := 0;
   for e : Entry do
     binv_table[e].status := Free;
     undefine binv_table[e].line;
@@ -544,6 +544,7 @@ ruleset host_choice : 0..2*LINE_COUNT+1; device_choice : 0..LINE_COUNT+4 do
     device_line : Line;
     serial_go : boolean;
     device_go : boolean;
+    claim : boolean;
     contest : boolean;
     v : SetView;
     l : Line;
@@ -555,26 +556,37 @@ ruleset host_choice : 0..2*LINE_COUNT+1; device_choice : 0..LINE_COUNT+4 do
     -- bank arbitration for next cycle's read
     serial_go := serial_ready();
     device_go := device_ready();
+
+    -- While it is the device's turn, S1 takes no table entry from an allocation at D1 that waits
+    -- on nothing of its own line.
+    claim := d1.valid & d1.kind = Allocate & !in_table(d1.line);
+    if device_turn & claim & s1.valid & s1.kind = SnpInv then
+      serial_go := false;
+    endif;
+
+    -- Otherwise S1 wins the last entry, as between two banks. On one bank the aging would
+    -- hide an entry lost to S1, so it decides only the other meetings.
     contest := serial_go & device_go & s1.kind = SnpInv & d1.kind = Allocate
              & TABLE_SIZE - table_credits() < 2;
-
-    -- The turn alone decides a table contest, as between two banks, because on one bank the
-    -- aging would hide a lost contest.
     if contest then
-      if device_turn then
-        serial_go := false;
-        device_turn := false;
-      else
-        device_go := false;
-        device_turn := FAULT != 6;
-        contests_lost := contests_lost + 1;
-      endif;
+      device_go := false;
     elsif serial_go & device_go then
       if device_wait >= AGING_LIMIT then
         serial_go := false;
       else
         device_go := false;
       endif;
+    endif;
+
+    -- The turn passes on any entry S1 takes while an allocation is at D1, and returns when an
+    -- allocation takes one.
+    if device_go & d1.kind = Allocate then
+      device_turn := false;
+    elsif serial_go & s1.kind = SnpInv & d1.valid & d1.kind = Allocate then
+      device_turn := FAULT != 6;
+    endif;
+    if serial_go & s1.kind = SnpInv & claim & !device_go then
+      entries_lost := entries_lost + 1;
     endif;
 
     -- S4 and D4 enter the write buffer, table and response queue
@@ -620,7 +632,7 @@ ruleset host_choice : 0..2*LINE_COUNT+1; device_choice : 0..LINE_COUNT+4 do
       d2 := d1;
       empty_request(d1);
       device_wait := 0;
-      contests_lost := 0;
+      entries_lost := 0;
     else
       empty_request(d2);
       if d1.valid & device_wait < AGING_LIMIT then
@@ -723,6 +735,6 @@ invariant "back-pointer field matches its way"
 invariant "line in one way only"
   lines_unique();
 
-invariant "allocation loses at most one table contest"
-  contests_lost <= 1;
+invariant "allocation loses at most one table entry"
+  entries_lost <= 1;
 

@@ -11,7 +11,7 @@ const
   BUFFER_DEPTH : 2;                    -- write buffer of each bank
   AGING_LIMIT : 4;                     -- device lookup takes its bank after this many cycles
   FAULT : 0;                           -- nonzero breaks one rule on purpose
-  SERIAL_BOUND : 0;                    -- 1 also bounds the entries taken from a serialized lookup
+  SERIAL_BOUND : 0;                    -- entries taken from a waiting serialized lookup that fail, 0 for no check
 
 -- TYPES
 type
@@ -69,7 +69,7 @@ var
   buffer : array [Bank] of 0..BUFFER_DEPTH;
   device_turn : boolean;
 
-  device_taken : 0..2;                 -- entries the serialized pipe took from the allocation at D1
+  device_taken : 0..1;                 -- entries the serialized pipe took from the allocation at D1
   serial_taken : 0..2;                 -- entries the device pipe took from the lookup at S1
 
 -- LINES
@@ -245,10 +245,25 @@ begin
   return d1.valid & d1.kind = Allocate & table[d1.line] = 0;
 end;
 
--- A serialized lookup counts only while it waits on nothing of its own line.
+-- A serialized lookup counts only while its line has no table entry and no other request in
+-- either pipe or at the device queue head, evictions included, so that only waits on other lines
+-- of its set or bank are counted.
 function lookup_claims(head : Request) : boolean;
+var
+  l : Line;
 begin
-  return s1.valid & needs_table(s1.kind) & table[s1.line] = 0 & !device_match(s1.line, head);
+  if !s1.valid | !needs_table(s1.kind) then
+    return false;
+  endif;
+  l := s1.line;
+  return table[l] = 0
+       & !(head.valid & head.line = l)
+       & !(d1.valid & d1.line = l)
+       & !(d2.valid & d2.line = l)
+       & !(d3.valid & d3.line = l)
+       & !(s2.valid & s2.line = l)
+       & !(s3.valid & s3.line = l)
+       & !(s4.valid & s4.line = l);
 end;
 
 -- PIPE REGISTERS
@@ -424,8 +439,9 @@ ruleset host_choice : 0..HOST_EVENTS; device_choice : 0..DEVICE_EVENTS+LINE_COUN
     table_contest := s1.valid & needs_table(s1.kind) & allocation_at_d1 & table_last;
 
     -- Release 1.1 keeps the last entry only in a contest of two pending lookups (fault 1), and
-    -- fault 4 has no turn. Otherwise the last entry is kept while it is the device's turn and an
+    -- fault 4 has no turn. Otherwise S1 takes no entry while it is the device's turn and an
     -- allocation that waits on nothing of its own line is valid at D1 (fault 3: pending at D1).
+    -- Faults 5 and 6 keep only the last entry.
     if FAULT = 1 | FAULT = 4 then
       table_kept := FAULT = 1 & d_pending & table_contest & device_turn
                   & !buffer_full(bank_of(d1.line));
@@ -435,7 +451,8 @@ ruleset host_choice : 0..HOST_EVENTS; device_choice : 0..DEVICE_EVENTS+LINE_COUN
       else
         claim := allocation_at_d1 & !d1.line_wait;
       endif;
-      table_kept := s1.valid & needs_table(s1.kind) & table_last & device_turn & claim;
+      table_kept := s1.valid & needs_table(s1.kind) & device_turn & claim
+                  & (table_last | (FAULT != 5 & FAULT != 6));
     endif;
 
     s_fire := s_pending
@@ -494,11 +511,11 @@ ruleset host_choice : 0..HOST_EVENTS; device_choice : 0..DEVICE_EVENTS+LINE_COUN
     -- BOUND CHECKS
     -- An entry that S1 takes in the cycle that the allocation takes one is not lost to it.
     if s_fire & needs_table(s1.kind) & allocation_claims() & !d_fire then
-      assert device_taken < 2 "allocation at D1 loses three table entries";
+      assert device_taken < 1 "allocation at D1 loses two table entries";
       device_taken := device_taken + 1;
     endif;
-    if SERIAL_BOUND = 1 & d_fire & d1.kind = Allocate & lookup_claims(head) & !s_fire then
-      assert serial_taken < 2 "serialized lookup at S1 loses three table entries";
+    if SERIAL_BOUND > 0 & d_fire & d1.kind = Allocate & lookup_claims(head) & !s_fire then
+      assert serial_taken + 1 < SERIAL_BOUND "serialized lookup at S1 loses its bound of table entries";
       serial_taken := serial_taken + 1;
     endif;
 
@@ -589,7 +606,7 @@ ruleset host_choice : 0..HOST_EVENTS; device_choice : 0..DEVICE_EVENTS+LINE_COUN
         d1.kind := head.kind;
         d1.line := head.line;
         d1.waits := 0;
-        if FAULT = 0 | FAULT = 2 | FAULT = 5 then
+        if FAULT != 1 & FAULT != 4 then
           d1.line_wait := d_line_wait;
         endif;
       else
@@ -599,7 +616,7 @@ ruleset host_choice : 0..HOST_EVENTS; device_choice : 0..DEVICE_EVENTS+LINE_COUN
       endif;
     else
       d1.stall := d_lost | d_stall;
-      if d_hold & (FAULT = 0 | FAULT = 2 | FAULT = 5) then
+      if d_hold & FAULT != 1 & FAULT != 4 then
         d1.line_wait := d_line_wait;
       endif;
       if d1.waits < AGING_LIMIT then
