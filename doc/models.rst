@@ -3,8 +3,9 @@ Protocol models
 
 We checked the snoop filter's ordering rules with two Murphi models before writing the RTL. The
 message model covers the agents and their channels. The pipeline model covers one bank, cycle by
-cycle. Both run with ``make model``, which generates each verifier with rumur, compiles it with
-``cc -O2 -mcx16`` and runs it on 4 threads with a limit of 300 seconds. ``make model-bad`` builds
+cycle. A third model, the turn model, covers the bank grant and the table turn of release 1.2 with
+two banks. All three run with ``make model``, which generates each verifier with rumur, compiles it
+with ``cc -O2 -mcx16`` and runs it on 4 threads with a limit of 300 seconds. ``make model-bad`` builds
 variants that each break one rule, and passes only when every variant fails. A run that times out,
 crashes or prints no summary fails both targets. Neither target runs in CI.
 
@@ -87,24 +88,30 @@ acknowledging a back-invalidate, ``dma_req`` or ``dma_done``). The pseudo-LRU bi
 the set has a free way, because it is read only in a full set and the allocation that fills the set
 writes it. This keeps the state space small and changes no behaviour.
 
-A SnpInv at S1 and an allocation at the issue stage that are both ready while fewer than two table
-entries are free contest the last entry. The turn flop is clear after reset. The allocation wins a
-contest when the flop is set and the SnpInv wins otherwise. The flop is set when the SnpInv wins a
-contest and cleared when the allocation wins one. In the RTL an allocation also wins a contest on
-its own bank when it has waited its cycles there. The model leaves that grant out, and the turn
-alone decides a contest, as it does in the RTL when the two lookups use different banks. With one
-bank the wait counter reaches its threshold before a taken entry can free, so the aging would grant
-the allocation its second contest and hide a missing turn. That grant can only shorten an
-allocation's wait. The aging still decides every other meeting of the two pipes. The RTL's
-condition that the allocation's bank can take a write is part of each lookup's readiness in the
-model, where both use the one bank.
+The table turn follows the RTL's grant as far as one bank allows. The turn flop is clear after
+reset. It is set when a SnpInv at S1 takes a table entry while an allocation is at the issue stage,
+and cleared when an allocation takes an entry, the clear first. While the flop is set and the
+allocation at the issue stage waits on nothing of its own line, a SnpInv at S1 takes no entry.
+Otherwise a SnpInv and an allocation that are both ready while fewer than two entries are free
+contest the last entry, and the SnpInv wins, as it does in the RTL when the two lookups use
+different banks. In the RTL an allocation also takes its own bank when it has waited its cycles
+there. The model leaves that grant out of a table contest. With one bank the wait counter reaches
+its threshold before a taken entry can free, so the aging would give the allocation the entry and
+hide a missing turn. That grant can only shorten an allocation's wait. The aging still decides
+every other meeting of the two pipes. The RTL's condition that the allocation's bank can take a
+write is part of each lookup's readiness in the model, where both use the one bank.
+
+With one bank and one set, a SnpInv that is ready finds the allocation ready too, since they share
+every stall. The model therefore cannot show an allocation that is stalled when the entry frees,
+which is the case the turn was changed for in release 1.2. The turn model covers it.
 
 The checks are the R1 invariant (every line the device holds is in a valid way, in the
 outstanding table or in an allocation not yet in the write buffer), a back-pointer field equal to
 its way's line in the merged view of SRAM and write buffer (no lost update of the word), no line in
 two ways, no overflow of the write buffer, the table or the response queue, no RspI while the device
-can hit, an allocation that loses at most one table contest while it waits at the issue stage (the
-model counts the contests it has lost since it arrived there), and Murphi's deadlock check.
+can hit, an allocation that loses at most one table entry to S1 while it waits at the issue stage on
+nothing of its own line (the model counts the entries that a SnpInv takes in that time), and
+Murphi's deadlock check.
 
 The model leaves out SnpCur and the walker, so S0 takes snoops only, and it has no liveness
 property, because rumur's final liveness pass ran past five minutes on this state space. The bank
@@ -118,10 +125,78 @@ drain, and a stale view of the other way changes no tag or back-pointer that the
 bypass is therefore not shown necessary by this model, and the bench must cover it with an
 allocation followed in the next cycles by lookups of the same set from both pipes.
 
+Turn model
+----------
+
+The turn model checks the bound that the specification gives an allocation that waits for a table
+entry (Snoop filter interface, section Throughput and latency). It is a credit-and-grant model of
+both pipes, whose lookups carry their kind and line but no tag contents. It contains:
+
+- two banks, with lines A and B in set 0 and C in set 1 of bank 0, and X in bank 1;
+- S1 to S4 and D1 to D4, one step per clock edge, with the registered stall bits of S1 and D1 and
+  their re-check (a stalled stage checks itself, otherwise the entering request is checked), the
+  stall after a lost grant, ``d1_valid`` against ``d1_pending``, ``d1_line_wait``, the bank wait
+  counter with its threshold of four cycles and the turn flop;
+- the outstanding table of two entries, held by line, and a write buffer of two entries in each
+  bank, which drains in a cycle in which neither pipe reads the bank;
+- the table and write-buffer credits, counted as the entries in use plus the lookups between S2
+  and S4 or D2 and D4, with the same-set, own-line and credit terms of both hazard checks.
+
+In each cycle the host offers none, a SnpInv of B, C or X, a SnpData of B or C, or a SnpCur of B.
+The device offers none, an allocation of A, B or C, an eviction of B, C or X, or the acknowledgement
+of a table entry of any line. A lookup's hit at S3 or D3 is a free choice, and an allocation of A or
+B that misses has the other line of set 0 as its victim. An entry frees on its acknowledgement, or
+when the lookup that took it leaves S4 or D4 without a back-invalidate. The bank grant and the turn
+are those of the RTL:
+
+- the turn passes to the device when S1 takes a table entry while an allocation is valid at D1;
+- the turn clears when an allocation takes an entry, and the clear comes first when both pipes take
+  one in the same cycle;
+- while the turn is the device's and the allocation at D1 waits on nothing of its own line, S1
+  takes no table entry.
+
+The checks are these:
+
+- the serialized pipe takes at most one table entry while an allocation that waits on nothing of
+  its own line is valid at D1 (an entry taken in the cycle in which the allocation takes its own is
+  not counted), which is the specification's bound and fails at two;
+- no overflow of the table or of a write buffer, and no credit count below zero;
+- Murphi's deadlock check.
+
+A second run of the same model counts, for a SnpInv at S1 whose line has no table entry and no
+other request in either pipe or at the device queue head, the entries that allocations take while
+it waits. That check fails at three, and ``make model`` requires it to fail (see the
+counterexamples). It has a switch of its own, so the model with the switch off is the one that must
+pass.
+
+We chose a write buffer of two entries and a table of two. The shallow buffer makes a write-buffer
+credit stall more often, not less. With a buffer of four entries (``BUFFER_DEPTH`` set to 4 in a
+copy of the model at commit 18d6820) the model also passes, at 2,084,866 states and 28,933,267
+rules in 155 s on 4 threads. That is too close to the limit on a loaded machine for ``make model``.
+The model leaves out the following:
+
+- tag contents, ways, the pseudo-LRU state and the back-pointer word, so a hit and a victim are
+  free choices and the model checks grants and credits, not the directory (the pipeline model does
+  that);
+- the device cache's own state, so the device may allocate a line that it already holds or evict
+  one that it does not. In the RTL such a request meets the same grant and hazard checks as any
+  other of its set;
+- the response queue and its credit, the conflict queue and DMA, the walker (a walk lookup takes an
+  entry as a SnpInv does), the back-invalidate issue queue and ``dc_binv``. An acknowledgement may
+  come in any cycle after the entry is written;
+- banks 2 and 3, further sets, and the RTL's 16-entry table and four-entry buffers;
+- the queues in front of S1 and D1, which offer a request only in a cycle in which the stage can
+  take one;
+- any liveness property. The check bounds the entries that S1 takes from a waiting allocation, and
+  the deadlock check finds a state with no move, but a cycle of states in which the allocation
+  never reads its bank and S1 takes no entry would pass. The bench's ``table_turn`` case measures
+  the wait in cycles.
+
 Results
 -------
 
-Measured with ``make model`` on 4 threads:
+Measured with ``make -j2 model`` on 4 threads a run, at commit 18d6820 (the RTL of release 1.2,
+with the grant of f4c9de0):
 
 .. list-table::
    :header-rows: 1
@@ -134,17 +209,28 @@ Measured with ``make model`` on 4 threads:
    * - message
      - 9,640,278
      - 46,463,995
-     - 143 s
-     - no error
-   * - pipeline
-     - 11,789,893
-     - 59,984,891
      - 184 s
      - no error
+   * - pipeline
+     - 6,023,180
+     - 30,484,802
+     - 121 s
+     - no error
+   * - turn
+     - 1,255,127
+     - 14,354,007
+     - 111 s
+     - no error
+   * - turn, serialized bound
+     - 1,138,829
+     - 11,441,254
+     - 88 s
+     - fails as required: serialized lookup loses three entries
 
-Times vary with the machine's load. The message model uses about half of its limit and the pipeline
-model about 60%, so a machine busy with other jobs can take the pipeline model past its limit. The
-table turn flop raised the pipeline model from 6,895,704 states.
+Times vary with the machine's load, which was about twice the core count during these runs. The
+message model took 143 s on a quieter machine and is the closest to its limit. The turn of release
+1.2 lowered the pipeline model from 11,789,893 states, because the turn now clears whenever an
+allocation takes an entry. The first table turn had raised it from 6,895,704.
 
 Each bad variant and the check that caught it, from ``make model-bad``:
 
@@ -193,7 +279,25 @@ Each bad variant and the check that caught it, from ``make model-bad``:
      - back-invalidate table overflow
    * - pipeline 6
      - the serialized lookup always takes the last table entry, with no turn
-     - allocation loses at most one table contest
+     - allocation loses at most one table entry
+   * - turn 1
+     - release 1.1's grant, a turn only in a contest of two pending lookups (R39)
+     - allocation at D1 loses two table entries
+   * - turn 2
+     - the turn passes only when the allocation is pending at D1 (R40)
+     - allocation at D1 loses two table entries
+   * - turn 3
+     - the entry is kept only while the allocation is pending at D1
+     - allocation at D1 loses two table entries
+   * - turn 4
+     - no turn
+     - allocation at D1 loses two table entries
+   * - turn 5
+     - the grant of bc3680b, the turn passing only on the last entry, which alone is kept (R44)
+     - allocation at D1 loses two table entries
+   * - turn 6
+     - the grant of 6e4b245, only the last entry kept (R45)
+     - allocation at D1 loses two table entries
 
 Rules for the RTL
 -----------------
@@ -232,6 +336,10 @@ Writing the models needed these decisions. The RTL must follow each one.
   three cycles.
 - The write buffer drains its oldest entry in a cycle in which neither pipe reads the bank.
 - The pseudo-LRU state is updated when the allocation enters the write buffer.
+- The table turn passes to the device when S1 takes any table entry while an allocation is valid
+  at D1, and clears when an allocation takes an entry, the clear first. While the turn is the
+  device's and that allocation waits on nothing of its own line, S1 takes no entry at all. Keeping
+  only the last entry is not enough (see the counterexamples).
 
 Counterexamples
 ---------------
@@ -268,6 +376,49 @@ victimizes A, so the registration waits for A's table entry. The device accepts 
 back-invalidate and acknowledges it, and the registration goes through for a line that the device
 no longer holds. The DMA then needs a link read of A, which the host holds while a new snoop of A
 waits at S1 for A's conflict-queue entry. Nothing moves. The DMA engine rule above is the fix.
+
+The turn model found the faults below in three grants of the table turn, and showed that a
+serialized lookup has no bound.
+
+**Release 1.1's grant (fault 1).** Release 1.1 changed the turn only in a contest of two pending
+lookups, so an allocation that is stalled when an entry frees never gets the turn. The shortest
+trace needs no acknowledgement. An eviction of B enters the device pipe, and allocation A follows it
+to D1, where its re-check sees B's set in D2 and stalls. SnpInv C and then SnpInv X come to S1 and
+take both free entries while A is stalled. With the check at three (the model of commit 6ba77cd)
+the trace has the pattern of finding R39 of the design review. A SnpCur of B at S1 and S2 keeps A
+stalled while the entries free, so SnpInv lookups take two of them and the turn never passes. A
+then contests the third entry with a SnpInv and loses it, because the turn is still clear.
+
+**The grant of 6e4b245 (fault 6), and why every entry is kept.** This grant passed the turn on any
+entry that S1 took, but kept only the last entry for the allocation. Allocation A comes to D1 and
+SnpInv B to S1, both of bank 0, with both entries free. B has the bank, takes an entry and passes
+the turn to A. A is then stalled for four cycles, first by B on its set and then by its bank's
+write-buffer credits, which B and a hit eviction of C hold. B misses, so both entries are free again
+when SnpInv X comes to S1, and X takes one, because only the last entry is kept. With the check at
+three the same grant still failed at a write buffer of two (the model of commit 6ba77cd, 1,117,292
+states). A SnpInv won the last entry in a contest and passed the turn. A SnpData and a SnpCur of
+A's set and its bank's write-buffer credits then kept A stalled while the misses returned their
+entries, and S1 took two more, each with two free, with no acknowledgement at all. The RTL now refuses
+S1 every entry while the turn is the device's, so the entry that passed the turn is the only one
+that S1 takes.
+
+**A serialized lookup has no bound (serialized run).** SnpInv X takes an entry while allocation A
+is stalled behind an eviction of B in D2, and the turn passes to A. SnpInv B then comes to S1, and A
+takes an entry while the turn refuses it to B (one lost). A second allocation of set 0 waits at D1
+behind A, and it and B are both stalled by the table credits until A's entry returns. They become
+pending in the same cycle. The allocation has by then waited its four cycles at D1, so it takes
+bank 0 and the entry with it (two lost). An acknowledgement frees X's entry, and allocation C of
+set 1 takes it while B is stalled by the allocation of its set in D2 (three lost). B waits on
+nothing of its own line throughout. It loses the first entry to the turn, the second to the bank
+aging and the third to a same-set stall, and nothing in the grant ends such a sequence while the
+device keeps sending requests to its bank. The trace differs from run to run, since the threads
+share the search. An earlier run of the same model found the aging alone at work: allocations of
+set 0, each waiting at D1 behind the one before it, took bank 0 and the returning entry from SnpInv
+C of set 1 three times. Keeping the entry for a serialized lookup would meet that bank aging, which
+refuses the bank to S1 while the kept entry refuses the table to D1. The specification therefore
+gives the bound for allocations only. The model's device may allocate a line twice. Allocations of
+different lines of set 0 meet the same grant and credits, since the grant sees only the set and the
+bank of a line that has no table entry.
 
 Directed bench tests
 --------------------
