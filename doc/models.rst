@@ -195,8 +195,9 @@ The model leaves out the following:
 Results
 -------
 
-Measured with ``make -j2 model`` on 4 threads a run, at commit 18d6820 (the RTL of release 1.2,
-with the grant of f4c9de0):
+Measured with ``make -j2 model`` on 4 threads a run, with the models of commit 18d6820 (the RTL of
+release 1.2, with the grant of f4c9de0). The serialized run was repeated after its target was made
+to require its own assertion:
 
 .. list-table::
    :header-rows: 1
@@ -222,9 +223,9 @@ with the grant of f4c9de0):
      - 111 s
      - no error
    * - turn, serialized bound
-     - 1,138,829
-     - 11,441,254
-     - 88 s
+     - 864,101
+     - 7,103,587
+     - 44 s
      - fails as required: serialized lookup loses three entries
 
 Times vary with the machine's load, which was about twice the core count during these runs. The
@@ -402,23 +403,23 @@ entries, and S1 took two more, each with two free, with no acknowledgement at al
 S1 every entry while the turn is the device's, so the entry that passed the turn is the only one
 that S1 takes.
 
-**A serialized lookup has no bound (serialized run).** SnpInv X takes an entry while allocation A
-is stalled behind an eviction of B in D2, and the turn passes to A. SnpInv B then comes to S1, and A
-takes an entry while the turn refuses it to B (one lost). A second allocation of set 0 waits at D1
-behind A, and it and B are both stalled by the table credits until A's entry returns. They become
-pending in the same cycle. The allocation has by then waited its four cycles at D1, so it takes
-bank 0 and the entry with it (two lost). An acknowledgement frees X's entry, and allocation C of
-set 1 takes it while B is stalled by the allocation of its set in D2 (three lost). B waits on
-nothing of its own line throughout. It loses the first entry to the turn, the second to the bank
-aging and the third to a same-set stall, and nothing in the grant ends such a sequence while the
-device keeps sending requests to its bank. The trace differs from run to run, since the threads
-share the search. An earlier run of the same model found the aging alone at work: allocations of
-set 0, each waiting at D1 behind the one before it, took bank 0 and the returning entry from SnpInv
-C of set 1 three times. Keeping the entry for a serialized lookup would meet that bank aging, which
-refuses the bank to S1 while the kept entry refuses the table to D1. The specification therefore
-gives the bound for allocations only. The model's device may allocate a line twice. Allocations of
-different lines of set 0 meet the same grant and credits, since the grant sees only the set and the
-bank of a line that has no table entry.
+**A serialized lookup has no bound (serialized run).** Allocation A of set 0 reads bank 0, and
+SnpInv B of set 0 comes to S1 stalled on A's set. Allocation C of set 1 takes an entry while B is
+stalled (one lost). A second allocation of set 0 comes to D1 and waits behind A, and then it and B
+are both stalled by the table credits until A's and C's entries return, neither having a victim.
+They become pending in the same cycle. The allocation has by then waited its four cycles at D1, so
+it takes bank 0 and the entry with it (two lost). Another allocation of set 1 then takes an entry
+while B is stalled on the set 0 allocation in D2 (three lost). No acknowledgement is needed, B waits
+on nothing of its own line, and nothing in the grant ends such a sequence while the device keeps
+sending requests to its bank. The trace differs from run to run, since the threads share the
+search. Two earlier runs of the same model found the turn itself taking an entry from a SnpInv at
+S1 for a waiting allocation, and allocations of set 0, each aged at D1 behind the one before, taking
+bank 0 and the returning entry from SnpInv C of set 1 three times. Keeping the entry for a
+serialized lookup would meet that bank aging, which refuses the bank to S1 while the kept entry
+refuses the table to D1. The specification therefore gives the bound for allocations only. The
+model's device may allocate a line twice. Allocations of different lines of one set meet the same
+grant and credits, since the grant sees only the set and the bank of a line that has no table
+entry.
 
 Directed bench tests
 --------------------

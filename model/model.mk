@@ -15,9 +15,11 @@ MODEL_BAD := $(foreach f,$(MESSAGE_FAULTS),message-fault$(f)) \
              $(foreach f,$(PIPELINE_FAULTS),pipeline-fault$(f)) \
              $(foreach f,$(TURN_FAULTS),turn-fault$(f))
 
-# The serialized lookup has no bound on the entries it loses, so this check must fail.
+# The serialized lookup has no bound on the entries it loses, so this check must fail, and on its
+# own assertion.
 MODEL_EXPECTED_FAIL := turn-serial
 SERIAL_BOUND := 3
+$(MODEL_DIR)/turn-serial.caught: MODEL_EXPECT := serialized lookup at S1
 
 .PHONY: model model-bad
 .PRECIOUS: $(MODEL_DIR)/%.c $(MODEL_DIR)/%.verifier
@@ -79,8 +81,8 @@ $(MODEL_DIR)/%.caught: $(MODEL_DIR)/%.verifier
 	wall=$$(( $$(date +%s) - start )); \
 	explored=$$(grep -E '^[[:space:]]*[0-9]+ states, [0-9]+ rules fired' $(MODEL_DIR)/$*.log | sed -e 's/^[[:space:]]*//' -e 's/\.$$//'); \
 	reason=$$(grep -A2 'error trace for the error' $(MODEL_DIR)/$*.log | sed -n '3s/^[[:space:]]*//p'); \
-	if [ $$status -ne 1 ] || [ -z "$$reason" ] || [ -z "$$explored" ]; then \
-	  echo "MODEL NOT CAUGHT $*: exit $$status after $$wall s"; \
+	if [ $$status -ne 1 ] || [ -z "$$reason" ] || [ -z "$$explored" ] || ! echo "$$reason" | grep -q "$(MODEL_EXPECT)"; then \
+	  echo "MODEL NOT CAUGHT $*: exit $$status after $$wall s, $${reason:-no error trace}"; \
 	  echo "see $(MODEL_DIR)/$*.log"; \
 	  exit 1; \
 	fi; \
