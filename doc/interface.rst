@@ -614,7 +614,9 @@ time the device cache takes for two acknowledgements (see Back-invalidates).
 A serialized lookup has no such bound. A SnpInv or walk lookup that is stalled by a device request
 of its own set, or of its bank's last write-buffer credit, in each cycle that an entry frees can
 lose every entry to allocations in other banks, for as long as the device keeps sending such
-requests. Its wait ends when the device cache stops sending requests to the lookup's set. The entry
+requests. It can also lose entries without being stalled, to an allocation of its own bank that
+has waited its four cycles and takes the bank when both are ready. Its wait ends when the device
+cache stops sending requests to the lookup's bank. The entry
 is not kept for a serialized lookup, for two reasons. Kept without a condition, it deadlocks when
 the lookup waits on an allocation of its own line that waits for the kept entry. Kept only while the
 lookup waits on no device request of its own line, it meets the device lookup's bank aging: an
