@@ -52,7 +52,8 @@ response order) before its layout, and R45 from a bench case written against the
        cycles, the victim race, the held allocation) and ``latency``.
      - passes: message model, ``binv_order``
    * - R3
-     - A victim is chosen while its line has a DMA id registered, and is back-invalidated during that
+     - A victim is chosen while its line has a DMA id registered, and is back-invalidated during
+       that
        DMA. The DMA then needs a link read, while a snoop of the line waits on the DMA at the head
        of the in-order pipe. The block deadlocks.
      - high
@@ -107,7 +108,8 @@ response order) before its layout, and R45 from a bench case written against the
        after the clear. The reset rule in the message model.
      - passes: message model, ``core_reset``
    * - R8
-     - An APB read cut by a core reset returns zero with OKAY. The bridge sees the acknowledge before
+     - An APB read cut by a core reset returns zero with OKAY. The bridge sees the acknowledge
+       before
        the reset status, then captures held data that the reset has cleared.
      - medium
      - The core's read-data holding register has no reset and is loaded before each acknowledge.
@@ -426,8 +428,10 @@ response order) before its layout, and R45 from a bench case written against the
      - low
      - The plan gives release 1.0's drop at 1.0 GHz (3.37% and 2.63%) and says the 25.2 um case was
        not traced. The trunk audit and sign-off's routing and DRC are read on the chosen grid.
-     - Sign-off ``ir`` in both configurations, ``make trunk-audit``, sign-off ``routing`` and ``drc``.
-     - passes: R8 drop at 1.0 GHz, trunk audit, ``routing`` and ``drc``; the 25.2 um case stays untraced
+     - Sign-off ``ir`` in both configurations, ``make trunk-audit``, sign-off ``routing`` and
+       ``drc``.
+     - passes: R8 drop at 1.0 GHz, trunk audit, ``routing`` and ``drc``; the 25.2 um case stays
+       untraced
    * - R37
      - The repairs after the tree ran without the dont-use list that synthesis and placement keep.
        They mended hold with ``HB1xp67`` stages (65 ps each at SS) and padded ends that already met
@@ -449,7 +453,8 @@ response order) before its layout, and R45 from a bench case written against the
      - Sign-off ``electrical`` in both configurations.
      - passes: ``electrical`` in both R8 runs
    * - R39
-     - The bound that release 1.1 states for an allocation (the first or the second entry that frees)
+     - The bound that release 1.1 states for an allocation (the first or the second entry that
+       frees)
        breaks. SnpInv hits in banks 1 to 3 fill the table, and allocation A into a full set S of bank
        0 waits. For each acknowledgement the host puts a SnpCur of another line of S at S1 in the
        cycle the entry shows, with a SnpInv hit in bank 1 behind it. A's re-check sees the SnpCur on
@@ -460,7 +465,8 @@ response order) before its layout, and R45 from a bench case written against the
        stall term that a serialized lookup sets (``set_conflict``, ``wb_short``).
      - Two-bank turn model, release 1.1's grant as a bad variant. Bench case of this trace at the
        ports, run on release 1.1 and 1.2.
-     - TBD
+     - passes: the turn model's fault 1 (release 1.1) is caught, and the bench case misses 3 of 4
+       entries on release 1.1 and 1 of 2 on release 1.2 (run T1)
    * - R40
      - The first draft of the fix never engages on the trace of R39. Its turn is ``device_turn``,
        which the trace never sets, ``table_contest`` uses ``d1_allocation``, a payload flop that keeps
@@ -471,7 +477,8 @@ response order) before its layout, and R45 from a bench case written against the
        its own line's table entry (``d1_line_wait``). The turn clears whenever the allocation takes
        an entry.
      - The R39 trace in the model and at the ports, and the model's deadlock check.
-     - TBD
+     - passes: the turn model with the fixed grant, 1,255,127 states, no error and no deadlock, and
+       the R39 case at the ports (run T1)
    * - R41
      - A bound for serialized lookups fails on the fixed RTL. SnpInv X (bank 1, set T) waits at S1.
        For each acknowledgement the device sends an eviction of a line in T, pending at D1 when the
@@ -484,7 +491,8 @@ response order) before its layout, and R45 from a bench case written against the
        bank aging with one).
      - Two-bank model with eviction events and the serialized check, expected to fail. Bench case of
        this trace, measured and not asserted.
-     - TBD
+     - listed: the turn model's serialized check fails as expected (three entries lost), and the
+       bench case misses 3 of 4 entries on release 1.2, measured and not judged (run T1)
    * - R42
      - The pipeline model's check could not fail. It counted contests lost, and a contest needs both
        lookups ready, so a loser that is never ready passed. Its readiness came from the current
@@ -496,7 +504,7 @@ response order) before its layout, and R45 from a bench case written against the
        Its check counts the entries that the other pipe takes while a lookup waits. The one-bank
        model keeps the R1 invariant and runs again with the new grant.
      - ``make model`` and ``make model-bad``.
-     - TBD
+     - passes: ``make model`` (turn and pipeline models no error, every bad variant caught, run T1)
    * - R43
      - The bench's watch could not see entries freed by a returned credit and absorbed one lost
        entry. It counted only ``dc_ack`` handshakes as frees and saw the allocation only through its
@@ -506,7 +514,7 @@ response order) before its layout, and R45 from a bench case written against the
      - The new cases use SnpInv hits and victimizing allocations only, so every entry frees on an
        acknowledgement that the bench sees, with acknowledgements 20 or more edges apart.
      - The R39 case fails on release 1.1 by more than the watch's slack.
-     - TBD
+     - passes: the R39 case fails on release 1.1 by two entries beyond the bound (run T1)
    * - R44
      - With the fix of R40 the turn passed only when S1 took the last entry. The table is full and
        allocation A (no victim) waits. Two acknowledgements land on consecutive edges while a SnpCur
@@ -518,7 +526,8 @@ response order) before its layout, and R45 from a bench case written against the
        allocation's own take clears it first, since with two entries free both pipes can take one in
        the same cycle.
      - Bench case of this trace and the model with two frees in consecutive cycles.
-     - TBD
+     - passes: the case fails on the first draft (2 of 3 entries missed) and passes on release 1.2,
+       and the turn model's fault 5 is caught (run T1)
    * - R45
      - With the fixes of R40 and R44 only the last entry was kept for the allocation. The table is
        full and allocation A waits, stalled by a SnpCur of its set. Three acknowledgements land on
@@ -530,4 +539,5 @@ response order) before its layout, and R45 from a bench case written against the
        waits.
      - Bench case of this trace in run ``credits``, failing on the grant of R44 and passing on
        release 1.2.
-     - TBD
+     - passes: the case fails on the second draft (2 of 3 missed) and passes on release 1.2 (1 of
+       3), and the turn model's fault 6 is caught (run T1)
