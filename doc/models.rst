@@ -231,8 +231,9 @@ to require its own assertion:
 Times vary with the machine's load, which was about twice the core count during these runs. The
 serialized run stops at the first error that a thread finds, so its figures vary between runs
 (from 856,820 to 1,155,214 states in four runs). The message model took 143 s on a quieter
-machine and is the closest to its limit. The turn of release 1.2 lowered the pipeline model from 11,789,893 states, because the turn now clears whenever an
-allocation takes an entry. The first table turn had raised it from 6,895,704.
+machine and is the closest to its limit. The turn of release 1.2 lowered the pipeline model from
+11,789,893 states, because the turn now clears whenever an allocation takes an entry. The first
+table turn had raised it from 6,895,704.
 
 Each bad variant and the check that caught it, from ``make model-bad``:
 
