@@ -514,7 +514,9 @@ The RTL is frozen at commit aadb537. Later RTL changes need a reason from a repo
 failing test. One change came after the freeze, at commit 662f33d: the turn for the last table
 entry (finding R22), one flop and a term of the bank grant, for a wait without a bound found on
 reading the routed block's sign-off. Synthesis gives 41,322 cells with it, and the outline stays
-as set. With the frozen netlist routed on the first outline, cells, taps and macros take
+as set. Release 1.2 changes the same grant again, for the case of findings R39 to R45, which the
+two-bank pipeline model and the bench show failing on release 1.1: one more flop in the device
+pipe (``d1_line_wait``) and the kept-entry term, with the outline and floorplan unchanged. With the frozen netlist routed on the first outline, cells, taps and macros take
 8,517 + 8,810 = 17,327 um2. At 53% the core of the L must be 17,327 / 0.53 = 32,692 um2. With a
 core margin m = 1.08 um and the notch at 0.6 W and 0.55 H, the core of the L is
 (W - 2m)(H - 2m) - 0.4 W x 0.45 H, which with W = 1.6 H gives H = 160.0 um.
@@ -632,11 +634,15 @@ The tree is built in these steps, each in ``flow/layout/cts.tcl``:
   enable, the tree builder put three buffer levels behind every gate, and gated registers came
   150 ps after the gates against 20 to 30 ps for free ones. The 170 gates become 806.
 - The SRAM clock pins leave the clock net, the tree is built over the registers and gates with a
-  skew aim of 40 ps, and each SRAM then gets a BUFx8 of its own, fed from the net
-  above the nearest free leaf buffer, halfway between that cell and the SRAM's clock pin. Left on the
-  clock net, the SRAMs would get a tree of their own, clocked well before the registers. Placed
-  beside the pin, the buffer's input wire reached 60 to 75 um from its feed, and its clock slew
-  passed 60 ps at SS.
+  skew aim of 40 ps, and each SRAM then gets a BUFx8 of its own. It is fed from the net of the
+  last-level cell (a leaf buffer that drives registers, or a clock gate) whose net's driver lies
+  nearest, with at most three SRAM buffers on one net, and stands halfway between that driver and
+  the SRAM's clock pin. Left on the clock net, the SRAMs would get a tree of their own, clocked well
+  before the registers. Placed beside the pin, the buffer's input wire reached 60 to 75 um from its
+  feed, and its clock slew passed 60 ps at SS. In release 1.2's first layouts the feed was chosen
+  by the cell's own distance, and a clock gate at the far end of an upper-level net drew four SRAM
+  buffers 50 um from that net's driver (66 ps of slew). Chosen by the driver's distance with no
+  cap, nine buffers joined one leaf net (61 ps).
 - Every clock net that reaches only tree cells (buffers, inverters, gates and the mux) is a trunk
   net. It gets the ``clock_trunk`` rule of the grade and the layer range M6 to M7. The tree has
   about 970 trunk nets.
