@@ -2,26 +2,26 @@ Applied derate and limits
 =========================
 
 The snoop filter is built for a ten-year, high-temperature grade. ``flow/kit/grade.py`` applies
-the grade at build time to run-time copies of the ASAP7 kit under ``build/kit``, and it only tightens
-the kit. Its line-by-line record is ``signoff/grade_record.txt``, which ``make check-grade-record``
-compares in CI with the grade just applied. The table gives each limit of the specification, where
-it is applied and what run R8 measured, and ends with the limits of the 1.0 GHz speed grade that
-differ from the specification's. In it the limits file is ``signoff/snoop_filter.limits.toml`` and
-the constraints are ``flow/constraints/snoop_filter.sdc``.
+the grade at build time to run-time copies of the ASAP7 kit under ``build/kit``, and it only
+tightens the kit. Its line-by-line record is ``signoff/grade_record.txt``, which
+``make check-grade-record`` compares in CI with the grade just applied. The table gives each limit
+of the specification, where it is applied and what run R10 measured, and ends with the limits of
+the 1.0 GHz speed grade that differ from the specification's. In it the limits file is
+``signoff/snoop_filter.limits.toml`` and the constraints are
+``flow/constraints/snoop_filter.sdc``.
 
-R8 is the record run on the layout of release 1.1, the layout of commit 2a77dd4. It is the whole
-sign-off with ``--record`` under ``signoff/snoop_filter.toml`` (850 MHz, the specification's limits)
-and under ``signoff/snoop_filter_1g.toml`` (1.0 GHz, ``signoff/snoop_filter_1g.limits.toml``),
-together with our own checks on the same database. Both sign-off runs gave SIGNOFF PASS with 29
-checks passed, and our clock check, trunk audit, Vt share, utilization, hold derate, scan shift and
-reset checks passed. The grade record of its kit equals the committed one. R9, the release 1.1 on
-a fresh clone of commit 0883161, rebuilt the same layout (the same final DEF) and gave the same
-figures in both configurations. Both grades share the
+R10 is the record run on the layout of release 1.2, made on the checkout of commit df2c69a. It is
+the whole sign-off with ``--record`` under ``signoff/snoop_filter.toml`` (850 MHz, the
+specification's limits) and under ``signoff/snoop_filter_1g.toml`` (1.0 GHz,
+``signoff/snoop_filter_1g.limits.toml``), together with our own checks on the same database. Both
+sign-off runs gave SIGNOFF PASS with 29 checks passed, and our clock check, trunk audit, Vt share,
+utilization, hold derate, scan shift and reset checks passed. The grade record of its kit equals
+the committed one. R10 ran on the working checkout, not on a fresh clone. Both grades share the
 layout, so a row with one figure gives it for both. Where the grade changes a figure, the 850 MHz
 figure comes first and the 1.0 GHz one second. Figures of paths through an SRAM, and the power and
 drop figures, rest on the SRAMs' typical-only views and specified power, so they are estimates.
 
-.. list-table:: Limits, where they are applied and what run R8 measured at 850 MHz and 1.0 GHz
+.. list-table:: Limits, where they are applied and what run R10 measured at 850 MHz and 1.0 GHz
    :header-rows: 1
    :widths: 24 28 40 8
 
@@ -34,9 +34,9 @@ drop figures, rest on the SRAMs' typical-only views and specified power, so they
        (1.10 x 1.06). The grade script checks both against 1.06 times the TT figure and records
        them.
      - ``make hold-derate`` at SS reads 1.1130 on every late cell arc (7 capture clock arcs of the
-       worst hold path, 8 of an SRAM hold path, and 7 launch clock and 7 data arcs of an SRAM setup
+       worst hold path, 7 of an SRAM hold path, and 7 launch clock and 8 data arcs of an SRAM setup
        path) and 1.1660 on the SRAM read arc, 218.0 ps becoming 254.188 ps (estimate).
-     - R8
+     - R10
    * - OCV of 5%, early and late, on cells and nets, and 10% on an instance with only a typical
        view, as every SRAM has (sign-off's rule)
      - Constraints, 0.95 and 1.05 on cells and nets, 0.90 and 1.10 on the SRAMs. At SS the late
@@ -44,29 +44,29 @@ drop figures, rest on the SRAMs' typical-only views and specified power, so they
      - Applied values. Sign-off's ``sdc`` check compares them with its bars and passes
        (derate/func and derate/shift hold at 3 corners). ``make hold-derate`` reads 0.9500 on
        every early cell arc and 0.9000 on the SRAM hold arc, 218.0 ps becoming 196.2 ps.
-     - R8
+     - R10
    * - Maximum transition of 150 ps on data
      - Kit copies (grade script), max_transition 150 ps on every data pin and library default of
        the 45 cell libraries and both SRAM views. Constraints, ``set_max_transition 150``. Limits
        file, ``max_slew_ns = 0.150``.
-     - Sign-off ``electrical``, no pin over in either mode. Worst 119.2 ps at SS
-       (``rebuffer7050/A``), 94.11 ps at TT and 85.84 ps at FF.
-     - R8
+     - Sign-off ``electrical``, no pin over in either mode. Worst 121.3 ps at SS, 86.03 ps at TT
+       and 68.93 ps at FF, each at ``u_device_ingress.g_entry[2].u_gate.u_cell/SE``.
+     - R10
    * - Maximum transition of 60 ps on clock nets
      - Constraints, ``set_max_transition -clock_path 60``, which the grade script checks and
        records. Limits file, ``clock_slew_ps = 60``.
-     - Sign-off ``clocks`` at TT, 29.51 ps worst (``u_binv_tracker.dc_binv_addr[23]`` clock pin),
-       none of 10,248 clock pins over, in both modes. At SS and FF sign-off ``electrical`` found
+     - Sign-off ``clocks`` at TT, 29.99 ps worst (``u_device_pipe.d4_update_word[23]`` clock pin),
+       none of 10,249 clock pins over, in both modes. At SS and FF sign-off ``electrical`` found
        no pin over, but it names only its worst pin, a data pin, so no worst clock figure was
        reported there.
-     - R8
+     - R10
    * - Clock uncertainty of 35 ps for setup and 8 ps for hold
      - Constraints, on both clocks in both modes. Limits file, ``uncertainty_ns`` of each clock
        and mode.
      - Applied values, with no figure to measure. Sign-off's ``sdc`` check compares the
        constraints with the limits file and passes (uncertainty/func and uncertainty/shift hold at
        3 corners). Its timer read 35 ps and 8 ps on ``clk`` and ``pclk``.
-     - R8
+     - R10
    * - Input and output delay of 650 ps on the link, 530 ps on DMA, 470 ps on the device cache,
        410 ps on ATS and 5 ns on APB
      - Constraints, PORT BUDGETS, against the mean clock arrival at the registers. Limits file,
@@ -76,107 +76,107 @@ drop figures, rest on the SRAMs' typical-only views and specified power, so they
        sign-off's timing data, inputs then outputs. An input counts where its path is the worst
        one into its register.
 
-       - link +222.174 and +318.910 ps, at 1.0 GHz +46.174 and +142.910 ps
-       - DMA +302.974 and +427.064 ps, at 1.0 GHz +126.974 and +251.064 ps
-       - device cache +336.067 and +457.362 ps, at 1.0 GHz +160.067 and +281.362 ps
-       - ATS +367.885 and +478.101 ps, at 1.0 GHz +191.885 and +302.101 ps
-       - APB +4,561.347 and +4,658.713 ps at both grades, since ``pclk`` does not change
+       - link +221.950 and +312.525 ps, at 1.0 GHz +45.950 and +136.525 ps
+       - DMA +294.996 and +405.352 ps, at 1.0 GHz +118.996 and +229.352 ps
+       - device cache +314.705 and +425.689 ps, at 1.0 GHz +138.705 and +249.689 ps
+       - ATS +390.308 and +493.274 ps, at 1.0 GHz +214.308 and +317.274 ps
+       - APB +4,459.644 and +4,694.471 ps at both grades, since ``pclk`` does not change
 
-       Port registers lie within 14.538 ps of the mean arrival at SS (sign-off ``clocks``, at most
+       Port registers lie within 15.050 ps of the mean arrival at SS (sign-off ``clocks``, at most
        58.8 ps at 850 MHz and 50 ps at 1.0 GHz).
-     - R8
+     - R10
    * - Test ports 40% of the period, and every port in shift mode
      - Constraints, ``scan_*`` at 0.4 of the core period in both modes and every port in
        ``shift``. Limits file, ``input_pct`` and ``output_pct``.
      - Sign-off's timer read 470.4 ps on the scan ports in ``func`` at 850 MHz and 400 ps at
        1.0 GHz, and 4 ns on every port in ``shift``, and ``sdc`` passes. Worst setup slack at SS in
-       ``func``, scan inputs +426.572 ps and outputs +397.546 ps at 850 MHz, and +320.972 ps and
-       +291.946 ps at 1.0 GHz. In ``shift``, inputs +5,544.496 ps and outputs +5,660.449 ps, the
+       ``func``, scan inputs +424.313 ps and outputs +374.585 ps at 850 MHz, and +318.713 ps and
+       +268.985 ps at 1.0 GHz. In ``shift``, inputs +5,444.760 ps and outputs +5,668.443 ps, the
        reset inputs aside.
-     - R8
+     - R10
    * - Clock trunks, from the root to the last buffer level before the flops, on M6 and M7 only
      - Kit copy (grade script), the ``clock_trunk`` rule (0.032 um wide, 0.064 um spacing) and the
        clock layer range M6 to M7. The layout scripts give every trunk net both. Project check
        ``make trunk-audit``.
-     - ``make trunk-audit`` reads zero. 948 trunk nets of 1,961 clock nets, all with the rule,
-       4,523.3 um on M6 and 3,564.4 um on M7, 31,246 pieces below M6 within the pin boxes and no
+     - ``make trunk-audit`` reads zero. 1,010 trunk nets of 2,034 clock nets, all with the rule,
+       4,752.9 um on M6 and 4,250.5 um on M7, 32,644 pieces below M6 within the pin boxes and no
        offending piece.
-     - R8
+     - R10
    * - Signals may use M1 to M7, and M8 and M9 carry power
      - Limits file, ``top_layer = "M7"`` and ``top_supply_layer = "M9"``. Flow settings, signal
        layers M2 to M7 (``flow/layout/settings.tcl``), and the power grid's M8 and M9 mesh.
        ``make floorplan-check`` in CI holds the settings' layers.
      - Sign-off ``routing``, no net above M7 and none above M9. Signal wire is 0.0 um on M1,
-       60,990.160 um on M2 and 28,493.888 um on M7, and 0.0 um on M8 and M9. Sign-off ``grid``
+       60,954.753 um on M2 and 28,815.488 um on M7, and 0.0 um on M8 and M9. Sign-off ``grid``
        passes.
-     - R8
+     - R10
    * - Clock skew of 80 ps and insertion delay of 350 ps
      - Project check ``make clock-check``, from ``clk`` to every register and SRAM clock pin on
        nominal delays, with the 6% aging at SS and no OCV.
-     - ``clk`` skew and latest arrival 53.1 and 295.0 ps at SS, 40.9 and 211.2 ps at TT, 36.1 and
-       172.6 ps at FF. ``pclk`` 8.7 and 168.8 ps at SS.
-     - R8
+     - ``clk`` skew and latest arrival 70.2 and 296.9 ps at SS, 51.8 and 212.7 ps at TT, 43.8 and
+       174.2 ps at FF. ``pclk`` 5.7 and 160.6 ps at SS.
+     - R10
    * - SLVT at most 35% of cells
      - Synthesis, whose make target fails above 35%. Project check ``make vt-share`` on the
        routed design.
-     - ``make vt-share``, 6.18% (3,404 of 55,048 standard cells), with LVT 13.94% and RVT 79.88%.
-       The synthesized netlist had 3.1%.
-     - R8
+     - ``make vt-share``, 8.21% (4,619 of 56,282 standard cells), with LVT 14.52% and RVT 77.28%.
+       The synthesized netlist had 3.4%.
+     - R10
    * - Static IR drop of 3% per rail, using 1.2 mW per 256x34 macro and 2.0 mW per 256x64 macro
      - Limits file, ``ir_drop_pct = 3`` and ``[power.macro_mw]``. Kit copies of the SRAM views
        without their own power (``flow/kit/sram_views.py``). Feed points under the bump pads,
        ``signoff/power_sources.toml``.
-     - Sign-off ``ir`` at TT on the workload's 39.29 mW, VDD 2.2447% (15.7 mV) and VSS 1.6137%
-       (11.3 mV). At 1.0 GHz, with that grade's macro power, on 46.07 mW, VDD 2.6354% (18.4 mV)
-       and VSS 1.8966% (13.3 mV). The worst points are the same at both grades. Estimates.
-     - R8
+     - Sign-off ``ir`` at TT on the workload's 39.45 mW, VDD 2.1616% (15.1 mV) and VSS 1.6133%
+       (11.3 mV). At 1.0 GHz, with that grade's macro power, on 46.34 mW, VDD 2.5386% (17.8 mV)
+       and VSS 1.8973% (13.3 mV). The worst points are the same at both grades. Estimates.
+     - R10
    * - Utilization of 53% at RTL freeze
      - Flow settings, the die of 256.176 by 160.11 um set at the freeze. Limits file, goal
        ``die_area_um2`` at most 41,017. Project check ``make utilization``, which reports only.
-     - ``make utilization``, 52.76% of the core of the L. Sign-off ``goals``, a bounding box of
-       41,016.33936 um2.
-     - R8
+     - ``make utilization``, 53.01% of the core of the L, 0.01 points above 53%, which the check
+       reports only. Sign-off ``goals``, a bounding box of 41,016.33936 um2.
+     - R10
    * - Host snoop, input port to response, at most 10 cycles without contention
      - Bench (``tb/``), run ``latency``. Limits file, goal ``bench_snoop_latency_cycles`` at most
        10.
      - 9 cycles, bench run ``latency`` in sign-off ``bench``, and ``goals`` passes.
-     - R8
+     - R10
    * - One serialized and one device lookup per cycle on different banks, 2,000 lookups per
        1,000 cycles
      - Bench (``tb/``), run ``workload``. Limits file, goal ``bench_lookups_per_kcycle`` at least
        2,000.
      - 2,000 under the stated condition, bench run ``workload`` in sign-off ``bench``, and
-       ``goals`` passes. In mixed traffic 1,771 at 850 MHz and 1,709 at 1.0 GHz.
-     - R8
+       ``goals`` passes. In mixed traffic 1,759 at both grades.
+     - R10
    * - Setup at SS, 0.63 V, 100 C, with OCV and the aging derate
      - Limits file, corners SS, TT and FF. Constraints, derates and uncertainty as above.
-     - Sign-off ``slack`` at 850 MHz, +222.174 ps in ``func`` and +1,084.048 ps in ``shift`` at
-       SS, and +346.454 ps in ``func`` at FF. At 1.0 GHz, +46.174 ps, +908.048 ps and
-       +170.454 ps. The worst ``func`` path is a host link input into the ingress queue's count
-       (``h2d_req_valid``), and the worst ``shift`` path is the bounded ``presetn`` input.
-     - R8
+     - Sign-off ``slack`` at 850 MHz, +221.950 ps in ``func`` and +1,069.464 ps in ``shift`` at
+       SS, and +345.634 ps in ``func`` at FF. At 1.0 GHz, +45.950 ps, +893.464 ps and
+       +169.634 ps. The worst ``func`` path is a host link input into the clock gate of an ingress
+       queue entry (``h2d_req_valid``), and the worst ``shift`` path is the bounded ``presetn``
+       input.
+     - R10
    * - Hold at SS and FF
      - Limits file, corners SS and FF. Constraints, derates and uncertainty as above.
-     - Sign-off ``slack``, +20.515 ps at SS and +16.125 ps at FF in both modes, and +24.339 ps in
-       ``func`` and +24.778 ps in ``shift`` at TT. The FF path ends at a tag SRAM's write data
-       pin (estimate).
-     - R8
+     - Sign-off ``slack``, +23.127 ps at SS and +14.334 ps at FF in both modes, and +24.047 ps at
+       TT in both modes. The FF path ends at a tag SRAM's write data pin (estimate).
+     - R10
    * - Core clock 850 MHz, APB clock 100 MHz, scan shift 100 MHz on the core clock pin
      - Limits file, ``period_ns`` of 1.176, 10.0 and 10.0. Constraints, ``create_clock`` of
-       1,176 ps on ``clk`` in ``func`` with ``SPEED_GRADE`` 850, which ``signoff/snoop_filter.toml``
-       sets, and 10,000 ps on ``pclk`` and on ``clk`` in ``shift`` at both grades. Design file
-       ``design.json``, ``clk`` at 1.176 ns for the bench.
+       1,176 ps on ``clk`` in ``func`` with ``SPEED_GRADE`` 850, which
+       ``signoff/snoop_filter.toml`` sets, and 10,000 ps on ``pclk`` and on ``clk`` in ``shift`` at
+       both grades. Design file ``design.json``, ``clk`` at 1.176 ns for the bench.
      - Sign-off ``sdc`` (period holds at 3 corners in both modes, ``clk`` 1.176 ns and ``pclk``
        10 ns against their targets). The bench ran ``clk`` at 1.176 ns and ``pclk`` at 10.0 ns.
-     - R8
+     - R10
    * - Bound on crossings and asynchronous inputs of one core period, 1.176 ns
      - Limits file, ``max_delay_ns = 1.176``. Constraints, ``set_max_delay -ignore_clock_latency``
        of one functional core period, taken from ``SPEED_GRADE``, on the reset inputs in both
        modes and on the crossings between ``clk`` and ``pclk``, each with hold cut.
      - Sign-off ``exceptions``, the longest ``set_max_delay`` 1.176 ns, and every one of the 19
        exceptions, over 416 endpoints, has its reason. ``sdc`` passes. Worst bounded reset input
-       at SS, ``presetn`` +1,084.048 ps (``rst_n`` +1,109.735 ps).
-     - R8
+       at SS, ``presetn`` +1,069.464 ps (``rst_n`` +1,112.417 ps).
+     - R10
    * - 1.0 GHz grade, core clock period of 1.000 ns
      - ``signoff/snoop_filter_1g.limits.toml``, ``period_ns = 1.000`` on ``clk`` in ``func``.
        Constraints, ``create_clock`` of 1,000 ps on ``clk`` in ``func`` with ``SPEED_GRADE``
@@ -187,21 +187,21 @@ drop figures, rest on the SRAMs' typical-only views and specified power, so they
        ``clk`` 1 ns and ``pclk`` 10 ns against their targets). The bench ran ``clk`` at 1.0 ns and
        ``pclk`` at 10.0 ns, and ``power`` found the workload run at the 1 ns that ``func`` signs
        off.
-     - R8
+     - R10
    * - 1.0 GHz grade, bound on crossings and asynchronous inputs of 1.000 ns
      - ``signoff/snoop_filter_1g.limits.toml``, ``max_delay_ns = 1.000``. Constraints, the same
        ``set_max_delay`` as above, one core period with ``SPEED_GRADE`` 1000.
      - Sign-off ``exceptions``, the longest ``set_max_delay`` 1.000 ns, with the same 19
        exceptions and 416 endpoints. ``sdc`` passes. Worst bounded reset input at SS, ``presetn``
-       +908.048 ps (``rst_n`` +933.735 ps).
-     - R8
+       +893.464 ps (``rst_n`` +936.417 ps).
+     - R10
    * - 1.0 GHz grade, macro power of 1.412 mW per 256x34 macro and 2.353 mW per 256x64 macro
      - ``signoff/snoop_filter_1g.limits.toml``, ``[power.macro_mw]``, the specification's 1.2 and
        2.0 mW scaled by 1000/850. The kit copies and feed points are those of the 850 MHz
        configuration.
-     - Sign-off ``power`` at TT on the workload, 32.45 mW in the macros of 46.07 mW in all, against
-       27.59 mW of 39.29 mW at 850 MHz. The drop on this power is in the IR drop row. Estimates.
-     - R8
+     - Sign-off ``power`` at TT on the workload, 32.43 mW in the macros of 46.34 mW in all, against
+       27.56 mW of 39.45 mW at 850 MHz. The drop on this power is in the IR drop row. Estimates.
+     - R10
 
 The aging derate is a timing derate in the constraints, ``set_timing_derate -late -cell_delay``
 with 1.113 at SS and 1.166 on the two SRAM cells, as "Snoop filter plan", section Timing, derives.
