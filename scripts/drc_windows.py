@@ -3,9 +3,10 @@
 
 Usage: drc_windows.py FINAL.gds RUN_DIR [RUN_DIR ...]
 
-Sign-off checks a large die on a sample of its windows (a grid of squares over the die's bounding
-box, whose size the script reads from sign-off's own description of its decks) and writes each sampled window's layout as drc/windowN.gds with its markers in
-drc/windowN.lyrdb. Each window is placed on the grid by the middle of its cell shapes. The output
+Sign-off checks a large die on a sample of its windows (a grid over the die's bounding box, with
+as many windows as squares of the size that sign-off's own description of its decks gives would
+need, dividing the die evenly) and writes each sampled window's layout as drc/windowN.gds with
+its markers in drc/windowN.lyrdb. Each window is placed on the grid by the middle of its cell shapes. The output
 names each run's seed, its windows as column:row, the markers of each window and, at the end, which
 windows of the notch edges, the notch corner and the macro channels were drawn by any run. A run
 folder without windows, or a window whose place can't be read, stops the script with an error.
@@ -46,9 +47,12 @@ def grid(gds):
     return box, columns, rows
 
 
+# Sign-off divides the die evenly into as many windows as squares of its size would need. Over
+# 40 windows of one run, the shapes of each fell in one cell of that grid, and not in squares of
+# the nominal size laid from the die's corner.
 def square(box, columns, rows, x, y):
-    column = min(int((x - box.left) / WINDOW_UM), columns - 1)
-    row = min(int((y - box.bottom) / WINDOW_UM), rows - 1)
+    column = min(int((x - box.left) / (box.width() / columns)), columns - 1)
+    row = min(int((y - box.bottom) / (box.height() / rows)), rows - 1)
     return column, row
 
 
@@ -98,7 +102,8 @@ def main():
     WINDOW_UM = window_size()
     box, columns, rows = grid(Path(sys.argv[1]))
     drawn = set()
-    lines = [f"die {box.width():.3f} x {box.height():.3f} um, {columns} columns by {rows} rows of {WINDOW_UM:g} um windows"]
+    lines = [f"die {box.width():.3f} x {box.height():.3f} um, {columns} columns by {rows} rows of windows "
+             f"({box.width() / columns:.3f} by {box.height() / rows:.3f} um, from a size of {WINDOW_UM:g} um)"]
     for run in map(Path, sys.argv[2:]):
         windows = sorted((run / "drc").glob("window*.gds"), key=lambda path: int(re.sub(r"\D", "", path.stem)))
         if not windows:
