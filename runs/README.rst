@@ -199,12 +199,91 @@ is sign-off's, on the GDS.
      - 8,301
      - 52.8%
      - 55,048
+   * - L1
+     - bc3680b
+     - GDS at 1.0 GHz, flow's timing: the first draft of the turn fix, release 1.1's flow
+     - +36.7 (flow)
+     - 0
+     - +16.0 (flow)
+     - not recorded
+     - not run
+     - 8,502 (flow's count)
+     - 52.9%
+     - 61,137 with taps
+   * - L2
+     - uncommitted trial
+     - GDS at 1.0 GHz, flow's timing: RTL of 6e4b245, release 1.1's flow; 10 clock slew misses
+     - +44.0 (flow)
+     - 0
+     - +15.3 (flow)
+     - not recorded
+     - not run
+     - 8,541 (flow's count)
+     - 53.0%
+     - 61,324 with taps
+   * - L3
+     - uncommitted trial
+     - GDS at 1.0 GHz, flow's timing: L2 with setup repair weighing area less; 6 clock slew misses
+     - +49.7 (flow)
+     - 0
+     - +16.0 (flow)
+     - not recorded
+     - not run
+     - 8,562 (flow's count)
+     - 53.1%
+     - 61,356 with taps
+   * - L4
+     - uncommitted trial
+     - GDS at 1.0 GHz, flow's timing: L3 with SRAM clock feeds chosen by driver distance
+     - +46.6 (flow)
+     - 0
+     - +16.7 (flow)
+     - not recorded
+     - not run
+     - 8,563 (flow's count)
+     - 53.1%
+     - 61,672 with taps
+   * - L5
+     - uncommitted trial
+     - GDS at 1.0 GHz, flow's timing: L4 with at most three SRAM buffers a feed net
+     - +26.4 (flow)
+     - 0
+     - +16.6 (flow)
+     - not recorded
+     - not run
+     - 8,535 (flow's count)
+     - 53.0%
+     - 61,512 with taps
+   * - L6
+     - 426e151
+     - GDS at 1.0 GHz, flow's timing: RTL of f4c9de0 with L4's flow; 11 clock slew misses
+     - +39.9 (flow)
+     - 0
+     - +16.5 (flow)
+     - not recorded
+     - not run
+     - not kept
+     - not kept
+     - not kept
+   * - R10
+     - ed16608
+     - GDS, whole sign-off of both grades with ``--record``, both SIGNOFF PASS (release 1.2 layout, L5's flow)
+     - +46.0 at 1.0 GHz, +222.0 at 850 MHz
+     - 0
+     - +14.3
+     - 0
+     - 0
+     - 8,383
+     - 53.0%
+     - 56,282
 
 The records of the runs are in this folder, one file each, with excerpts of the last sign-off
 run's reports in signoff_excerpts.rst, its worst paths at 850 MHz in worst_paths.rst and at
 1.0 GHz in worst_paths_1g.rst, and the DRC windows drawn in drc_windows.rst. The A runs are trial
 layouts at 1.0 GHz from uncommitted states of the flow, which the plan's section The 1.0 GHz speed
-grade describes as attempts 1 to 3; their cell figures are the flow's own, with the taps. The R runs' cell areas include the taps, and their cell counts do not.
+grade describes as attempts 1 to 3, and the L runs are the layouts of release 1.2's RTL and its
+drafts that run R10 describes; their cell figures are the flow's own, with the taps. Run T1 holds
+the model and bench runs of the table-turn fix, which reach no layout. The R runs' cell areas include the taps, and their cell counts do not.
 ``signoff.csv`` holds the main figures of the last recorded whole sign-off run of each
 configuration (``snoop_filter`` at 850 MHz, ``snoop_filter_1g`` at 1.0 GHz), against which
 sign-off's record check holds later runs of that configuration.
