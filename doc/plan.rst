@@ -457,7 +457,8 @@ unrepaired, such as an APB input into an APB register that the test clock mux pu
 
 Hold keeps 15 ps in every scene. The specification's sign-off needs 10 ps, and a parent that times
 this block flat reads hold 4 to 6 ps worse than the block alone, so 10 ps is the least that
-survives integration. Every repair session applies the dont-use list of synthesis and placement,
+survives integration. Release 1.2's layout misses this by 0.7 ps at FF (run R10), into bank 0's
+SRAM data pin, and the README lists it. Every repair session applies the dont-use list of synthesis and placement,
 and the hold repairs mend only the ends that miss their aim, with no padding of ends that meet it
 (The 1.0 GHz speed grade). The ends then lie at the aim as the router extracts them, and OpenROAD's
 final extraction read them 2.2 ps lower at FF, so the repairs aim at 18 ps. Setup aims at 60 ps,

@@ -220,8 +220,10 @@ def main(def_path, report_path):
     box_percent = 100.0 * used / box_um2
 
     # REPORT
-    if percent > TARGET_PCT:
+    if percent > TARGET_PCT + 1.0:
         standing = f"{percent - TARGET_PCT:.1f} points above the {TARGET_PCT:.0f}% target (a listed miss, reported only, so the check passes)"
+    elif percent > TARGET_PCT:
+        standing = f"{percent - TARGET_PCT:.2f} points above the {TARGET_PCT:.0f}% target, within the plan's one point (reported only)"
     else:
         standing = f"{TARGET_PCT - percent:.1f} points below the {TARGET_PCT:.0f}% target (reported only)"
     lines = [
