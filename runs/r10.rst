@@ -85,6 +85,7 @@ Run  RTL      Flow change                                  Setup   Hold   Clock 
 L1   bc3680b  none (release 1.1's flow)                    +36.7   +16.0  0
 L2   6e4b245  none                                         +44.0   +15.3  10
 L3   6e4b245  setup repair weighs area at 20               +49.7   +16.0  6
+L3b  6e4b245  L3, SRAM feed drivers upsized (not kept)     +53.2   +15.6  5
 L4   6e4b245  L3, SRAM feeds by driver distance            +46.6   +16.7  0
 L5   6e4b245  L4, at most three SRAM buffers a feed net    +26.4   +16.6  0
 L6   f4c9de0  L4                                           +39.9   +16.5  11
@@ -96,8 +97,9 @@ L7   f4c9de0  L5 (R10)                                     +46.0   +14.3  0
   with 165% of the cell area free in the core. The setup repairs now weigh area less.
 - L2 and L3. Ten and six clock pins over 60 ps: four SRAM buffers of bank 0 and a clock gate, on
   one net. The SRAM buffers chose their feed by the distance to the nearest last-level cell, a
-  clock gate at the far end of an upper-level net 50 um from its driver. The feed is now chosen by
-  the distance from the net's driver.
+  clock gate at the far end of an upper-level net 50 um from its driver. Upsizing the drivers of
+  the feed nets (L3b) left five pins over. The feed is now chosen by the distance from the net's
+  driver.
 - L6. Chosen by the driver's distance, nine SRAM buffers of banks 0 and 1 joined one leaf net
   (slews to 61.1 ps). A net now takes at most three. L5 and L7 have the same flow and RTLs that
   differ by one term of the grant, and their worst paths, both in the ingress class, differ by
