@@ -442,8 +442,8 @@ hold at SS, both modes         +23.1 ps     +23.1 ps     ``s1_line[1]`` into ``s
 - The macros count their specified power, 1.2 mW for each 256x34 and 2.0 mW for each 256x64 at
   850 MHz, scaled with the clock to 1.412 and 2.353 mW at 1.0 GHz, with the views' placeholder
   clock energy removed. The power and drop figures are estimates for that reason.
-- Sign-off's DRC draws 89 of the die's 442 windows in a run. R10's run and two further seeds (21
-  and 22) drew 152 windows of this layout (``make drc-windows``), among them the notch corner but
-  only 5 of the 9 windows that hold ATS pins and 10 of the 70 between facing SRAM pin edges. DRC at
+- Sign-off's DRC draws 89 of the die's 442 windows in a run. R10's run and four further seeds (21
+  to 24) drew 176 windows of this layout (``make drc-windows``), among them the notch corner but
+  only 7 of the 9 windows that hold ATS pins and 15 of the 70 between facing SRAM pin edges. DRC at
   the other notch pins and channels is unchecked on this layout. LVS traces the GDS's metal and
   vias to the cells' pins, with the SRAMs as black boxes.

@@ -10,13 +10,16 @@ the 1.0 GHz speed grade that differ from the specification's. In it the limits f
 ``signoff/snoop_filter.limits.toml`` and the constraints are
 ``flow/constraints/snoop_filter.sdc``.
 
-R10 is the record run on the layout of release 1.2, made on the checkout of commit df2c69a. It is
+R10 is the record run on the layout of release 1.2 (the layout of commit ed16608), made on the
+working checkout, whose rows commit df2c69a holds. It is
 the whole sign-off with ``--record`` under ``signoff/snoop_filter.toml`` (850 MHz, the
 specification's limits) and under ``signoff/snoop_filter_1g.toml`` (1.0 GHz,
 ``signoff/snoop_filter_1g.limits.toml``), together with our own checks on the same database. Both
 sign-off runs gave SIGNOFF PASS with 29 checks passed, and our clock check, trunk audit, Vt share,
 utilization, hold derate, scan shift and reset checks passed. The grade record of its kit equals
-the committed one. R10 ran on the working checkout, not on a fresh clone. Both grades share the
+the committed one. R11, the release 1.2 on fresh clones of commit df2c69a, rebuilt the same layout
+(the same final DEF) and gave the same figures in both configurations, with 18 of 20 mutants in
+control logic caught where R10's older bench caught 17. Both grades share the
 layout, so a row with one figure gives it for both. Where the grade changes a figure, the 850 MHz
 figure comes first and the 1.0 GHz one second. Figures of paths through an SRAM, and the power and
 drop figures, rest on the SRAMs' typical-only views and specified power, so they are estimates.

@@ -126,6 +126,6 @@ Grade   Mode   Corner  Setup, flow  Setup, sign-off  Hold, flow  Hold, sign-off
 Not checked here
 ----------------
 
-DRC ran on 89 of the 442 windows in each run, and on two further seeds (21 and 22) of this
+DRC ran on 89 of the 442 windows in each run, and on four further seeds (21 to 24) of this
 layout; ``runs/drc_windows.rst`` lists them. The setup class at the ingress was not improved by a
 change aimed at it. Release 1.1's margin at 1.0 GHz was not reached by 0.2 ps.
