@@ -276,6 +276,17 @@ is sign-off's, on the GDS.
      - 8,383
      - 53.0%
      - 56,282
+   * - R11
+     - df2c69a
+     - release 1.2: whole sign-off and release run of both grades from clean checkouts, all SIGNOFF PASS
+     - +46.0 at 1.0 GHz, +222.0 at 850 MHz
+     - 0
+     - +14.3
+     - 0
+     - 0
+     - 8,383
+     - 53.0%
+     - 56,282
 
 The records of the runs are in this folder, one file each, with excerpts of the last sign-off
 run's reports in signoff_excerpts.rst, its worst paths at 850 MHz in worst_paths.rst and at
