@@ -12,7 +12,7 @@ LAYOUT_COMMON := flow/layout/settings.tcl flow/layout/setup.tcl flow/layout/cons
 STAMP_layout_floorplan := $(LAYOUT_COMMON) $(LAYOUT_SDC) flow/layout/1_floorplan.tcl \
   flow/layout/floorplan.tcl flow/layout/macros.tcl flow/layout/pins.tcl flow/layout/scan_swap.tcl
 STAMP_layout_power := $(LAYOUT_COMMON) $(LAYOUT_SDC) flow/layout/2_power.tcl \
-  flow/layout/taps.tcl flow/layout/power.tcl
+  flow/layout/taps.tcl flow/layout/spares.tcl flow/layout/power.tcl
 STAMP_layout_place := $(LAYOUT_COMMON) $(LAYOUT_SDC) flow/layout/3_place.tcl \
   flow/layout/place.tcl flow/layout/scan_stitch.tcl flow/layout/checks.tcl flow/layout/report.tcl
 LAYOUT_ROUTED := flow/layout/settings.tcl flow/layout/corners.tcl flow/layout/constraints.tcl \
@@ -272,3 +272,14 @@ layout-checks-test: $(LAYOUT_DIR)/3_place.odb
 	    echo "layout checks did not fail on damage $$damage: $(LAYOUT_DIR)/damage_$$damage.log"; exit 1; \
 	  fi; \
 	done
+
+# TOOL VERSIONS
+# The versions that made a layout, without the tools' names, for the base digest.
+.PHONY: tool-versions
+tool-versions:
+	@mkdir -p $(BUILD)
+	@{ echo "synthesis $$(gatesyn --version | sed 's/^gatesyn //')"; \
+	   echo "router $$(laypnr -version | sed 's/ laypnr / /')"; \
+	   echo "extraction $$($(OPENROAD) -version | head -1)"; \
+	   echo "gds-merge $$($(PYTHON_EXE) -c 'import klayout; print(klayout.__version__)')"; } > $(BUILD)/tool_versions.txt
+	@cat $(BUILD)/tool_versions.txt
