@@ -12,6 +12,7 @@ its section against the budgets, and R37 and R38 from the layout's first runs at
 R43 come from one reading of the plan of the table-turn fix of release 1.2, R44 from a reading of
 the fixed grant against the pipeline's rules (deadlock, bank aging, hazard window, page walk,
 response order) before its layout, and R45 from a bench case written against the fixed grant.
+R46 to R49 come from one reading of the plan of the metal-only change (releases 1.3 and 1.3.1).
 
 .. list-table::
    :header-rows: 1
@@ -541,3 +542,52 @@ response order) before its layout, and R45 from a bench case written against the
        release 1.2.
      - passes: the case fails on the second draft (2 of 3 missed) and passes on release 1.2 (1 of
        3), and the turn model's fault 6 is caught (run T1)
+   * - R46
+     - The frozen check compares the metal-only change with a base rebuilt in the same run, not
+       with the base on the masks. A tool or kit update between the releases, or a setting of the
+       change put into a file that a base stage reads, places the base anew. The patch then names
+       repair cells and nets that the new base may not hold, and the frozen check passes against
+       that rebuild while the new GDS needs a full mask set.
+     - high
+     - A digest of the base's final DEF, GDS and netlist, the kit as the flow reads it and the
+       tools' versions is committed at release 1.3. The change's stage rebuilds the base and stops
+       before the patch on any difference, and its settings stand in files that no base stage
+       reads.
+     - ``make base-digest-check`` on a fresh clone, and once on a copy with one placement setting
+       changed.
+     - open
+   * - R47
+     - The new bench case makes the base fail its own sign-off in the 1.3.1 checkout. With the
+       change in ``rtl/``, the base configuration's ``rtl`` check compares the base layout with the
+       new RTL and fails at ``d1_stall``'s next state. With ``rtl/`` kept at the base, the new case
+       fails the base's ``bench`` and ``gatesim`` checks.
+     - high
+     - From release 1.3.1 the sources describe the changed design and sign-off judges the changed
+       layout only. The base's changed files are kept with their own file list, only to rebuild
+       the change's start, and the base is signed off at its own commit.
+     - Whole and release runs of both grades at release 1.3.1 on the changed layout, and at 1.3's
+       commit on the base.
+     - open
+   * - R48
+     - Spare scan flops with their scan enable tied low break the chains. The flow's scan swap
+       skips masters that are scan flops already, and the stitch connects only the scan input, so
+       in shift mode each spare flop loads its data input and every chain that holds one shifts
+       out a constant for the bits upstream of it. Two spares a chain cannot hold either, since the
+       stitch cuts the chains by location.
+     - high
+     - The spare flops' scan enable is on the ``scan_en`` net from their creation, only their data
+       input is tied, and the spares of each chain follow placement, with the 16 chains balanced
+       within one flop.
+     - The floorplan and scan check on the first placement with islands, and the shift simulation
+       of the base's routed netlist.
+     - open
+   * - R49
+     - Sign-off's DRC may never look at the change's new metal. Each run draws 89 of the 442
+       windows, and five runs of release 1.2 drew 176. The change's nets cross perhaps five to ten
+       windows, so a passing run can judge none of them, and the only masks that change could be
+       released with a marker no run saw.
+     - medium
+     - The windows that the rerouted nets cross are listed, and further seeds run until each is
+       drawn, with their stock-rule markers compared with the same windows of the base.
+     - The DRC window report of the change lists each such window with the seed that drew it.
+     - open

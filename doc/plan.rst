@@ -613,6 +613,62 @@ therefore makes run-time copies of the SRAM views with the power tables removed,
 Each SRAM then counts exactly its specified power. Power and drop figures rest on these abstract
 SRAM models and are marked as estimates.
 
+Spare cells
+~~~~~~~~~~~
+
+From release 1.3 the base layers hold spare cells, so that a late logic fix can be made in the
+metal layers alone. They stand in islands of one row, with the cells abutted:
+
+=========================  ==========================  =====
+Cell                       Use                         Count
+=========================  ==========================  =====
+``TIELOx1`` (RVT)          the island's tie-low        1
+``NAND2x1``, ``NOR2x1``    inverting gates             1 each
+``INVx1``                  inverters, or a mux select  2
+``AOI21x1``, ``OAI21x1``   AND-OR and OR-AND inverts   1 each
+``AO22x1``                 a 2:1 mux with an inverter  1
+``XOR2x1``                 parity or compare           1
+``BUFx4``                  a 20 um net                 1
+``SDFHx1``                 a register                  1
+``NAND2x1``, ``INVx1``     on a path with little       1 each
+(SLVT)                     slack
+=========================  ==========================  =====
+
+The kit has no 2:1 mux, so the AND-OR with one of the island's inverters makes one. ``BUFx4`` is
+the strength that the repairs use most for nets of about 20 um. An island is 13 cells and
+5.8 um wide.
+
+The islands stand on a square grid over the core, and the ECO's reach sets its pitch. A logic
+change of a control unit needs a spare gate within about 20 um of the registers that it touches,
+so that the new wire is no longer than a typical net of the unit. The grid point is the island's
+centre, and a point that lies within 5 um of a macro, which covers the macros' keep-outs and the
+channels between them, or that finds no free stretch of row within 5 um, moves by up to half a
+pitch, nearest first, and is dropped if none serves. The rows of the notch and of the macro rows
+hold no island.
+
+The count follows from the pitch. At 20 um the grid over the L gave 52 islands once the points
+near macros had moved, 676 cells, which is 1.2% of the 56,000 routed cells and more than the 1% we
+aim for. At 23 um it gives 39 islands and 507 cells (0.9%), 56 um2, which raises the utilization by
+0.2 points. Every register of the control units then has an island within 21 um, counted as the
+Manhattan distance from the register's centre to the island's outline on the placed design
+(``make spare-cells``). Registers that placement puts into a macro channel, most of them the APB
+bridge's and ``csr``'s beside the north pins, are reported without a bar, because the channels
+hold no island.
+
+Each island has its own tie-low cell, which every input of its logic gates and the flop's data
+input take. The outputs stay open. The spare flop is a scan flop with its scan enable on the
+``scan_en`` net from its creation and its clock on the clock port's net, so the tree gives it an
+ungated leaf. Its scan input is left to the stitch, which cuts the chains by location, so the
+spares of each chain follow placement and the 16 chains stay balanced within one flop (finding
+R48). An ECO that uses a spare flop needs no clock or scan change.
+
+The islands are made after the taps and before global placement, named ``spare_LINE_COLUMN_ROLE``,
+and placed FIRM, so that no placement moves them. Every spare gate, the tie cells and the tie nets
+are marked dont-touch, so no repair resizes, removes or buffers them. The spare flops get the mark
+once the tree is built, since the tree builder must connect their clock pins. ``make spare-cells``
+checks on the final design that every spare cell kept its master and place and that each tie net
+reaches only its own island.
+
 Clock tree
 ~~~~~~~~~~
 
@@ -635,10 +691,19 @@ The tree is built in these steps, each in ``flow/layout/cts.tcl``:
   enable, the tree builder put three buffer levels behind every gate, and gated registers came
   150 ps after the gates against 20 to 30 ps for free ones. The 170 gates become 806.
 - The SRAM clock pins leave the clock net, the tree is built over the registers and gates with a
-  skew aim of 40 ps, and each SRAM then gets a BUFx8 of its own. It is fed from the net of the
-  last-level cell (a leaf buffer that drives registers, or a clock gate) whose net's driver lies
-  nearest, with at most three SRAM buffers on one net, and stands halfway between that driver and
-  the SRAM's clock pin. Left on the clock net, the SRAMs would get a tree of their own, clocked well
+  skew aim of 40 ps, and each SRAM then gets a BUFx8 of its own. It is first fed from the net of
+  the last-level cell (a leaf buffer that drives registers, or a clock gate) whose net's driver
+  lies nearest, with at most three SRAM buffers on one net, and stands halfway between that driver
+  and the SRAM's clock pin.
+- The SRAM buffers then move to the feed that brings each SRAM's clock nearest the registers'
+  mean arrival less 5 ps. Any load of the free tree (a buffer's input or a clock gate's clock pin)
+  within 90 um may serve, and the SRAM's arrival is predicted as the arrival at that load plus a
+  buffer delay and a delay per micron to the SRAM, both fitted to the first feeds. The choice
+  weighs the distance at 0.1 ps a micron, and the buffer stands halfway between the load and the
+  pin. Fed by distance alone, bank 0's SRAMs were the tree's latest sinks, 45 ps after the
+  registers at SS, which left their data pins the least hold at FF (14.3 ps in release 1.2), and
+  bank 3's way 3 came 12 ps before the earliest register, so the skew at SS rose from 53 ps in
+  release 1.1 to 70 ps. Left on the clock net, the SRAMs would get a tree of their own, clocked well
   before the registers. Placed beside the pin, the buffer's input wire reached 60 to 75 um from its
   feed, and its clock slew passed 60 ps at SS. In release 1.2's first layouts the feed was chosen
   by the cell's own distance, and a clock gate at the far end of an upper-level net drew four SRAM

@@ -38,10 +38,10 @@ define expect_failure
 	@grep -qE -- '$(2)' $(CHECKS_DIR)/$(1).txt || { echo '$(1): the check failed, but not on the damage'; exit 1; }
 endef
 
-.PHONY: layout-checks clock-check trunk-audit vt-share utilization hold-derate \
-  layout-checks-damaged clock-check-test trunk-audit-test vt-share-test utilization-test hold-derate-test
-layout-checks: clock-check trunk-audit vt-share utilization hold-derate
-layout-checks-damaged: clock-check-test trunk-audit-test vt-share-test utilization-test hold-derate-test
+.PHONY: layout-checks clock-check trunk-audit vt-share utilization spare-cells hold-derate \
+  layout-checks-damaged clock-check-test trunk-audit-test vt-share-test utilization-test spare-cells-test hold-derate-test
+layout-checks: clock-check trunk-audit vt-share utilization spare-cells hold-derate
+layout-checks-damaged: clock-check-test trunk-audit-test vt-share-test utilization-test spare-cells-test hold-derate-test
 
 # CLOCK TREE
 # clock_session: corner, result name, inputs
@@ -111,6 +111,27 @@ utilization-test:
 	grep -v '^DIEAREA' $(CHECKS_DEF) > $(CHECKS_DIR)/utilization-bad.def
 	$(call run_check,utilization-bad,$(CHECKS_PYTHON) scripts/utilization.py $(CHECKS_DIR)/utilization-bad.def $(CHECKS_DIR)/utilization-bad.txt)
 	$(call expect_failure,utilization-bad,no DIEAREA)
+
+# SPARE CELLS
+# Reach of the islands from the control units' registers on the placed design and, once the final
+# design exists, every spare cell kept as placed.
+CHECKS_PLACED_DEF ?= $(LAYOUT_DIR)/3_place.def
+CHECKS_SPARE_FINAL ?= $(CHECKS_DEF)
+
+spare-cells:
+	$(call run_check,spare-cells,$(CHECKS_PYTHON) scripts/spare_cells.py $(CHECKS_PLACED_DEF) $(CHECKS_DIR)/spare-cells.txt $(CHECKS_SPARE_FINAL))
+	$(call check_verdict,spare-cells)
+
+# The islands are taken out of the placed design, and one spare gate is resized in the final one.
+spare-cells-test:
+	@mkdir -p $(CHECKS_DIR)
+	grep -v '^ *- spare_' $(CHECKS_PLACED_DEF) > $(CHECKS_DIR)/spare-cells-bad.def
+	$(call run_check,spare-cells-bad,$(CHECKS_PYTHON) scripts/spare_cells.py $(CHECKS_DIR)/spare-cells-bad.def $(CHECKS_DIR)/spare-cells-bad.txt)
+	$(call expect_failure,spare-cells-bad,no spare island)
+	sed -E '0,/^ *- (spare_[0-9]+_[0-9]+_nand2) NAND2x1_/s//    - \1 NAND2x2_/' $(CHECKS_SPARE_FINAL) > $(CHECKS_DIR)/spare-cells-resized.def
+	@! cmp -s $(CHECKS_SPARE_FINAL) $(CHECKS_DIR)/spare-cells-resized.def || { echo "spare-cells-test: no spare NAND2 to resize"; exit 1; }
+	$(call run_check,spare-cells-resized,$(CHECKS_PYTHON) scripts/spare_cells.py $(CHECKS_PLACED_DEF) $(CHECKS_DIR)/spare-cells-resized.txt $(CHECKS_DIR)/spare-cells-resized.def)
+	$(call expect_failure,spare-cells-resized,is NAND2x2_ASAP7_75t_R)
 
 # HOLD DERATE
 hold_session = SIGNOFF_MODE=func SIGNOFF_CORNER=SS CHECK_SDC=$(1) CHECK_REPORT=$(CHECKS_DIR)/$(2).txt \

@@ -194,9 +194,9 @@ def main(def_path, report_path):
     box_um2 = box / dbu ** 2
 
     # AREAS BY CLASS
-    counts = {"cells": 0, "taps": 0, "macros": 0, "fillers": 0}
+    counts = {"cells": 0, "spares": 0, "taps": 0, "macros": 0, "fillers": 0}
     areas = dict.fromkeys(counts, 0.0)
-    for component in read_components(sections).values():
+    for instance, component in read_components(sections).items():
         macro = macros.get(component["master"])
         if macro is None:
             raise CheckError(f"no LEF macro {component['master']}")
@@ -206,7 +206,7 @@ def main(def_path, report_path):
         elif kind == "CORE WELLTAP":
             group = "taps"
         elif kind.startswith("CORE"):
-            group = "cells"
+            group = "spares" if instance.startswith("spare_") else "cells"
         elif kind.startswith("BLOCK"):
             group = "macros"
         else:
@@ -215,8 +215,9 @@ def main(def_path, report_path):
         areas[group] += macro["size"][0] * macro["size"][1]
     if counts["cells"] == 0:
         raise CheckError("the DEF has no standard cells")
-    used = areas["cells"] + areas["taps"] + areas["macros"]
+    used = areas["cells"] + areas["spares"] + areas["taps"] + areas["macros"]
     percent = 100.0 * used / core_um2
+    percent_without_spares = 100.0 * (used - areas["spares"]) / core_um2
     box_percent = 100.0 * used / box_um2
 
     # REPORT
@@ -232,8 +233,10 @@ def main(def_path, report_path):
         f"input {def_path}",
         f"die {die / dbu ** 2:.1f} um2 ({len(points)} vertices), core margin {margin_um} um, core {core_um2:.1f} um2",
         f"over the core's bounding box ({box_um2:.1f} um2): {box_percent:.2f}%",
+        f"without the spare cells: {percent_without_spares:.2f}%",
         f"{'group':<26}{'count':>8}{'area um2':>12}",
         f"{'standard cells':<26}{counts['cells']:>8}{areas['cells']:>12.1f}",
+        f"{'spare cells':<26}{counts['spares']:>8}{areas['spares']:>12.1f}",
         f"{'taps':<26}{counts['taps']:>8}{areas['taps']:>12.1f}",
         f"{'macros':<26}{counts['macros']:>8}{areas['macros']:>12.1f}",
         f"{'filler and decap, left out':<26}{counts['fillers']:>8}{areas['fillers']:>12.1f}",

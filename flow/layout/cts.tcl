@@ -146,9 +146,174 @@ foreach pin $sram_clock_pins {
   puts "clock tree: $name/clk fed from [$feed_net getName], beside [$nearest getName], [format %.1f [expr {$best_distance / 1000.0}]] um away"
 }
 detailed_placement
+
+# SRAM CLOCK ARRIVALS
+# Fed by distance alone, bank 0's SRAMs came 45 ps after the registers at SS, the tree's latest
+# sinks, and their data pins had the least hold at FF. Bank 3's came 12 ps before the earliest
+# register, so the skew rose from 53 to 70 ps. Each SRAM buffer therefore moves to the free-tree
+# net whose predicted arrival at the SRAM lies nearest the registers' mean less a small lead. A
+# net is joined at one of its loads (a buffer or a clock gate), and the prediction is the arrival
+# at that load plus a buffer delay and a delay per micron from the load to the SRAM, both fitted to
+# the SRAMs as first fed.
+set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
+proc pin_arrival {pin_name} {
+  return [get_property [get_pins $pin_name] arrival_max_rise]
+}
+
+proc pin_centre {iterm} {
+  set box [$iterm getBBox]
+  return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+
+# Every load of the free tree: {net pin_name x y}
+proc free_tree_loads {port_name} {
+  set block [ord::get_db_block]
+  set loads {}
+  set pending [list [[$block findBTerm $port_name] getNet]]
+  while {$pending ne {}} {
+    set net [lindex $pending 0]
+    set pending [lrange $pending 1 end]
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      set master_name [[$inst getMaster] getName]
+      if {![$iterm isInputSignal] || ![regexp {^(BUF|ICG)} $master_name]} {
+        continue
+      }
+      if {[string match ICG* $master_name] && [[$iterm getMTerm] getName] ne "CLK"} {
+        continue
+      }
+      lappend loads [list $net "[$inst getName]/[[$iterm getMTerm] getName]" {*}[pin_centre $iterm]]
+      if {[string match BUF* $master_name] && ![string match clkbuf_sram_* [$inst getName]]} {
+        set output_net [[$inst findITerm Y] getNet]
+        if {$output_net ne "NULL"} {
+          lappend pending $output_net
+        }
+      }
+    }
+  }
+  return $loads
+}
+
+proc sram_arrivals {pins} {
+  set result {}
+  foreach pin $pins {
+    lappend result [pin_arrival "[[$pin getInst] getName]/clk"]
+  }
+  return $result
+}
+
+set register_arrivals {}
+foreach inst [$block getInsts] {
+  if {[regexp {^SDFH|^DFF} [[$inst getMaster] getName]]} {
+    lappend register_arrivals [pin_arrival "[$inst getName]/CLK"]
+  }
+}
+set register_mean [expr {[tcl::mathop::+ {*}$register_arrivals] / [llength $register_arrivals]}]
+set sram_target [expr {$register_mean - $sram_clock_lead}]
+set first_arrivals [sram_arrivals $sram_clock_pins]
+set loads [free_tree_loads $clock_port]
+set dbu [$block getDefUnits]
+
+# Least-squares fit of SRAM arrival less the arrival at the feed's nearest load, against distance
+set samples {}
+foreach pin $sram_clock_pins arrival $first_arrivals {
+  set buffer [$block findInst clkbuf_sram_[string map {. _} [[$pin getInst] getName]]]
+  set feed_net [[$buffer findITerm A] getNet]
+  lassign [pin_centre $pin] pin_x pin_y
+  set nearest {}
+  foreach load $loads {
+    lassign $load net load_pin x y
+    if {$net ne $feed_net} {
+      continue
+    }
+    set distance [expr {(abs($x - $pin_x) + abs($y - $pin_y)) / double($dbu)}]
+    if {$nearest eq {} || $distance < [lindex $nearest 0]} {
+      set nearest [list $distance $load_pin]
+    }
+  }
+  if {$nearest eq {}} {
+    error "SRAM buffer [$buffer getName] feeds from a net without a tree load"
+  }
+  lassign $nearest distance load_pin
+  lappend samples [list $distance [expr {$arrival - [pin_arrival $load_pin]}]]
+}
+set count [llength $samples]
+set sum_d 0.0
+set sum_t 0.0
+set sum_dd 0.0
+set sum_dt 0.0
+foreach sample $samples {
+  lassign $sample d t
+  set sum_d [expr {$sum_d + $d}]
+  set sum_t [expr {$sum_t + $t}]
+  set sum_dd [expr {$sum_dd + $d * $d}]
+  set sum_dt [expr {$sum_dt + $d * $t}]
+}
+set per_um [expr {($count * $sum_dt - $sum_d * $sum_t) / ($count * $sum_dd - $sum_d * $sum_d)}]
+set buffer_delay [expr {($sum_t - $per_um * $sum_d) / $count}]
+puts [format "clock tree: registers' mean arrival %.1f ps, SRAM target %.1f ps, fitted feed delay %.1f ps + %.2f ps/um" \
+  $register_mean $sram_target $buffer_delay $per_um]
+
+set candidates {}
+foreach load $loads {
+  lassign $load net load_pin x y
+  lappend candidates [list $net [pin_arrival $load_pin] $x $y $load_pin]
+}
+array unset feed_buffers
+array set feed_buffers {}
+foreach pin $sram_clock_pins {
+  set name [[$pin getInst] getName]
+  set buffer [$block findInst clkbuf_sram_[string map {. _} $name]]
+  lassign [pin_centre $pin] pin_x pin_y
+  set best {}
+  set best_cost {}
+  foreach candidate $candidates {
+    lassign $candidate net arrival x y load_pin
+    if {[info exists feed_buffers([$net getName])] && $feed_buffers([$net getName]) >= $sram_feed_buffers} {
+      continue
+    }
+    set distance [expr {(abs($x - $pin_x) + abs($y - $pin_y)) / double($dbu)}]
+    if {$distance > $sram_feed_reach} {
+      continue
+    }
+    set predicted [expr {$arrival + $buffer_delay + $per_um * $distance}]
+    set cost [expr {abs($predicted - $sram_target) + $sram_feed_distance_weight * $distance}]
+    if {$best_cost eq {} || $cost < $best_cost} {
+      set best_cost $cost
+      set best [list $net $x $y $predicted $distance $load_pin]
+    }
+  }
+  if {$best eq {}} {
+    error "no free-tree load within $sram_feed_reach um of $name/clk"
+  }
+  lassign $best feed_net feed_x feed_y predicted distance load_pin
+  incr feed_buffers([$feed_net getName])
+  set input [$buffer findITerm A]
+  $input disconnect
+  $input connect $feed_net
+  $buffer setLocation [expr {round($feed_x + $sram_buffer_share * ($pin_x - $feed_x))}] \
+    [expr {round($feed_y + $sram_buffer_share * ($pin_y - $feed_y))}]
+  $buffer setPlacementStatus PLACED
+  puts [format "clock tree: %s/clk fed from %s beside %s, %.1f um away, predicted %.1f ps" \
+    $name [$feed_net getName] $load_pin $distance $predicted]
+}
+detailed_placement
+estimate_parasitics -placement
+foreach pin $sram_clock_pins before $first_arrivals after [sram_arrivals $sram_clock_pins] {
+  puts [format "clock tree: %s/clk at %.1f ps, %.1f ps when fed by distance" [[$pin getInst] getName] $after $before]
+}
+
 source $layout_dir/clock_trunk.tcl
+
+# SPARE FLOPS
+# The spare flops join the tree as free sinks, so they are kept from the repairs only now.
+foreach inst [$block getInsts] {
+  if {[string match spare_* [$inst getName]] && [string match SDF* [[$inst getMaster] getName]]} {
+    $inst setDoNotTouch 1
+  }
+}
 
 # SCAN ENABLE
 # Every copy of a clock gate added a load to the scan enable's buffer tree, which placement built

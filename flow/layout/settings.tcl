@@ -68,6 +68,41 @@ set macro_rows {
   }
 }
 
+# SPARE CELLS
+# Islands of one row each, on a square grid over the standard-cell area, for logic changes in the
+# metal layers alone. The kit has no 2:1 mux, so the AND-OR with one of the inverters makes one.
+set spare_pitch 23.0
+set spare_macro_clearance 5.0
+set spare_search_reach 5.0
+set spare_shift_step 2.5
+set spare_island_cells {
+  tie TIELOx1_ASAP7_75t_R
+  nand2 NAND2x1_ASAP7_75t_R
+  nor2 NOR2x1_ASAP7_75t_R
+  inv_a INVx1_ASAP7_75t_R
+  inv_b INVx1_ASAP7_75t_R
+  aoi21 AOI21x1_ASAP7_75t_R
+  oai21 OAI21x1_ASAP7_75t_R
+  ao22 AO22x1_ASAP7_75t_R
+  xor2 XOR2x1_ASAP7_75t_R
+  buf BUFx4_ASAP7_75t_R
+  flop SDFHx1_ASAP7_75t_R
+  nand2_fast NAND2x1_ASAP7_75t_SL
+  inv_fast INVx1_ASAP7_75t_SL
+}
+
+# SRAM CLOCKS
+# Lead of the SRAMs' clock over the registers' mean arrival, in ps, the reach of an SRAM buffer's
+# feed in um, the weight of that distance in the choice, in ps per um, the SRAM buffers that one
+# feed net may take, and where the buffer stands between its feed and the SRAM, as a share of the
+# way. With a reach of 90 um, three buffers on one upper-level net and the buffer halfway, the
+# feed net's slew reached 65 ps at SS and the SRAM buffers' output 61 ps.
+set sram_clock_lead 5.0
+set sram_feed_reach 65.0
+set sram_feed_distance_weight 0.2
+set sram_feed_buffers 2
+set sram_buffer_share 0.6
+
 # TIMING REPAIR
 # Slack to aim for, in ps. Sign-off must see 10 ps of hold in every mode and corner, and a parent's
 # flat timing reads hold a few picoseconds worse than the block alone, so the routed block keeps
