@@ -63,6 +63,8 @@ ci-early: place
 	signoff run $(SIGNOFF_CONFIG) --early $(BUILD)/layout/3_place.def --out $(BUILD)/signoff/early -j 8
 
 ci-floorplan: floorplan-check layout-checks-test
+	$(MAKE) --no-print-directory spare-cells CHECKS_SPARE_FINAL=
+	$(MAKE) --no-print-directory spare-cells-test CHECKS_SPARE_FINAL=$(LAYOUT_DIR)/3_place.def
 
 # POWER FEED POINTS
 # The feed points under the bump pads follow the final M9 straps. The file is generated and committed,
@@ -87,13 +89,27 @@ drc-windows:
 	$(or $(PYTHON_EXE),python3) scripts/drc_windows.py $(BUILD)/layout/final.gds $(SIGNOFF_RUN) \
 	  $(patsubst %/report.json,%,$(wildcard $(BUILD)/signoff/drc_seed*/report.json))
 
+# BASE DIGEST
+# The base layout of a metal-only change is recorded as the hashes of its final DEF, GDS and
+# netlist, of the kit as the flow reads it, and the tools' versions. A change made on that layout
+# starts only from a rebuild that matches the committed record.
+BASE_DIGEST ?= eco/base_digest.txt
+DIGEST_KIT = $(GDS_LEFS) $(GDS_CELLS) $(KIT_DIR)/lib/* $(KIT_DIR)/clock_trunk_rule.tcl
+
+.PHONY: base-digest base-digest-check
+base-digest: views tool-versions
+	python3 scripts/base_digest.py write $(BASE_DIGEST) $(LAYOUT_DIR) $(BUILD)/tool_versions.txt --kit $(DIGEST_KIT)
+
+base-digest-check: views tool-versions
+	python3 scripts/base_digest.py check $(BASE_DIGEST) $(LAYOUT_DIR) $(BUILD)/tool_versions.txt --kit $(DIGEST_KIT)
+
 # SIGN-OFF
 # One layout is signed off at two speed grades of the core clock, each by a configuration of its
 # own: 850 MHz (the specification's limits) and 1.0 GHz. The whole sign-off run of each grade on
 # the routed design, then the project's own checks of what sign-off does not measure. Every step
 # runs, and the target fails if any step fails. The two sign-off runs go side by side.
 SIGNOFF_CONFIG_1G := signoff/snoop_filter_1g.toml
-SIGNOFF_STEPS := signoff-runs scan-shift reset-check clock-check trunk-audit vt-share utilization hold-derate
+SIGNOFF_STEPS := signoff-runs scan-shift reset-check clock-check trunk-audit vt-share utilization spare-cells hold-derate base-digest-check
 FINAL_NETLIST := $(BUILD)/layout/final.v
 SIGNOFF_THREADS ?= 4
 

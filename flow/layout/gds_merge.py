@@ -35,7 +35,10 @@ def merge(tech_file, def_file, gds_out, lef_files, gds_files, top_name):
     missing = [name for name in empty if not BLACK_BOXES.match(name)]
     if missing:
         sys.exit(f"gds merge: cells without layout: {', '.join(missing[:10])}")
-    result.write(gds_out)
+    # Without time stamps the same DEF always gives the same bytes, which the base digest needs.
+    save_options = db.SaveLayoutOptions()
+    save_options.gds2_write_timestamps = False
+    result.write(gds_out, save_options)
     boxes = ", ".join(name for name in empty)
     print(f"gds merge: wrote {gds_out}, {result.cells()} cells, black boxes: {boxes or 'none'}")
 
