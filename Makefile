@@ -97,10 +97,10 @@ BASE_DIGEST ?= eco/base_digest.txt
 DIGEST_KIT = $(GDS_LEFS) $(GDS_CELLS) $(KIT_DIR)/lib/* $(KIT_DIR)/clock_trunk_rule.tcl
 
 .PHONY: base-digest base-digest-check
-base-digest: views tool-versions
+base-digest: $(LAYOUT_DIR)/final.gds tool-versions
 	python3 scripts/base_digest.py write $(BASE_DIGEST) $(LAYOUT_DIR) $(BUILD)/tool_versions.txt --kit $(DIGEST_KIT)
 
-base-digest-check: views tool-versions
+base-digest-check: $(LAYOUT_DIR)/final.gds tool-versions
 	python3 scripts/base_digest.py check $(BASE_DIGEST) $(LAYOUT_DIR) $(BUILD)/tool_versions.txt --kit $(DIGEST_KIT)
 
 # SIGN-OFF
