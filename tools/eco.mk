@@ -1,0 +1,47 @@
+# METAL-ONLY CHANGE
+# The router applies the patch to the base's final database and routes the touched nets. The base
+# is built in a folder of its own from the base's file list, and compared with the committed
+# digest before the patch is applied.
+BASE_BUILD := $(BUILD)/base
+BASE_LIST := eco/base/files.f
+ECO_DIR := $(BUILD)/eco
+STAMP_eco_route := eco/route.tcl eco/patch.txt eco/settings.tcl flow/layout/settings.tcl flow/layout/corners.tcl \
+  flow/layout/constraints.tcl flow/layout/clock_trunk.tcl $(LAYOUT_HOOKS) $(LAYOUT_SDC) $(BASE_BUILD)/layout/final.def
+
+.PHONY: base-layout eco-route eco-views eco-timing eco-paths
+BASE_MAKE = $(MAKE) --no-print-directory BUILD=$(BASE_BUILD) SYNTH_LIST=$(BASE_LIST) LAYOUT_DIR=$(BASE_BUILD)/layout \
+  KIT_DIR=$(BASE_BUILD)/kit LAYOUT_NETLIST=$(BASE_BUILD)/synth/snoop_filter.v
+
+base-layout:
+	$(BASE_MAKE) gds spef
+	$(BASE_MAKE) base-digest-check
+
+eco-route: base-layout
+	$(MAKE) --no-print-directory $(ECO_DIR)/final.def
+
+$(ECO_DIR)/final.def: $(BUILD)/stamps/eco_route.sum
+	@mkdir -p $(ECO_DIR)
+	set -o pipefail; LAYOUT_DIR=$(BASE_BUILD)/layout KIT_DIR=$(BASE_BUILD)/kit ECO_DIR=$(ECO_DIR) \
+	  $(LAYPNR) -exit eco/route.tcl 2>&1 | tee $(ECO_DIR)/route.log > /dev/null
+	@grep -E '^eco: ' $(ECO_DIR)/route.log
+	@grep -E 'DRT-0199' $(ECO_DIR)/route.log | tail -1
+
+# The change's GDS, parasitics, views and timing come from the base's rules run on its folder, with
+# its final DEF taken as made.
+ECO_MAKE = $(MAKE) --no-print-directory LAYOUT_DIR=$(ECO_DIR) KIT_DIR=$(BUILD)/kit -o $(ECO_DIR)/final.def
+
+eco-views: eco-route kit
+	$(ECO_MAKE) views
+
+eco-timing: eco-views
+	$(ECO_MAKE) flow-timing
+
+# The changed paths' worst setup and hold in each grade at SS and FF, on the base and on the change.
+ECO_PATH_SCENES := SS_func FF_func
+eco-paths: eco-views
+	@for layout in $(BASE_BUILD)/layout $(ECO_DIR); do for grade in 1000 850; do for scene in $(ECO_PATH_SCENES); do \
+	  name=$$(basename $$layout)_$${grade}_$$scene; \
+	  SPEED_GRADE=$$grade LAYOUT_SCENE=$$scene LAYOUT_DIR=$$layout KIT_DIR=$(KIT_DIR) ECO_REPORT=$(ECO_DIR)/paths_$$name.rpt \
+	    $(LAYPNR) -exit eco/paths.tcl > $(ECO_DIR)/paths_$$name.log 2>&1 || { echo "eco-paths: $(ECO_DIR)/paths_$$name.log"; exit 1; }; \
+	  echo "$$(basename $$layout): $$(head -1 $(ECO_DIR)/paths_$$name.rpt)"; \
+	done; done; done | tee $(ECO_DIR)/paths.txt
