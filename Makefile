@@ -20,6 +20,7 @@ FORCE:
 -include tools/layout.mk
 -include tools/sim.mk
 -include tools/gate.mk
+-include tools/eco.mk
 -include model/model.mk
 -include flow/checks.mk
 
@@ -81,12 +82,12 @@ power-sources: $(BUILD)/layout/final.def
 SIGNOFF_RUN ?= $(BUILD)/signoff/full
 SIGNOFF_RUN_1G ?= $(BUILD)/signoff/full_1g
 .PHONY: path-excerpts drc-windows
-path-excerpts: $(BUILD)/layout/flow_timing.txt
-	python3 scripts/path_excerpts.py $(SIGNOFF_RUN)/timing $(BUILD)/layout/timing_850_SS_func.rpt runs/worst_paths.rst
-	python3 scripts/path_excerpts.py $(SIGNOFF_RUN_1G)/timing $(BUILD)/layout/timing_1000_SS_func.rpt runs/worst_paths_1g.rst
+path-excerpts: eco-timing
+	python3 scripts/path_excerpts.py $(SIGNOFF_RUN)/timing $(ECO_DIR)/timing_850_SS_func.rpt runs/worst_paths.rst
+	python3 scripts/path_excerpts.py $(SIGNOFF_RUN_1G)/timing $(ECO_DIR)/timing_1000_SS_func.rpt runs/worst_paths_1g.rst
 
 drc-windows:
-	$(or $(PYTHON_EXE),python3) scripts/drc_windows.py $(BUILD)/layout/final.gds $(SIGNOFF_RUN) \
+	$(or $(PYTHON_EXE),python3) scripts/drc_windows.py $(ECO_DIR)/final.gds $(SIGNOFF_RUN) \
 	  $(patsubst %/report.json,%,$(wildcard $(BUILD)/signoff/drc_seed*/report.json))
 
 # BASE DIGEST
@@ -109,29 +110,34 @@ base-digest-check: $(LAYOUT_DIR)/final.gds tool-versions
 # the routed design, then the project's own checks of what sign-off does not measure. Every step
 # runs, and the target fails if any step fails. The two sign-off runs go side by side.
 SIGNOFF_CONFIG_1G := signoff/snoop_filter_1g.toml
-SIGNOFF_STEPS := signoff-runs scan-shift reset-check clock-check trunk-audit vt-share utilization spare-cells hold-derate base-digest-check
-FINAL_NETLIST := $(BUILD)/layout/final.v
+# From release 1.3.1 the signed-off layout is the metal-only change on the base (tools/eco.mk): the
+# base is rebuilt from its own file list and compared with its digest, the patch is routed on it,
+# and every check below reads the change's folder.
+SIGNOFF_STEPS := signoff-runs scan-shift reset-check clock-check trunk-audit vt-share utilization spare-cells hold-derate
+FINAL_NETLIST := $(ECO_DIR)/final.v
 SIGNOFF_THREADS ?= 4
+SIGNED_CHECKS := LAYOUT_DIR=$(ECO_DIR) SCAN_NETLIST=$(FINAL_NETLIST) RESET_NETLIST=$(FINAL_NETLIST) \
+  SCAN_CHAINS=$(BASE_BUILD)/layout/scan_chains.txt CHECKS_PLACED_DEF=$(BASE_BUILD)/layout/3_place.def
 
 .PHONY: signoff signoff-runs signoff-850 signoff-1g
-signoff: views
+signoff: eco-views
 	@passed=0; failed=0; \
 	for step in $(SIGNOFF_STEPS); do \
-	  if $(MAKE) --no-print-directory $$step SCAN_NETLIST=$(FINAL_NETLIST) RESET_NETLIST=$(FINAL_NETLIST); then \
+	  if $(MAKE) --no-print-directory $$step $(SIGNED_CHECKS); then \
 	    passed=$$((passed + 1)); echo "SIGN-OFF $$step: pass"; \
 	  else failed=$$((failed + 1)); echo "SIGN-OFF $$step: FAIL"; fi; \
 	done; \
 	echo "$$passed passed, $$failed failed"; \
 	test $$failed -eq 0
 
-signoff-runs: views
+signoff-runs: eco-views
 	@$(MAKE) --no-print-directory -j 2 signoff-850 signoff-1g
 
-signoff-850: views
+signoff-850: eco-views
 	signoff run $(SIGNOFF_CONFIG) --out $(BUILD)/signoff/full -j $(SIGNOFF_THREADS) > $(BUILD)/signoff-850.log 2>&1; \
 	  status=$$?; tail -n 3 $(BUILD)/signoff-850.log; exit $$status
 
-signoff-1g: views
+signoff-1g: eco-views
 	signoff run $(SIGNOFF_CONFIG_1G) --out $(BUILD)/signoff/full_1g -j $(SIGNOFF_THREADS) > $(BUILD)/signoff-1g.log 2>&1; \
 	  status=$$?; tail -n 3 $(BUILD)/signoff-1g.log; exit $$status
 
@@ -145,8 +151,9 @@ HANDOFF_RECORD := signoff/grade_record.txt doc/limits.rst
 HANDOFF_RUNS ?= 850=$(BUILD)/signoff/full 1000=$(BUILD)/signoff/full_1g
 
 .PHONY: handoff
-handoff: views trunk-audit
-	$(CHECKS_PYTHON) scripts/handoff.py --views $(LAYOUT_DIR)/views --signoff $(HANDOFF_RUNS) \
+handoff: eco-views
+	$(ECO_MAKE) trunk-audit
+	$(CHECKS_PYTHON) scripts/handoff.py --views $(ECO_DIR)/views --signoff $(HANDOFF_RUNS) \
 	  --checks $(CHECKS_DIR) --record $(HANDOFF_RECORD) --out $(HANDOFF_DIR)
 
 # RELEASE
@@ -154,14 +161,14 @@ handoff: views trunk-audit
 # by side, and the hand-off package with those runs' reports.
 RELEASE_RUNS := 850=$(BUILD)/signoff/release 1000=$(BUILD)/signoff/release_1g
 .PHONY: release release-850 release-1g
-release: views
+release: eco-views
 	@$(MAKE) --no-print-directory -j 2 release-850 release-1g
 	$(MAKE) --no-print-directory handoff HANDOFF_RUNS="$(RELEASE_RUNS)"
 
-release-850: views
+release-850: eco-views
 	signoff run $(SIGNOFF_CONFIG) --release --out $(BUILD)/signoff/release -j $(SIGNOFF_THREADS) > $(BUILD)/release-850.log 2>&1; \
 	  status=$$?; tail -n 3 $(BUILD)/release-850.log; exit $$status
 
-release-1g: views
+release-1g: eco-views
 	signoff run $(SIGNOFF_CONFIG_1G) --release --out $(BUILD)/signoff/release_1g -j $(SIGNOFF_THREADS) > $(BUILD)/release-1g.log 2>&1; \
 	  status=$$?; tail -n 3 $(BUILD)/release-1g.log; exit $$status
