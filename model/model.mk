@@ -9,7 +9,7 @@ MODEL_NAMES := message pipeline turn
 # Each number switches on one broken rule, and every one must be caught.
 MESSAGE_FAULTS := 1 2 3 4 5 6 7 8
 PIPELINE_FAULTS := 1 2 3 5 6
-TURN_FAULTS := 1 2 3 4 5 6
+TURN_FAULTS := 1 2 3 4 5 6 7 8 9
 
 MODEL_BAD := $(foreach f,$(MESSAGE_FAULTS),message-fault$(f)) \
              $(foreach f,$(PIPELINE_FAULTS),pipeline-fault$(f)) \

@@ -92,6 +92,7 @@ var
   d4 : Result;
   device_wait : 0..AGING_LIMIT;
   device_turn : boolean;               -- S1 takes no table entry from the allocation at D1
+  d1_table_stall : boolean;            -- registered table term of the allocation's re-check
   entries_lost : 0..2;                 -- table entries S1 took from the allocation at D1
 
   binv_table : array [Entry] of TableEntry;
@@ -261,7 +262,7 @@ begin
   return d1.valid
        & !set_busy()
        & buffer_credits() < BUFFER_DEPTH
-       & (FAULT = 5 | d1.kind != Allocate | table_credits() < TABLE_SIZE);
+       & (FAULT = 5 | d1.kind != Allocate | !d1_table_stall);
 end;
 
 -- Decide a lookup from the set contents of its read cycle.
@@ -440,6 +441,7 @@ begin
   empty_result(d4);
   device_wait := 0;
   device_turn := false;
+  d1_table_stall := false;
   entries_lost := 0;
   for e : Entry do
     binv_table[e].status := Free;
@@ -546,6 +548,9 @@ ruleset host_choice : 0..2*LINE_COUNT+1; device_choice : 0..LINE_COUNT+4 do
     device_go : boolean;
     claim : boolean;
     contest : boolean;
+    table_free : -6..TABLE_SIZE;
+    serial_taker : boolean;
+    kept : boolean;
     v : SetView;
     l : Line;
     ok : boolean;
@@ -560,9 +565,20 @@ ruleset host_choice : 0..2*LINE_COUNT+1; device_choice : 0..LINE_COUNT+4 do
     -- While it is the device's turn, S1 takes no table entry from an allocation at D1 that waits
     -- on nothing of its own line.
     claim := d1.valid & d1.kind = Allocate & !in_table(d1.line);
-    if device_turn & claim & s1.valid & s1.kind = SnpInv then
+    kept := device_turn & claim & s1.valid & s1.kind = SnpInv;
+    table_free := TABLE_SIZE - table_credits();
+    serial_taker := serial_go & s1.kind = SnpInv;
+    if kept then
       serial_go := false;
     endif;
+
+    -- The allocation's re-check leaves out the SnpInv at S1 while the turn is the device's, which
+    -- is when the grant keeps it off the table.
+    if FAULT = 0 then
+      assert (serial_taker & !device_turn) = (serial_taker & !kept)
+        "re-check with the turn differs from the re-check with the kept lookup";
+    endif;
+    serial_taker := serial_taker & !device_turn;
 
     -- Otherwise S1 wins the last entry, as between two banks. On one bank the aging would
     -- hide an entry lost to S1, so it decides only the other meetings.
@@ -703,6 +719,10 @@ ruleset host_choice : 0..2*LINE_COUNT+1; device_choice : 0..LINE_COUNT+4 do
         dma_phase := DmaIdle;
         undefine dma_line;
     endswitch;
+
+    -- The allocation at D1 in the next cycle reads its table term from this cycle's state, in
+    -- which the SnpInv at S1 may still take an entry.
+    d1_table_stall := d1.valid & d1.kind = Allocate & (table_free <= 0 | (serial_taker & table_free = 1));
 
     -- DMA registration, after the serialized pipe in a tie
     if dma_phase = DmaRequest & !in_serial_pipe(dma_line) & !in_table(dma_line) then

@@ -70,6 +70,7 @@ var
   device_turn : boolean;
 
   device_taken : 0..1;                 -- entries the serialized pipe took from the allocation at D1
+  turn_idle : 0..1;                    -- cycles the allocation with the turn sat with an entry free
   serial_taken : 0..2;                 -- entries the device pipe took from the lookup at S1
 
 -- LINES
@@ -217,7 +218,7 @@ begin
   return kind = Allocate & table[l] > 0;
 end;
 
-function device_stall(hold : boolean; kind : Kind; l : Line;
+function device_stall(hold : boolean; kind : Kind; l : Line; serial_kept : boolean;
                       table_free : Credit; buffer_free : Credit) : boolean;
 var
   set_conflict : boolean;
@@ -230,7 +231,7 @@ begin
                 | (d2.valid & set_of(d2.line) = set_of(l));
   wb_others := one(s1_pending() & needs_buffer(s1.kind) & bank_of(s1.line) = bank_of(l))
              + one(!hold & d1.valid & bank_of(d1.line) = bank_of(l));
-  table_others := one(s1_pending() & needs_table(s1.kind))
+  table_others := one(s1_pending() & needs_table(s1.kind) & !serial_kept)
                 + one(!hold & d1.valid & d1.kind = Allocate);
   return set_conflict
        | device_line_conflict(kind, l)
@@ -243,6 +244,21 @@ end;
 function allocation_claims() : boolean;
 begin
   return d1.valid & d1.kind = Allocate & table[d1.line] = 0;
+end;
+
+-- An allocation that holds the turn, claims an entry and has one free, with no lookup of its bank
+-- at S1 and none of its set at S2 or D2, is held by nothing but its own registered stall bit.
+-- Release 1.1's grant (faults 1 and 4) has no registered wait on the own line.
+function allocation_unhindered() : boolean;
+begin
+  return device_turn
+       & d1.valid & d1.kind = Allocate & table[d1.line] = 0
+       & (FAULT = 1 | FAULT = 4 | !d1.line_wait)
+       & table_credits() >= 1
+       & buffer_credits(bank_of(d1.line)) >= 1
+       & !(s1.valid & bank_of(s1.line) = bank_of(d1.line))
+       & !(s2.valid & set_of(s2.line) = set_of(d1.line))
+       & !(d2.valid & set_of(d2.line) = set_of(d1.line));
 end;
 
 -- A serialized lookup counts only while its line has no table entry and no other request in
@@ -314,6 +330,7 @@ begin
   endfor;
   device_turn := false;
   device_taken := 0;
+  turn_idle := 0;
   serial_taken := 0;
 end;
 
@@ -412,6 +429,7 @@ ruleset host_choice : 0..HOST_EVENTS; device_choice : 0..DEVICE_EVENTS+LINE_COUN
     table_last : boolean;
     table_contest : boolean;
     table_kept : boolean;
+    serial_kept : boolean;
     claim : boolean;
     turn_next : boolean;
     read : boolean;
@@ -484,7 +502,19 @@ ruleset host_choice : 0..HOST_EVENTS; device_choice : 0..DEVICE_EVENTS+LINE_COUN
     endif;
 
     -- STALL RE-CHECK
-    -- Both bits are formed from this cycle's registers, before any stage moves.
+    -- Both bits are formed from this cycle's registers, before any stage moves. While the turn is
+    -- the device's, D1's re-check leaves out the serialized lookup, which the grant keeps off the
+    -- table (fault 7: in every cycle, fault 8: whenever an allocation is at D1, fault 9: never,
+    -- as release 1.2).
+    if FAULT = 7 then
+      serial_kept := true;
+    elsif FAULT = 8 then
+      serial_kept := allocation_at_d1;
+    elsif FAULT = 9 then
+      serial_kept := false;
+    else
+      serial_kept := device_turn;
+    endif;
     s_take := !s1.valid | s_fire;
     s_lost := s_pending & !s_fire;
     if s_hold then
@@ -497,12 +527,22 @@ ruleset host_choice : 0..HOST_EVENTS; device_choice : 0..DEVICE_EVENTS+LINE_COUN
 
     d_take := !d1.valid | d_fire;
     d_lost := d_pending & !d_fire;
+    -- The turn alone stands for the kept lookup. They differ only in the cycle in which the
+    -- allocation's wait on its own line ends, and a pending SnpInv then finds two entries free.
     if d_hold then
-      d_stall := device_stall(true, d1.kind, d1.line, table_free, buffer_free[bank_of(d1.line)]);
+      d_stall := device_stall(true, d1.kind, d1.line, serial_kept, table_free, buffer_free[bank_of(d1.line)]);
       d_line_wait := device_line_conflict(d1.kind, d1.line);
+      if FAULT = 0 then
+        assert d_stall = device_stall(true, d1.kind, d1.line, table_kept, table_free, buffer_free[bank_of(d1.line)])
+          "re-check with the turn differs from the re-check with the kept lookup";
+      endif;
     elsif head.valid then
-      d_stall := device_stall(false, head.kind, head.line, table_free, buffer_free[bank_of(head.line)]);
+      d_stall := device_stall(false, head.kind, head.line, serial_kept, table_free, buffer_free[bank_of(head.line)]);
       d_line_wait := device_line_conflict(head.kind, head.line);
+      if FAULT = 0 then
+        assert d_stall = device_stall(false, head.kind, head.line, table_kept, table_free, buffer_free[bank_of(head.line)])
+          "re-check with the turn differs from the re-check with the kept lookup";
+      endif;
     else
       d_stall := false;
       d_line_wait := false;
@@ -513,6 +553,14 @@ ruleset host_choice : 0..HOST_EVENTS; device_choice : 0..DEVICE_EVENTS+LINE_COUN
     if s_fire & needs_table(s1.kind) & allocation_claims() & !d_fire then
       assert device_taken < 1 "allocation at D1 loses two table entries";
       device_taken := device_taken + 1;
+    endif;
+    -- The stall bit clears in the cycle after the hindrance ends, so the allocation reads its bank
+    -- in the second such cycle at the latest.
+    if allocation_unhindered() & !d_fire then
+      assert turn_idle < 1 "allocation with the turn waits two cycles with an entry free";
+      turn_idle := turn_idle + 1;
+    else
+      turn_idle := 0;
     endif;
     if SERIAL_BOUND > 0 & d_fire & d1.kind = Allocate & lookup_claims(head) & !s_fire then
       assert serial_taken + 1 < SERIAL_BOUND "serialized lookup at S1 loses its bound of table entries";
