@@ -14,6 +14,7 @@ module bank_crossbar (
   input  logic             d1_table_claim,
   input  logic             d1_urgent,
   output logic             d1_fire,
+  output logic             device_turn,
   input  logic [4:0]       table_credits,
   input  logic [3:0]       bank_wb_full,
   output logic [3:0]       bank_read_valid,
@@ -75,7 +76,6 @@ module bank_crossbar (
   logic       same_bank;
   logic       table_last;
   logic       table_contest;
-  logic       device_turn;
   logic       table_kept;
 
   assign s1_bank = s1_line[1:0];

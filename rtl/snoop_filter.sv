@@ -161,6 +161,7 @@ module snoop_filter #(
   logic             d1_table_claim;
   logic             d1_urgent;
   logic             d1_fire;
+  logic             device_turn;
   logic             d2_valid;
   logic [41:0]      d2_line;
   logic [41:0]      d3_line;
@@ -392,6 +393,7 @@ module snoop_filter #(
     .s2_line(s2_line),
     .wb_credits(wb_credits),
     .table_credits(table_credits),
+    .device_turn(device_turn),
     .d1_valid(d1_valid),
     .d1_pending(d1_pending),
     .d1_line(d1_line),
@@ -542,6 +544,7 @@ module snoop_filter #(
     .d1_table_claim(d1_table_claim),
     .d1_urgent(d1_urgent),
     .d1_fire(d1_fire),
+    .device_turn(device_turn),
     .table_credits(table_credits),
     .bank_wb_full(bank_wb_full),
     .bank_read_valid(bank_read_valid),
