@@ -3,11 +3,12 @@ Protocol models
 
 We checked the snoop filter's ordering rules with two Murphi models before writing the RTL. The
 message model covers the agents and their channels. The pipeline model covers one bank, cycle by
-cycle. A third model, the turn model, covers the bank grant and the table turn of release 1.2 with
-two banks. All three run with ``make model``, which generates each verifier with rumur, compiles it
-with ``cc -O2 -mcx16`` and runs it on 4 threads with a limit of 300 seconds. ``make model-bad`` builds
-variants that each break one rule, and passes only when every variant fails. A run that times out,
-crashes or prints no summary fails both targets. Neither target runs in CI.
+cycle. A third model, the turn model, covers the bank grant, the table turn of release 1.2 and the
+device pipe's re-check of release 1.3.1 with two banks. All three run with ``make model``, which
+generates each verifier with rumur, compiles it with ``cc -O2 -mcx16`` and runs it on 4 threads
+with a limit of 300 seconds. ``make model-bad`` builds variants that each break one rule, and
+passes only when every variant fails. A run that times out, crashes or prints no summary fails
+both targets. Neither target runs in CI.
 
 Message model
 -------------
@@ -105,6 +106,15 @@ With one bank and one set, a SnpInv that is ready finds the allocation ready too
 every stall. The model therefore cannot show an allocation that is stalled when the entry frees,
 which is the case the turn was changed for in release 1.2. The turn model covers it.
 
+The allocation's table credit is a registered bit, as the RTL's re-check forms it. The bit is
+formed in each cycle from that cycle's credits, and it counts the SnpInv at S1 that may take an
+entry in the same cycle, except while the turn is the device's. The model also forms the count
+with the kept SnpInv in place of the turn and requires the two to agree. The other terms of both
+pipes' readiness still come from the current cycle. With one set, a SnpInv that takes an entry
+holds the allocation on its set until the bit has been formed again, so the count of S1 changes no
+behaviour here. A copy that never counted S1 passed with the same 6,452,285 states, so it is not a
+bad variant of this model. The turn model catches it.
+
 The checks are the R1 invariant (every line the device holds is in a valid way, in the
 outstanding table or in an allocation not yet in the write buffer), a back-pointer field equal to
 its way's line in the merged view of SRAM and write buffer (no lost update of the word), no line in
@@ -153,13 +163,22 @@ are those of the RTL:
 - the turn clears when an allocation takes an entry, and the clear comes first when both pipes take
   one in the same cycle;
 - while the turn is the device's and the allocation at D1 waits on nothing of its own line, S1
-  takes no table entry.
+  takes no table entry;
+- while the turn is the device's, D1's re-check does not count the serialized lookup as a taker of
+  an entry. The grant keeps that lookup off the table then, except in the cycle in which the
+  allocation's wait on its own line ends. The model forms the stall bit with the turn, as the RTL
+  does, and in every state also with the kept lookup, and requires the two bits to agree.
 
 The checks are these:
 
 - the serialized pipe takes at most one table entry while an allocation that waits on nothing of
   its own line is valid at D1 (an entry taken in the cycle in which the allocation takes its own is
   not counted), which is the specification's bound and fails at two;
+- an allocation that holds the turn, waits on nothing of its own line and has an entry and a
+  write-buffer credit free, with no lookup of its bank at S1 and none of its set at S2 or D2, reads
+  its bank in the first or the second such cycle in a row. Nothing but its registered stall bit
+  holds it then, and the check fails at the second such cycle without a read;
+- D1's stall bit formed with the turn equals the bit formed with the kept lookup;
 - no overflow of the table or of a write buffer, and no credit count below zero;
 - Murphi's deadlock check.
 
@@ -183,21 +202,23 @@ The model leaves out the following:
   other of its set;
 - the response queue and its credit, the conflict queue and DMA, the walker (a walk lookup takes an
   entry as a SnpInv does), the back-invalidate issue queue and ``dc_binv``. An acknowledgement may
-  come in any cycle after the entry is written;
+  come in any cycle after the entry is written, and frees its entry at the next edge, where the RTL
+  first registers it at the port. The model therefore bounds cycles at D1, and the edges at the
+  ports that the specification gives come from the RTL;
 - banks 2 and 3, further sets, and the RTL's 16-entry table and four-entry buffers;
 - the queues in front of S1 and D1, which offer a request only in a cycle in which the stage can
   take one;
-- any liveness property. The check bounds the entries that S1 takes from a waiting allocation, and
-  the deadlock check finds a state with no move, but a cycle of states in which the allocation
-  never reads its bank and S1 takes no entry would pass. The bench's ``table_turn`` case measures
-  the wait in cycles.
+- any liveness property. The checks bound the entries that S1 takes from a waiting allocation and
+  the cycles that an allocation with the turn waits once nothing else holds it, and the deadlock
+  check finds a state with no move. A cycle of states in which lookups of its set or bank hold the
+  allocation in every cycle, and S1 takes no entry, would pass. The bench's ``table_turn`` case
+  measures the wait in cycles.
 
 Results
 -------
 
-Measured with ``make -j2 model`` on 4 threads a run, with the models of commit 18d6820 (the RTL of
-release 1.2, with the grant of f4c9de0). The serialized run was repeated after its target was made
-to require its own assertion:
+Measured with ``make model`` on 4 threads, one run at a time, with the models of commit 644cc1b
+(release 1.3.1's re-check) on an otherwise idle machine:
 
 .. list-table::
    :header-rows: 1
@@ -210,30 +231,40 @@ to require its own assertion:
    * - message
      - 9,640,278
      - 46,463,995
-     - 184 s
+     - 140 s
      - no error
    * - pipeline
-     - 6,023,180
-     - 30,484,802
-     - 121 s
-     - no error
-   * - turn
-     - 1,255,127
-     - 14,354,007
+     - 6,452,285
+     - 32,070,672
      - 111 s
      - no error
+   * - turn
+     - 1,258,128
+     - 14,431,891
+     - 99 s
+     - no error
    * - turn, serialized bound
-     - 864,101
-     - 7,103,587
-     - 44 s
+     - 986,420
+     - 8,594,122
+     - 60 s
      - fails as required: serialized lookup loses three entries
 
-Times vary with the machine's load, which was about twice the core count during these runs. The
-serialized run stops at the first error that a thread finds, so its figures vary between runs
-(from 856,820 to 1,155,214 states in four runs). The message model took 143 s on a quieter
-machine and is the closest to its limit. The turn of release 1.2 lowered the pipeline model from
-11,789,893 states, because the turn now clears whenever an allocation takes an entry. The first
-table turn had raised it from 6,895,704.
+The serialized run stops at the first error that a thread finds, so its figures vary between runs
+(from 856,820 to 1,155,214 states in earlier runs). On the same machine the models of release 1.2
+gave 9,640,278 states in 147 s (message) and 6,023,180 states in 96 s (pipeline). Release 1.2's
+turn model had 1,255,127 states. The registered table bit adds 7% to the pipeline model's states,
+and the turn model grows by 3,001 states. The message model, unchanged, is still the closest to its
+limit.
+
+Three further runs, on copies of the turn model outside ``make``, settle the figures of the change:
+
+- The allocation's entry bound stays one. With the check at zero entries the model fails, so a
+  waiting allocation does lose the entry that passes the turn, and one is the tightest bound.
+- Release 1.2's re-check (fault 9) with the idle check at three cycles passes, at 1,258,189
+  states. Release 1.2 therefore lost at most one cycle against the changed re-check, where the
+  README of release 1.2 had estimated about two.
+- A re-check that leaves S1 out whenever an allocation is at D1, with the agreement check left on,
+  fails that check after 2,417 states. The check can fail.
 
 Each bad variant and the check that caught it, from ``make model-bad``:
 
@@ -301,6 +332,16 @@ Each bad variant and the check that caught it, from ``make model-bad``:
    * - turn 6
      - the grant of 6e4b245, only the last entry kept (R45)
      - allocation at D1 loses two table entries
+   * - turn 7
+     - D1's re-check never counts the serialized lookup
+     - table credits never negative
+   * - turn 8
+     - D1's re-check leaves the serialized lookup out whenever an allocation is valid at D1, with or
+       without the turn
+     - table credits never negative
+   * - turn 9
+     - release 1.2's re-check, which counts a serialized lookup that the turn keeps off the table
+     - allocation with the turn waits two cycles with an entry free
 
 Rules for the RTL
 -----------------
@@ -343,6 +384,11 @@ Writing the models needed these decisions. The RTL must follow each one.
   at D1, and clears when an allocation takes an entry, the clear first. While the turn is the
   device's and that allocation waits on nothing of its own line, S1 takes no entry at all. Keeping
   only the last entry is not enough (see the counterexamples).
+- While the turn is the device's, D1's re-check does not count the serialized lookup. The turn
+  flop alone stands for the kept lookup: they differ only in the cycle in which the allocation's
+  wait on its own line ends, and a pending serialized lookup then finds two entries free, because
+  the allocation was stalled in the cycle before and took none. Counting the kept lookup, as
+  release 1.2 did, holds the allocation one cycle longer (see the counterexamples).
 
 Counterexamples
 ---------------
@@ -380,8 +426,8 @@ back-invalidate and acknowledges it, and the registration goes through for a lin
 no longer holds. The DMA then needs a link read of A, which the host holds while a new snoop of A
 waits at S1 for A's conflict-queue entry. Nothing moves. The DMA engine rule above is the fix.
 
-The turn model found the faults below in three grants of the table turn, and showed that a
-serialized lookup has no bound.
+The turn model found the faults below in three grants of the table turn, showed that a serialized
+lookup has no bound, and found the cycle that release 1.2's re-check loses.
 
 **Release 1.1's grant (fault 1).** Release 1.1 changed the turn only in a contest of two pending
 lookups, so an allocation that is stalled when an entry frees never gets the turn. The shortest
@@ -422,6 +468,16 @@ refuses the table to D1. The specification therefore gives the bound for allocat
 model's device may allocate a line twice. Allocations of different lines of one set meet the same
 grant and credits, since the grant sees only the set and the bank of a line that has no table
 entry.
+
+**Release 1.2's re-check (fault 9).** Allocation A and SnpInv B, both of set 0, come to D1 and S1
+in the same cycle with both entries free. B has bank 0, takes an entry and passes the turn to A,
+which lost the grant and then waits on B at S2. SnpInv X of bank 1 reaches S1 while B is at S3 and
+finds an entry free, so it is pending, and the turn keeps it off the table. In that cycle nothing
+holds A any more, but release 1.2's re-check counts X against the one free entry, so A stays
+stalled. X, refused, is stalled in the next cycle, A's bit clears, and A reads bank 0 a cycle later
+than with the changed re-check. The specification's exact edge after a SnpCur of the allocation's
+set (Snoop filter interface, section Throughput and latency) is the same case at the ports, with
+the SnpCur in place of B.
 
 Directed bench tests
 --------------------

@@ -165,6 +165,19 @@ its own line, takes the first or the second entry that frees, a bound that the s
 under Throughput and latency, the pipeline models check and the bench measures at the ports. The
 terms come from registered signals only.
 
+The device pipe's re-check counts the lookups that may take an entry in the same cycle, so that
+its registered stall bit still holds when the allocation reads. While the turn is the device's it
+does not count the serialized lookup, which the grant then keeps off the table. Release 1.2
+counted it. An allocation whose last other stall, such as a SnpCur of its set at S2, ended while a
+SnpInv or walk lookup waiting for an entry was pending at S1 then lost one cycle before it read its
+bank. The turn model bounds that loss at one cycle, and the specification now gives the edge of
+the allocation's victim after the freeing acknowledgement exactly. The term is the turn flop
+alone, not the whole kept condition, so that the change is one gate on existing registers. The
+two differ only in the cycle in which the allocation's wait on its own line ends, when S1 is not
+kept. A pending serialized lookup then always finds two entries free, because the allocation was
+stalled and could not take one, so the stall bit is the same, and the turn model checks this in
+every state.
+
 The turn acts only while an allocation waits at D1 after S1 took an entry. A stream of lookups in
 different banks, which never stalls at D1, never sets it, so the nine-cycle SnpInv hit and the rate
 of two lookups a cycle do not change, and the bench's mixed-traffic figure is the same as with
@@ -517,7 +530,11 @@ entry (finding R22), one flop and a term of the bank grant, for a wait without a
 reading the routed block's sign-off. Synthesis gives 41,322 cells with it, and the outline stays
 as set. Release 1.2 changes the same grant again, for the case of findings R39 to R45, which the
 two-bank pipeline model and the bench show failing on release 1.1: one more flop in the device
-pipe (``d1_line_wait``) and the kept-entry term, with the outline and floorplan unchanged. With the frozen netlist routed on the first outline, cells, taps and macros take
+pipe (``d1_line_wait``) and the kept-entry term, with the outline and floorplan unchanged.
+Release 1.3.1 changes the device pipe's re-check, so that it does not count the serialized lookup
+while the turn is the device's (Bank priority and throughput), for the cycle that release 1.2's
+re-check lost. It adds no flop, and it is made in the metal layers of release 1.3's layout.
+With the frozen netlist routed on the first outline, cells, taps and macros take
 8,517 + 8,810 = 17,327 um2. At 53% the core of the L must be 17,327 / 0.53 = 32,692 um2. With a
 core margin m = 1.08 um and the notch at 0.6 W and 0.55 H, the core of the L is
 (W - 2m)(H - 2m) - 0.4 W x 0.45 H, which with W = 1.6 H gives H = 160.0 um.
