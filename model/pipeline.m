@@ -572,13 +572,13 @@ ruleset host_choice : 0..2*LINE_COUNT+1; device_choice : 0..LINE_COUNT+4 do
       serial_go := false;
     endif;
 
-    -- The allocation's re-check leaves out the SnpInv at S1 while the turn is the device's, which
-    -- is when the grant keeps it off the table.
+    -- The allocation's re-check leaves out the SnpInv at S1 in a cycle in which the grant keeps
+    -- it off the table. The turn alone would give the same term here.
     if FAULT = 0 then
       assert (serial_taker & !device_turn) = (serial_taker & !kept)
-        "re-check with the turn differs from the re-check with the kept lookup";
+        "re-check with the kept lookup differs from the re-check with the turn";
     endif;
-    serial_taker := serial_taker & !device_turn;
+    serial_taker := serial_taker & !kept;
 
     -- Otherwise S1 wins the last entry, as between two banks. On one bank the aging would
     -- hide an entry lost to S1, so it decides only the other meetings.

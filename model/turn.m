@@ -502,10 +502,10 @@ ruleset host_choice : 0..HOST_EVENTS; device_choice : 0..DEVICE_EVENTS+LINE_COUN
     endif;
 
     -- STALL RE-CHECK
-    -- Both bits are formed from this cycle's registers, before any stage moves. While the turn is
-    -- the device's, D1's re-check leaves out the serialized lookup, which the grant keeps off the
-    -- table (fault 7: in every cycle, fault 8: whenever an allocation is at D1, fault 9: never,
-    -- as release 1.2).
+    -- Both bits are formed from this cycle's registers, before any stage moves. D1's re-check
+    -- leaves out the serialized lookup in a cycle in which the grant keeps it off the table
+    -- (fault 7: in every cycle, fault 8: whenever an allocation is at D1, fault 9: never, as
+    -- release 1.2).
     if FAULT = 7 then
       serial_kept := true;
     elsif FAULT = 8 then
@@ -513,7 +513,7 @@ ruleset host_choice : 0..HOST_EVENTS; device_choice : 0..DEVICE_EVENTS+LINE_COUN
     elsif FAULT = 9 then
       serial_kept := false;
     else
-      serial_kept := device_turn;
+      serial_kept := table_kept;
     endif;
     s_take := !s1.valid | s_fire;
     s_lost := s_pending & !s_fire;
@@ -527,21 +527,21 @@ ruleset host_choice : 0..HOST_EVENTS; device_choice : 0..DEVICE_EVENTS+LINE_COUN
 
     d_take := !d1.valid | d_fire;
     d_lost := d_pending & !d_fire;
-    -- The turn alone stands for the kept lookup. They differ only in the cycle in which the
+    -- The turn alone would give the same stall bit. The two differ only in the cycle in which the
     -- allocation's wait on its own line ends, and a pending SnpInv then finds two entries free.
     if d_hold then
       d_stall := device_stall(true, d1.kind, d1.line, serial_kept, table_free, buffer_free[bank_of(d1.line)]);
       d_line_wait := device_line_conflict(d1.kind, d1.line);
       if FAULT = 0 then
-        assert d_stall = device_stall(true, d1.kind, d1.line, table_kept, table_free, buffer_free[bank_of(d1.line)])
-          "re-check with the turn differs from the re-check with the kept lookup";
+        assert d_stall = device_stall(true, d1.kind, d1.line, device_turn, table_free, buffer_free[bank_of(d1.line)])
+          "re-check with the kept lookup differs from the re-check with the turn";
       endif;
     elsif head.valid then
       d_stall := device_stall(false, head.kind, head.line, serial_kept, table_free, buffer_free[bank_of(head.line)]);
       d_line_wait := device_line_conflict(head.kind, head.line);
       if FAULT = 0 then
-        assert d_stall = device_stall(false, head.kind, head.line, table_kept, table_free, buffer_free[bank_of(head.line)])
-          "re-check with the turn differs from the re-check with the kept lookup";
+        assert d_stall = device_stall(false, head.kind, head.line, device_turn, table_free, buffer_free[bank_of(head.line)])
+          "re-check with the kept lookup differs from the re-check with the turn";
       endif;
     else
       d_stall := false;

@@ -21,7 +21,7 @@ module device_pipe (
   input  logic [41:0]     s2_line,
   input  logic [3:0][2:0] wb_credits,
   input  logic [4:0]      table_credits,
-  input  logic            device_turn,               // the grant keeps S1 off the table
+  input  logic            device_turn,               // the table turn is the device's
   output logic            d1_valid,
   output logic            d1_pending,                // D1 holds a request whose stall bit is clear
   output logic [41:0]     d1_line,
@@ -116,10 +116,9 @@ module device_pipe (
 
   assign wb_others = {1'b0, s1_pending & s1_needs_wb & (s1_line[1:0] == enter_bank)}
                    + {1'b0, !hold & d1_valid & (d1_line[1:0] == enter_bank)};
-  // While the turn is the device's, S1 cannot take an entry, so it is not counted. The turn also
-  // covers the cycle in which the allocation's wait on its own line ends, where S1 is not kept,
-  // but a pending S1 then always finds two entries free.
-  assign table_others = {1'b0, s1_pending & s1_needs_table & !device_turn}
+  // In a cycle in which the turn keeps S1 off the table, S1 cannot take an entry, so it is not
+  // counted.
+  assign table_others = {1'b0, s1_pending & s1_needs_table & !(device_turn & d1_table_claim)}
                       + {1'b0, !hold & d1_valid & d1_allocation};
   assign wb_short = wb_credits[enter_bank] <= {1'b0, wb_others};
   assign table_short = !enter_op & (table_credits <= {3'b0, table_others});
