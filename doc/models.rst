@@ -108,8 +108,8 @@ which is the case the turn was changed for in release 1.2. The turn model covers
 
 The allocation's table credit is a registered bit, as the RTL's re-check forms it. The bit is
 formed in each cycle from that cycle's credits, and it counts the SnpInv at S1 that may take an
-entry in the same cycle, except while the turn is the device's. The model also forms the count
-with the kept SnpInv in place of the turn and requires the two to agree. The other terms of both
+entry in the same cycle, except in a cycle in which the grant keeps it off the table. The model
+also forms the count with the turn in place of the kept SnpInv and requires the two to agree. The other terms of both
 pipes' readiness still come from the current cycle. With one set, a SnpInv that takes an entry
 holds the allocation on its set until the bit has been formed again, so the count of S1 changes no
 behaviour here. A copy that never counted S1 passed with the same 6,452,285 states, so it is not a
@@ -164,10 +164,9 @@ are those of the RTL:
   one in the same cycle;
 - while the turn is the device's and the allocation at D1 waits on nothing of its own line, S1
   takes no table entry;
-- while the turn is the device's, D1's re-check does not count the serialized lookup as a taker of
-  an entry. The grant keeps that lookup off the table then, except in the cycle in which the
-  allocation's wait on its own line ends. The model forms the stall bit with the turn, as the RTL
-  does, and in every state also with the kept lookup, and requires the two bits to agree.
+- in a cycle in which the grant keeps the serialized lookup off the table, D1's re-check does not
+  count it as a taker of an entry. The model forms the stall bit with the kept lookup, as the RTL
+  does, and in every state also with the turn flop alone, and requires the two bits to agree.
 
 The checks are these:
 
@@ -178,7 +177,7 @@ The checks are these:
   write-buffer credit free, with no lookup of its bank at S1 and none of its set at S2 or D2, reads
   its bank in the first or the second such cycle in a row. Nothing but its registered stall bit
   holds it then, and the check fails at the second such cycle without a read;
-- D1's stall bit formed with the turn equals the bit formed with the kept lookup;
+- D1's stall bit formed with the kept lookup equals the bit formed with the turn alone;
 - no overflow of the table or of a write buffer, and no credit count below zero;
 - Murphi's deadlock check.
 
@@ -217,7 +216,7 @@ The model leaves out the following:
 Results
 -------
 
-Measured with ``make model`` on 4 threads, one run at a time, with the models of commit 644cc1b
+Measured with ``make model`` on 4 threads, one run at a time, with the models of commit 788e937
 (release 1.3.1's re-check) on an otherwise idle machine:
 
 .. list-table::
@@ -384,11 +383,13 @@ Writing the models needed these decisions. The RTL must follow each one.
   at D1, and clears when an allocation takes an entry, the clear first. While the turn is the
   device's and that allocation waits on nothing of its own line, S1 takes no entry at all. Keeping
   only the last entry is not enough (see the counterexamples).
-- While the turn is the device's, D1's re-check does not count the serialized lookup. The turn
-  flop alone stands for the kept lookup: they differ only in the cycle in which the allocation's
-  wait on its own line ends, and a pending serialized lookup then finds two entries free, because
-  the allocation was stalled in the cycle before and took none. Counting the kept lookup, as
-  release 1.2 did, holds the allocation one cycle longer (see the counterexamples).
+- D1's re-check does not count the serialized lookup in a cycle in which the grant keeps it off
+  the table. The turn flop alone would give the same stall bit: the two differ only in the cycle
+  in which the allocation's wait on its own line ends, and a pending serialized lookup then finds
+  two entries free, because the allocation was stalled in the cycle before and took none. We keep
+  the grant's own condition, because the serialized pipe's re-check reads the same term in the
+  netlist, and there it may change only in cycles in which S1 does not fire. Counting the kept
+  lookup, as release 1.2 did, holds the allocation one cycle longer (see the counterexamples).
 
 Counterexamples
 ---------------

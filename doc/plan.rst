@@ -166,17 +166,18 @@ under Throughput and latency, the pipeline models check and the bench measures a
 terms come from registered signals only.
 
 The device pipe's re-check counts the lookups that may take an entry in the same cycle, so that
-its registered stall bit still holds when the allocation reads. While the turn is the device's it
-does not count the serialized lookup, which the grant then keeps off the table. Release 1.2
-counted it. An allocation whose last other stall, such as a SnpCur of its set at S2, ended while a
+its registered stall bit still holds when the allocation reads. In a cycle in which the grant
+keeps the serialized lookup off the table (the turn is the device's and the allocation at D1 waits
+on nothing of its own line) it does not count that lookup. Release 1.2 counted it. An allocation whose last other stall, such as a SnpCur of its set at S2, ended while a
 SnpInv or walk lookup waiting for an entry was pending at S1 then lost one cycle before it read its
 bank. The turn model bounds that loss at one cycle, and the specification now gives the edge of
-the allocation's victim after the freeing acknowledgement exactly. The term is the turn flop
-alone, not the whole kept condition, so that the change is one gate on existing registers. The
-two differ only in the cycle in which the allocation's wait on its own line ends, when S1 is not
-kept. A pending serialized lookup then always finds two entries free, because the allocation was
-stalled and could not take one, so the stall bit is the same, and the turn model checks this in
-every state.
+the allocation's victim after the freeing acknowledgement exactly. The term is the grant's kept
+condition, from registers that exist already. Synthesis shares the serialized lookup's table term
+between the two pipes' re-checks, and with the kept condition the shared term may change only in a
+cycle in which S1 does not fire, where the serialized pipe sets its stall bit whatever the term.
+The turn flop alone would give the device pipe the same stall bit, since the two differ only in
+the cycle in which the allocation's wait on its own line ends, when a pending serialized lookup
+finds two entries free, and the turn model checks this in every state.
 
 The turn acts only while an allocation waits at D1 after S1 took an entry. A stream of lookups in
 different banks, which never stalls at D1, never sets it, so the nine-cycle SnpInv hit and the rate
@@ -532,8 +533,8 @@ as set. Release 1.2 changes the same grant again, for the case of findings R39 t
 two-bank pipeline model and the bench show failing on release 1.1: one more flop in the device
 pipe (``d1_line_wait``) and the kept-entry term, with the outline and floorplan unchanged.
 Release 1.3.1 changes the device pipe's re-check, so that it does not count the serialized lookup
-while the turn is the device's (Bank priority and throughput), for the cycle that release 1.2's
-re-check lost. It adds no flop, and it is made in the metal layers of release 1.3's layout.
+in a cycle in which the turn keeps it off the table (Bank priority and throughput), for the cycle
+that release 1.2's re-check lost. It adds no flop, and it is made in the metal layers of release 1.3's layout.
 With the frozen netlist routed on the first outline, cells, taps and macros take
 8,517 + 8,810 = 17,327 um2. At 53% the core of the L must be 17,327 / 0.53 = 32,692 um2. With a
 core margin m = 1.08 um and the notch at 0.6 W and 0.55 H, the core of the L is
