@@ -627,9 +627,9 @@ offered:
   presented, and no DMA is registered.
 
 The device cache then first samples the victim's back-invalidate (``dc_binv_valid`` high, with the
-victim's line on ``dc_binv_addr``) at edge E + 10. A SnpCur accepted at edge T = E - 1 or T = E
-moves it to edge T + 12, because the allocation waits while the SnpCur is at S1 and S2, and one
-accepted at any other edge leaves it at E + 10. Snoops of other banks, including SnpInv hits that
+victim's line on ``dc_binv_addr``) at edge E + 10. A SnpCur accepted at edge T = E - 2 or
+T = E - 1 moves it to edge T + 13, because the allocation waits while the SnpCur is at S1 and S2,
+and one accepted at any other edge leaves it at E + 10. Snoops of other banks, including SnpInv hits that
 wait for an entry at S1 or behind it, move neither edge.
 
 A serialized lookup that waits for an entry has no bound. A SnpInv or walk lookup that is stalled
