@@ -381,6 +381,7 @@ module snoop_filter_tb;
   longint last_dma_req_edge;
   longint last_dma_done_edge;
   longint last_binv_present_edge;
+  longint last_ack_edge;
   line_t binv_log[$];                    // lines in the order presented, while a test keeps it
   bit binv_logging;
   int loose_snoops;
@@ -634,6 +635,7 @@ module snoop_filter_tb;
     end
     if (dc_ack_valid) begin
       note($sformatf("ack %0d", dc_ack_id));
+      last_ack_edge = cycle;
       model.ack(dc_ack_id);
     end
     if (d2h_rsp_valid && d2h_rsp_ready) begin
@@ -3957,6 +3959,156 @@ module snoop_filter_tb;
     check_status();
   endtask
 
+  // 19. ALLOCATION'S ISSUE AFTER THE FREEING ACKNOWLEDGEMENT
+  // The table stays full through every round. Allocation A into a full set waits at the issue
+  // stage for an entry. SnpInv hit X1 of another bank takes the entry of the first acknowledgement
+  // while A waits, which passes the turn to the device. SnpInv hit X2 of a bank other than A's is
+  // accepted some edges before the second acknowledgement and waits in the serialized pipe behind
+  // the turn. A must take the entry of the second acknowledgement, and the round measures the edges
+  // from that acknowledgement to the offer of A's victim. X2 takes the entry of a third one.
+  // In the later rounds a SnpCur of A's set reaches S1 at the edge of the second acknowledgement,
+  // so the same-set rule still holds A when the entry shows and X2 meets the entry free at S1.
+  // Rounds without X2 give the same waits with no serialized lookup pending.
+  localparam int ISSUE_ROUNDS = 16;
+  localparam int ISSUE_GAP = 24;         // edges between the acknowledgements of a round
+  localparam int ISSUE_NONE = -1000;
+  // Acknowledgement to the victim's offer of an allocation that waits only for the entry: the
+  // grant two edges after the acknowledgement and the offer eight edges after the grant.
+  localparam int ISSUE_BOUND = FREE_TO_GRANT + DEVICE_GRANT_TO_OFFER;
+  localparam int ISSUE_LOSS_BOUND = 0;   // edges that a pending serialized lookup may add
+
+  // Allocation's bank, the offsets of X1's and X2's banks from it, and the edges before the second
+  // acknowledgement at which X2 and the SnpCur of A's set are accepted.
+  localparam int ISSUE_BANK[ISSUE_ROUNDS] = '{0, 0, 1, 2, 3, 0, 1, 2, 3, 3, 0, 0, 1, 1, 2, 2};
+  localparam int ISSUE_FIRST[ISSUE_ROUNDS] = '{1, 1, 2, 3, 1, 2, 3, 1, 1, 1, 2, 2, 3, 3, 1, 1};
+  localparam int ISSUE_SECOND[ISSUE_ROUNDS] = '{1, 2, 1, 2, 3, 1, 2, 3, 1, 1, 2, 2, 3, 3, 1, 1};
+  localparam int ISSUE_LEAD[ISSUE_ROUNDS] = '{ISSUE_NONE, 3, 4, 5, 6, 8, 12, 20, ISSUE_NONE, 1, ISSUE_NONE, 0,
+                                             ISSUE_NONE, 1, ISSUE_NONE, 0};
+  localparam int ISSUE_SET_LEAD[ISSUE_ROUNDS] = '{ISSUE_NONE, ISSUE_NONE, ISSUE_NONE, ISSUE_NONE, ISSUE_NONE,
+                                                 ISSUE_NONE, ISSUE_NONE, ISSUE_NONE, 2, 2, 2, 2, 2, 2, 2, 2};
+
+  task automatic issue_round(int round, line_t set_lines[$], line_t allocation, line_t first_snoop,
+                             line_t second_snoop, line_t set_snoop, output int delay);
+    int lead = ISSUE_LEAD[round];
+    int set_lead = ISSUE_SET_LEAD[round];
+    longint start = cycle + 4;
+    longint first = start + ISSUE_GAP;
+    longint second = first + ISSUE_GAP;
+    longint offer;
+    delay = -1;
+    // The snoop queue is in order, so an X2 ahead of the SnpCur would keep it from S1.
+    if (set_lead != ISSUE_NONE && lead != ISSUE_NONE && lead >= set_lead)
+      fail($sformatf("bench fault: round %0d sends X2 ahead of the SnpCur of the allocation's set", round));
+    push_dev(0, allocation, 14'(16'h0F40 + round), STATE_E, 0, start);
+    void'(push_snoop(SNP_INV, first_snoop, start + 2));
+    ack_at(first);
+    ack_at(second);
+    if (set_lead != ISSUE_NONE) void'(push_snoop(SNP_CUR, set_snoop, second - set_lead));
+    if (lead != ISSUE_NONE) begin
+      void'(push_snoop(SNP_INV, second_snoop, second - lead));
+      ack_at(second + ISSUE_GAP);
+    end
+
+    // The situation, one edge before the acknowledgement
+    while (cycle < second - 1) tick();
+    if (model.outstanding_accepted() != 16)
+      fail($sformatf("bench fault: round %0d, %0d back-invalidates outstanding before the acknowledgement, expected 16",
+                     round, model.outstanding_accepted()));
+    if (!model.binv_of_line.exists(first_snoop) ||
+        model.binv_of_line[first_snoop].presented != first + FREE_TO_GRANT + SERIAL_GRANT_TO_OFFER)
+      fail($sformatf("bench fault: round %0d, SnpInv of %h did not take the first entry as soon as it showed", round, first_snoop));
+    foreach (set_lines[i])
+      if (model.binv_of_line.exists(set_lines[i]))
+        fail($sformatf("bench fault: round %0d, allocation of %h took an entry before the measured acknowledgement", round, allocation));
+    while (cycle < second) tick();
+    if (last_ack_edge != second)
+      fail($sformatf("bench fault: round %0d, acknowledgement accepted at edge %0d, planned for %0d", round, last_ack_edge, second));
+
+    // Allocation's victim
+    victim_offer(set_lines, offer);
+    if (offer < 0) begin
+      fail($sformatf("round %0d: allocation of %h offered no victim within 200 edges of the acknowledgement", round, allocation));
+      return;
+    end
+    delay = int'(offer - second);
+    if (lead == ISSUE_NONE) return;
+    for (int i = 0; i < 200 && !(model.binv_of_line.exists(second_snoop) && model.binv_of_line[second_snoop].presented >= 0); i++) tick();
+    if (!model.binv_of_line.exists(second_snoop) || model.binv_of_line[second_snoop].presented < 0)
+      fail($sformatf("round %0d: SnpInv of %h never took a table entry", round, second_snoop));
+    else if (model.binv_of_line[second_snoop].presented < offer)
+      fail($sformatf("round %0d: SnpInv of %h took the entry for which the allocation of %h held the turn", round, second_snoop, allocation));
+  endtask
+
+  task automatic turn_issue();
+    line_t stream[$];
+    line_t set_lines[ISSUE_ROUNDS][$];
+    line_t allocations[$];
+    line_t first_snoops[$];
+    line_t second_snoops[$];
+    line_t set_snoops[$];
+    line_t lines[$];
+    int alone = ISSUE_NONE;
+    int without = ISSUE_NONE;
+    int worst = ISSUE_NONE;
+    int worst_loss = ISSUE_NONE;
+    for (int i = 0; i < 16; i++) stream.push_back(line_at(1 + i % 3, 160 + i, 32'h7D00_0000 + 32'(i)));
+    for (int r = 0; r < ISSUE_ROUNDS; r++) begin
+      int bank = ISSUE_BANK[r];
+      allocations.push_back(line_at(bank, 230 + r, 32'h7E00_0000 + 32'(r)));
+      first_snoops.push_back(line_at((bank + ISSUE_FIRST[r]) % 4, 190 + r, 32'h7E10_0000 + 32'(r)));
+      second_snoops.push_back(line_at((bank + ISSUE_SECOND[r]) % 4, 210 + r, 32'h7E20_0000 + 32'(r)));
+      set_snoops.push_back(line_at(bank, 230 + r, 32'h7E30_0000 + 32'(r)));
+    end
+    lines = stream;
+    foreach (first_snoops[r]) lines.push_back(first_snoops[r]);
+    foreach (second_snoops[r]) if (ISSUE_LEAD[r] != ISSUE_NONE) lines.push_back(second_snoops[r]);
+    allocate(lines, 14'h0F3F);
+    for (int r = 0; r < ISSUE_ROUNDS; r++) fill_set(ISSUE_BANK[r], 230 + r, 32'h7E40_0000 + 32'(16 * r), set_lines[r]);
+    evictions_held = 1;
+    table_fill(stream);
+
+    // Each round with X2 is compared with the last round without it, which has the same timing.
+    exact_edges = 1;
+    for (int r = 0; r < ISSUE_ROUNDS; r++) begin
+      int delay;
+      string held = ISSUE_SET_LEAD[r] == ISSUE_NONE ? "" : ", SnpCur of its set at S1 at the acknowledgement";
+      issue_round(r, set_lines[r], allocations[r], first_snoops[r], second_snoops[r], set_snoops[r], delay);
+      if (ISSUE_LEAD[r] == ISSUE_NONE) begin
+        $display("turn_issue: round %0d, allocation in bank %0d%s, no serialized lookup pending: victim offered %0d edges after the acknowledgement",
+                 r, ISSUE_BANK[r], held, delay);
+        if (r == 0) alone = delay;
+        without = delay;
+      end else begin
+        $display("turn_issue: round %0d, allocation in bank %0d%s, SnpInv hit in bank %0d accepted %0d edges before: victim offered %0d edges after the acknowledgement, %0d more than without it",
+                 r, ISSUE_BANK[r], held, (ISSUE_BANK[r] + ISSUE_SECOND[r]) % 4, ISSUE_LEAD[r], delay, delay - without);
+        if (delay >= 0 && without >= 0 && delay - without > worst_loss) worst_loss = delay - without;
+      end
+      if (ISSUE_SET_LEAD[r] == ISSUE_NONE && delay > worst) worst = delay;
+      tick(8);
+    end
+    $display("turn_issue: an allocation that waits only for the entry offers its victim %0d edges after the acknowledgement alone, %0d at worst with a serialized lookup pending, bound %0d",
+             alone, worst, ISSUE_BOUND);
+    $display("turn_issue: a pending serialized lookup adds at most %0d edges to the allocation's wait, bound %0d", worst_loss, ISSUE_LOSS_BOUND);
+    if (worst > ISSUE_BOUND)
+      fail($sformatf("allocation with the turn offered its victim %0d edges after the acknowledgement that freed its entry, the bound is %0d",
+                     worst, ISSUE_BOUND));
+    if (worst_loss > ISSUE_LOSS_BOUND)
+      fail($sformatf("a serialized lookup that the turn keeps off the table delayed the allocation's victim by %0d edges, the bound is %0d",
+                     worst_loss, ISSUE_LOSS_BOUND));
+    exact_edges = 0;
+    acks_release();
+    evictions_held = 0;
+    wait_quiet();
+    for (int r = 0; r < ISSUE_ROUNDS; r++) begin
+      for (int i = 0; i < set_lines[r].size(); i++) lines.push_back(set_lines[r][i]);
+      lines.push_back(allocations[r]);
+      if (ISSUE_SET_LEAD[r] != ISSUE_NONE) lines.push_back(set_snoops[r]);
+    end
+    readback(lines);
+    check_counters();
+    check_status();
+  endtask
+
   task automatic run_test(string name);
     case (name)
       "smoke": test_smoke();
@@ -3986,6 +4138,8 @@ module snoop_filter_tb;
         turn_returns();
         restart_core();
         turn_own_line();
+        restart_core();
+        turn_issue();
       end
       "random": test_random();
       "table_turn": test_table_turn();
@@ -4004,6 +4158,7 @@ module snoop_filter_tb;
         restart_core();
         turn_own_line();
       end
+      "turn_issue": turn_issue();
       default: finish_fail($sformatf("unknown test %s", name));
     endcase
   endtask
