@@ -3962,30 +3962,52 @@ module snoop_filter_tb;
   // 19. ALLOCATION'S ISSUE AFTER THE FREEING ACKNOWLEDGEMENT
   // The table stays full through every round. Allocation A into a full set waits at the issue
   // stage for an entry. SnpInv hit X1 of another bank takes the entry of the first acknowledgement
-  // while A waits, which passes the turn to the device. SnpInv hit X2 of a bank other than A's is
-  // accepted some edges before the second acknowledgement and waits in the serialized pipe behind
-  // the turn. A must take the entry of the second acknowledgement, and the round measures the edges
-  // from that acknowledgement to the offer of A's victim. X2 takes the entry of a third one.
-  // In the later rounds a SnpCur of A's set reaches S1 at the edge of the second acknowledgement,
-  // so the same-set rule still holds A when the entry shows and X2 meets the entry free at S1.
-  // Rounds without X2 give the same waits with no serialized lookup pending.
-  localparam int ISSUE_ROUNDS = 16;
+  // while A waits, which passes the turn to the device. SnpInv hit X2 of a bank other than A's
+  // waits in the serialized pipe for an entry behind the turn, accepted some edges before or after
+  // the second acknowledgement. A must take the entry of the second acknowledgement, and the round
+  // measures the edges from that acknowledgement to the first offer of A's victim. X2 takes the
+  // entry of a third one. In the later rounds a SnpCur of another line of A's set is accepted near
+  // the second acknowledgement, the only snoop of A's bank. Rounds without X2 give the same edge
+  // with no serialized lookup waiting, and X2 must not move it.
+  localparam int ISSUE_ROUNDS = 22;
   localparam int ISSUE_GAP = 24;         // edges between the acknowledgements of a round
   localparam int ISSUE_NONE = -1000;
-  // Acknowledgement to the victim's offer of an allocation that waits only for the entry: the
-  // grant two edges after the acknowledgement and the offer eight edges after the grant.
-  localparam int ISSUE_BOUND = FREE_TO_GRANT + DEVICE_GRANT_TO_OFFER;
-  localparam int ISSUE_LOSS_BOUND = 0;   // edges that a pending serialized lookup may add
+  localparam int ISSUE_EDGES = 10;       // acknowledgement to the victim's offer
+  localparam int ISSUE_SET_EDGES = 12;   // SnpCur of the set to the victim's offer, where it holds the allocation
 
   // Allocation's bank, the offsets of X1's and X2's banks from it, and the edges before the second
-  // acknowledgement at which X2 and the SnpCur of A's set are accepted.
-  localparam int ISSUE_BANK[ISSUE_ROUNDS] = '{0, 0, 1, 2, 3, 0, 1, 2, 3, 3, 0, 0, 1, 1, 2, 2};
-  localparam int ISSUE_FIRST[ISSUE_ROUNDS] = '{1, 1, 2, 3, 1, 2, 3, 1, 1, 1, 2, 2, 3, 3, 1, 1};
-  localparam int ISSUE_SECOND[ISSUE_ROUNDS] = '{1, 2, 1, 2, 3, 1, 2, 3, 1, 1, 2, 2, 3, 3, 1, 1};
-  localparam int ISSUE_LEAD[ISSUE_ROUNDS] = '{ISSUE_NONE, 3, 4, 5, 6, 8, 12, 20, ISSUE_NONE, 1, ISSUE_NONE, 0,
-                                             ISSUE_NONE, 1, ISSUE_NONE, 0};
+  // acknowledgement at which X2 and the SnpCur of A's set are accepted (negative: after it).
+  localparam int ISSUE_BANK[ISSUE_ROUNDS] = '{0, 0, 1, 2, 3, 0, 1, 2, 3, 1, 3, 3, 0, 0, 1, 1, 2, 2, 3, 3, 0, 0};
+  localparam int ISSUE_FIRST[ISSUE_ROUNDS] = '{1, 1, 2, 3, 1, 2, 3, 1, 2, 3, 1, 1, 2, 2, 3, 3, 1, 1, 2, 2, 3, 3};
+  localparam int ISSUE_SECOND[ISSUE_ROUNDS] = '{1, 2, 1, 2, 3, 1, 2, 3, 1, 2, 1, 1, 2, 2, 3, 3, 1, 1, 2, 2, 3, 3};
+  localparam int ISSUE_LEAD[ISSUE_ROUNDS] = '{ISSUE_NONE, 3, 4, 5, 6, 8, 12, 20, -1, -3,
+                                             ISSUE_NONE, 2, ISSUE_NONE, 1, 0, ISSUE_NONE, 0, -1, ISSUE_NONE, -1,
+                                             ISSUE_NONE, -2};
   localparam int ISSUE_SET_LEAD[ISSUE_ROUNDS] = '{ISSUE_NONE, ISSUE_NONE, ISSUE_NONE, ISSUE_NONE, ISSUE_NONE,
-                                                 ISSUE_NONE, ISSUE_NONE, ISSUE_NONE, 2, 2, 2, 2, 2, 2, 2, 2};
+                                                 ISSUE_NONE, ISSUE_NONE, ISSUE_NONE, ISSUE_NONE, ISSUE_NONE,
+                                                 3, 3, 2, 2, 2, 1, 1, 1, 0, 0, -1, -1};
+
+  // Edges from the acknowledgement to the victim's offer that the specification gives: a SnpCur of
+  // the set accepted one edge before the acknowledgement or at it moves the offer to 12 edges after
+  // the SnpCur, and every other round keeps 10.
+  function automatic int issue_expected(int set_lead);
+    if (set_lead == 1 || set_lead == 0) return ISSUE_SET_EDGES - set_lead;
+    return ISSUE_EDGES;
+  endfunction
+
+  // An edge named by its distance from the acknowledgement, as the specification counts it
+  function automatic string issue_edge(int lead);
+    if (lead > 0) return $sformatf("E - %0d", lead);
+    if (lead < 0) return $sformatf("E + %0d", -lead);
+    return "E";
+  endfunction
+
+  // Every snoop open in the round's window is X2 or the SnpCur of the allocation's set.
+  function automatic void issue_snoops_open(int round, line_t second_snoop, line_t set_snoop);
+    foreach (model.rsp_q[i])
+      if (model.rsp_q[i].line != second_snoop && model.rsp_q[i].line != set_snoop)
+        fail($sformatf("bench fault: round %0d, snoop of %h open at edge %0d", round, model.rsp_q[i].line, cycle));
+  endfunction
 
   task automatic issue_round(int round, line_t set_lines[$], line_t allocation, line_t first_snoop,
                              line_t second_snoop, line_t set_snoop, output int delay);
@@ -4009,8 +4031,11 @@ module snoop_filter_tb;
       ack_at(second + ISSUE_GAP);
     end
 
-    // The situation, one edge before the acknowledgement
+    // The situation, from eight edges before the acknowledgement
+    while (cycle < second - 8) tick();
+    issue_snoops_open(round, second_snoop, set_snoop);
     while (cycle < second - 1) tick();
+    issue_snoops_open(round, second_snoop, set_snoop);
     if (model.outstanding_accepted() != 16)
       fail($sformatf("bench fault: round %0d, %0d back-invalidates outstanding before the acknowledgement, expected 16",
                      round, model.outstanding_accepted()));
@@ -4047,23 +4072,25 @@ module snoop_filter_tb;
     line_t second_snoops[$];
     line_t set_snoops[$];
     line_t lines[$];
-    int alone = ISSUE_NONE;
     int without = ISSUE_NONE;
     int worst = ISSUE_NONE;
-    int worst_loss = ISSUE_NONE;
-    for (int i = 0; i < 16; i++) stream.push_back(line_at(1 + i % 3, 160 + i, 32'h7D00_0000 + 32'(i)));
+    int worst_excess = ISSUE_NONE;
+    int worst_moved = ISSUE_NONE;
+    int late = 0;
+    int early = 0;
+    for (int i = 0; i < 16; i++) stream.push_back(line_at(1 + i % 3, 60 + i, 32'h7D00_0000 + 32'(i)));
     for (int r = 0; r < ISSUE_ROUNDS; r++) begin
       int bank = ISSUE_BANK[r];
-      allocations.push_back(line_at(bank, 230 + r, 32'h7E00_0000 + 32'(r)));
-      first_snoops.push_back(line_at((bank + ISSUE_FIRST[r]) % 4, 190 + r, 32'h7E10_0000 + 32'(r)));
-      second_snoops.push_back(line_at((bank + ISSUE_SECOND[r]) % 4, 210 + r, 32'h7E20_0000 + 32'(r)));
-      set_snoops.push_back(line_at(bank, 230 + r, 32'h7E30_0000 + 32'(r)));
+      allocations.push_back(line_at(bank, 200 + r, 32'h7E00_0000 + 32'(r)));
+      first_snoops.push_back(line_at((bank + ISSUE_FIRST[r]) % 4, 120 + r, 32'h7E10_0000 + 32'(r)));
+      second_snoops.push_back(line_at((bank + ISSUE_SECOND[r]) % 4, 150 + r, 32'h7E20_0000 + 32'(r)));
+      set_snoops.push_back(line_at(bank, 200 + r, 32'h7E30_0000 + 32'(r)));
     end
     lines = stream;
     foreach (first_snoops[r]) lines.push_back(first_snoops[r]);
     foreach (second_snoops[r]) if (ISSUE_LEAD[r] != ISSUE_NONE) lines.push_back(second_snoops[r]);
     allocate(lines, 14'h0F3F);
-    for (int r = 0; r < ISSUE_ROUNDS; r++) fill_set(ISSUE_BANK[r], 230 + r, 32'h7E40_0000 + 32'(16 * r), set_lines[r]);
+    for (int r = 0; r < ISSUE_ROUNDS; r++) fill_set(ISSUE_BANK[r], 200 + r, 32'h7E40_0000 + 32'(16 * r), set_lines[r]);
     evictions_held = 1;
     table_fill(stream);
 
@@ -4071,30 +4098,30 @@ module snoop_filter_tb;
     exact_edges = 1;
     for (int r = 0; r < ISSUE_ROUNDS; r++) begin
       int delay;
-      string held = ISSUE_SET_LEAD[r] == ISSUE_NONE ? "" : ", SnpCur of its set at S1 at the acknowledgement";
+      int expected = issue_expected(ISSUE_SET_LEAD[r]);
+      string held = ISSUE_SET_LEAD[r] == ISSUE_NONE ? "" : {", SnpCur of its set accepted at ", issue_edge(ISSUE_SET_LEAD[r])};
+      string waiting = ISSUE_LEAD[r] == ISSUE_NONE ? "no SnpInv waiting" :
+                       $sformatf("SnpInv hit in bank %0d accepted at %s", (ISSUE_BANK[r] + ISSUE_SECOND[r]) % 4, issue_edge(ISSUE_LEAD[r]));
       issue_round(r, set_lines[r], allocations[r], first_snoops[r], second_snoops[r], set_snoops[r], delay);
-      if (ISSUE_LEAD[r] == ISSUE_NONE) begin
-        $display("turn_issue: round %0d, allocation in bank %0d%s, no serialized lookup pending: victim offered %0d edges after the acknowledgement",
-                 r, ISSUE_BANK[r], held, delay);
-        if (r == 0) alone = delay;
-        without = delay;
-      end else begin
-        $display("turn_issue: round %0d, allocation in bank %0d%s, SnpInv hit in bank %0d accepted %0d edges before: victim offered %0d edges after the acknowledgement, %0d more than without it",
-                 r, ISSUE_BANK[r], held, (ISSUE_BANK[r] + ISSUE_SECOND[r]) % 4, ISSUE_LEAD[r], delay, delay - without);
-        if (delay >= 0 && without >= 0 && delay - without > worst_loss) worst_loss = delay - without;
-      end
-      if (ISSUE_SET_LEAD[r] == ISSUE_NONE && delay > worst) worst = delay;
+      if (delay < 0) continue;
+      $display("turn_issue: round %0d, allocation in bank %0d%s, %s: victim offered at E+%0d, the specification gives E+%0d",
+               r, ISSUE_BANK[r], held, waiting, delay, expected);
+      if (delay > expected) late++;
+      if (delay < expected) early++;
+      if (delay > worst) worst = delay;
+      if (delay - expected > worst_excess) worst_excess = delay - expected;
+      if (ISSUE_LEAD[r] == ISSUE_NONE) without = delay;
+      else if (delay - without > worst_moved) worst_moved = delay - without;
       tick(8);
     end
-    $display("turn_issue: an allocation that waits only for the entry offers its victim %0d edges after the acknowledgement alone, %0d at worst with a serialized lookup pending, bound %0d",
-             alone, worst, ISSUE_BOUND);
-    $display("turn_issue: a pending serialized lookup adds at most %0d edges to the allocation's wait, bound %0d", worst_loss, ISSUE_LOSS_BOUND);
-    if (worst > ISSUE_BOUND)
-      fail($sformatf("allocation with the turn offered its victim %0d edges after the acknowledgement that freed its entry, the bound is %0d",
-                     worst, ISSUE_BOUND));
-    if (worst_loss > ISSUE_LOSS_BOUND)
-      fail($sformatf("a serialized lookup that the turn keeps off the table delayed the allocation's victim by %0d edges, the bound is %0d",
-                     worst_loss, ISSUE_LOSS_BOUND));
+    $display("turn_issue: victim offered at worst %0d edges after the freeing acknowledgement, %0d past the specification's edge; %0d of %0d rounds late and %0d early",
+             worst, worst_excess, late, ISSUE_ROUNDS, early);
+    $display("turn_issue: a waiting SnpInv moved the offer by at most %0d edges, the specification allows none", worst_moved);
+    if (late + early != 0)
+      fail($sformatf("victims offered off the specification's edge after the freeing acknowledgement, %0d rounds late by up to %0d edges and %0d early",
+                     late, worst_excess, early));
+    if (worst_moved > 0)
+      fail($sformatf("a SnpInv waiting for an entry behind the turn moved the allocation's victim by %0d edges", worst_moved));
     exact_edges = 0;
     acks_release();
     evictions_held = 0;
