@@ -611,12 +611,33 @@ frees on an acknowledgement, and the allocation reads its bank at most four cycl
 ``dc_ack`` handshake that follows its arrival at the issue stage. Its wait is thus bounded by the
 time the device cache takes for two acknowledgements (see Back-invalidates).
 
-A serialized lookup has no such bound. A SnpInv or walk lookup that is stalled by a device request
-of its own set, or of its bank's last write-buffer credit, in each cycle that an entry frees can
-lose every entry to allocations in other banks, for as long as the device keeps sending such
-requests. It can also lose entries without being stalled, to an allocation of its own bank that
-has waited its four cycles and takes the bank when both are ready. Its wait ends when the device
-cache stops sending requests to the lookup's bank. The entry
+While an allocation holds the turn, a SnpInv or walk lookup that waits for a table entry never
+delays it, and the edge at which it shows at the ports after its entry frees is exact. Take an
+allocation into a full set that waits at the issue stage and holds the turn, with no other device
+request ahead of it and no back-invalidate of its own line outstanding. For example, with no table
+entry free, the allocation is accepted and then a SnpInv hit of another bank, and the next
+acknowledgement's entry goes to the SnpInv. Let E be an edge that accepts a ``dc_ack`` handshake
+while no table entry is free, and let these hold from edge E - 8 until the allocation's victim is
+offered:
+
+- no page walk is open, and no snoop of the allocation's bank is open (accepted and not yet
+  answered) except at most one SnpCur of another line of its set, accepted at edge T while no other
+  snoop is open, whose line has no back-invalidate outstanding;
+- ``dc_binv_ready`` and ``d2h_rsp_ready`` are high, no other back-invalidate waits to be
+  presented, and no DMA is registered.
+
+The device cache then first samples the victim's back-invalidate (``dc_binv_valid`` high, with the
+victim's line on ``dc_binv_addr``) at edge E + 10. A SnpCur accepted at edge T = E - 2 or
+T = E - 1 moves it to edge T + 13, because the allocation waits while the SnpCur is at S1 and S2,
+and one accepted at any other edge leaves it at E + 10. Snoops of other banks, including SnpInv hits that
+wait for an entry at S1 or behind it, move neither edge.
+
+A serialized lookup that waits for an entry has no bound. A SnpInv or walk lookup that is stalled
+by a device request of its own set, or of its bank's last write-buffer credit, in each cycle that
+an entry frees can lose every entry to allocations in other banks, for as long as the device keeps
+sending such requests. It can also lose entries without being stalled, to an allocation of its own
+bank that has waited its four cycles and takes the bank when both are ready. Its wait ends when the
+device cache stops sending requests to the lookup's bank. The entry
 is not kept for a serialized lookup, for two reasons. Kept without a condition, it deadlocks when
 the lookup waits on an allocation of its own line that waits for the kept entry. Kept only while the
 lookup waits on no device request of its own line, it meets the device lookup's bank aging: an
