@@ -3973,7 +3973,7 @@ module snoop_filter_tb;
   localparam int ISSUE_GAP = 24;         // edges between the acknowledgements of a round
   localparam int ISSUE_NONE = -1000;
   localparam int ISSUE_EDGES = 10;       // acknowledgement to the victim's offer
-  localparam int ISSUE_SET_EDGES = 12;   // SnpCur of the set to the victim's offer, where it holds the allocation
+  localparam int ISSUE_SET_EDGES = 13;   // SnpCur of the set to the victim's offer, where it holds the allocation
 
   // Allocation's bank, the offsets of X1's and X2's banks from it, and the edges before the second
   // acknowledgement at which X2 and the SnpCur of A's set are accepted (negative: after it).
@@ -3987,11 +3987,11 @@ module snoop_filter_tb;
                                                  ISSUE_NONE, ISSUE_NONE, ISSUE_NONE, ISSUE_NONE, ISSUE_NONE,
                                                  3, 3, 2, 2, 2, 1, 1, 1, 0, 0, -1, -1};
 
-  // Edges from the acknowledgement to the victim's offer that the specification gives: a SnpCur of
-  // the set accepted one edge before the acknowledgement or at it moves the offer to 12 edges after
-  // the SnpCur, and every other round keeps 10.
+  // Edges from the acknowledgement E to the victim's offer that the specification gives. A SnpCur of
+  // the set accepted at T = E - 2 or T = E - 1 moves the offer to T + 13, and every other round keeps
+  // E + 10. T is the edge of the snoop's handshake, which the latency table counts from too.
   function automatic int issue_expected(int set_lead);
-    if (set_lead == 1 || set_lead == 0) return ISSUE_SET_EDGES - set_lead;
+    if (set_lead == 2 || set_lead == 1) return ISSUE_SET_EDGES - set_lead;
     return ISSUE_EDGES;
   endfunction
 
