@@ -39,9 +39,9 @@ eco-timing: eco-views
 # The changed paths' worst setup and hold in each grade at SS and FF, on the base and on the change.
 ECO_PATH_SCENES := SS_func FF_func
 eco-paths: eco-views
-	@for layout in $(BASE_BUILD)/layout $(ECO_DIR); do for grade in 1000 850; do for scene in $(ECO_PATH_SCENES); do \
-	  name=$$(basename $$layout)_$${grade}_$$scene; \
+	@set -o pipefail; for pair in base:$(BASE_BUILD)/layout change:$(ECO_DIR); do for grade in 1000 850; do for scene in $(ECO_PATH_SCENES); do \
+	  layout=$${pair#*:}; name=$${pair%%:*}_$${grade}_$$scene; \
 	  SPEED_GRADE=$$grade LAYOUT_SCENE=$$scene LAYOUT_DIR=$$layout KIT_DIR=$(KIT_DIR) ECO_REPORT=$(ECO_DIR)/paths_$$name.rpt \
 	    $(LAYPNR) -exit eco/paths.tcl > $(ECO_DIR)/paths_$$name.log 2>&1 || { echo "eco-paths: $(ECO_DIR)/paths_$$name.log"; exit 1; }; \
-	  echo "$$(basename $$layout): $$(head -1 $(ECO_DIR)/paths_$$name.rpt)"; \
+	  echo "$${pair%%:*}: $$(head -1 $(ECO_DIR)/paths_$$name.rpt)"; \
 	done; done; done | tee $(ECO_DIR)/paths.txt
