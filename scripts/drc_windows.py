@@ -1,7 +1,7 @@
 #!/usr/bin/env python3
 """List the windows that sign-off's DRC runs drew, and the markers found in each.
 
-Usage: drc_windows.py FINAL.gds RUN_DIR [RUN_DIR ...]
+Usage: drc_windows.py FINAL.gds RUN_DIR [RUN_DIR ...] [--changed-from BASE.def --base BASE_RUN_DIR ...]
 
 Sign-off checks a large die on a sample of its windows (a grid over the die's bounding box, with
 as many windows as squares of the size that sign-off's own description of its decks gives would
@@ -10,6 +10,10 @@ its markers in drc/windowN.lyrdb. Each window is placed on the grid by the middl
 names each run's seed, its windows as column:row, the markers of each window and, at the end, which
 windows of the notch edges, the notch corner and the macro channels were drawn by any run. A run
 folder without windows, or a window whose place can't be read, stops the script with an error.
+
+For a metal-only change, --changed-from names the base's final DEF. The nets whose wiring differs
+from it are listed with the windows that their wires cross, each with the runs that drew it and
+its markers by rule, beside the markers of the same window in the base's runs (--base).
 """
 import math
 import os
@@ -95,13 +99,78 @@ def markers(run, box, columns, rows):
     return found
 
 
+# CHANGED NETS
+def net_statements(path):
+    nets = {}
+    inside = False
+    current = []
+    for line in Path(path).open():
+        text = line.strip()
+        if text.startswith("NETS "):
+            inside = True
+            continue
+        if text == "END NETS":
+            break
+        if not inside:
+            continue
+        if text.startswith("- "):
+            current = [text]
+        else:
+            current.append(text)
+        if text.endswith(";") and current:
+            nets[current[0].split()[1]] = " ".join(current)
+            current = []
+    if not nets:
+        raise WindowError(f"{path} has no NETS section")
+    return nets
+
+
+# Each wire point of a changed net, and the middle of each segment, places it in a window.
+def changed_windows(base_def, final_def, box, columns, rows):
+    base = net_statements(base_def)
+    final = net_statements(final_def)
+    units = float(re.search(r"UNITS DISTANCE MICRONS (\d+)", Path(final_def).read_text()[:4000]).group(1))
+    changed = sorted(name for name in set(base) | set(final) if base.get(name) != final.get(name))
+    windows = {}
+    for name in changed:
+        wiring = final.get(name, "").split(" + ", 1)
+        points = []
+        previous = None
+        for x, y in re.findall(r"\( (-?\d+|\*) (-?\d+|\*)(?: -?\d+)? \)", wiring[1] if len(wiring) > 1 else ""):
+            px = previous[0] if x == "*" and previous else float(x) / units if x != "*" else None
+            py = previous[1] if y == "*" and previous else float(y) / units if y != "*" else None
+            if px is None or py is None:
+                continue
+            if previous:
+                points.append(((px + previous[0]) / 2, (py + previous[1]) / 2))
+            points.append((px, py))
+            previous = (px, py)
+        for x, y in points:
+            windows.setdefault(square(box, columns, rows, x, y), set()).add(name)
+    return changed, windows
+
+
 def main():
-    if len(sys.argv) < 3:
+    arguments = sys.argv[1:]
+    base_def = None
+    base_runs = []
+    if "--changed-from" in arguments:
+        at = arguments.index("--changed-from")
+        base_def = arguments[at + 1]
+        rest = arguments[at + 2:]
+        arguments = arguments[:at]
+        if not rest or rest[0] != "--base" or len(rest) < 2:
+            sys.exit(__doc__)
+        base_runs = [Path(run) for run in rest[1:]]
+    if len(arguments) < 2:
         sys.exit(__doc__)
+    sys.argv = [sys.argv[0]] + arguments
     global WINDOW_UM
     WINDOW_UM = window_size()
     box, columns, rows = grid(Path(sys.argv[1]))
     drawn = set()
+    drawn_by = {}
+    markers_by_run = {}
     lines = [f"die {box.width():.3f} x {box.height():.3f} um, {columns} columns by {rows} rows of windows "
              f"({box.width() / columns:.3f} by {box.height() / rows:.3f} um, from a size of {WINDOW_UM:g} um)"]
     for run in map(Path, sys.argv[2:]):
@@ -115,6 +184,8 @@ def main():
             count = sum(found.get(place, {}).values())
             places.append(f"{place[0]}:{place[1]} {count}")
             drawn.add(place)
+            drawn_by.setdefault(place, []).append(run.name)
+        markers_by_run[run.name] = found
         lines.append(f"run {run.name}: {len(windows)} windows, {sum(sum(rules.values()) for rules in found.values())} markers"
                      + "; window and its marker count: " + ", ".join(places))
         totals = {}
@@ -127,7 +198,44 @@ def main():
         missing = sorted(squares - drawn)
         lines.append(f"{label}: {len(squares)} windows, {len(squares) - len(missing)} drawn"
                      + (f", not drawn {' '.join(f'{c}:{r}' for c, r in missing)}" if missing else ""))
+    if base_def:
+        lines += change_lines(base_def, base_runs, box, columns, rows, drawn_by, markers_by_run)
     print("\n".join(lines))
+
+
+def change_lines(base_def, base_runs, box, columns, rows, drawn_by, markers_by_run):
+    changed, windows = changed_windows(base_def, Path(sys.argv[1]).with_name("final.def"), box, columns, rows)
+    base_drawn = {}
+    base_markers = {}
+    for run in base_runs:
+        found = markers(run, box, columns, rows)
+        for gds in (run / "drc").glob("window*.gds"):
+            place = square(box, columns, rows, *window_centre(gds))
+            base_drawn.setdefault(place, []).append(run.name)
+            base_markers.setdefault(place, {})
+            for rule, count in found.get(place, {}).items():
+                base_markers[place][rule] = base_markers[place].get(rule, 0) + count
+    lines = [f"nets whose wiring differs from {base_def}: {len(changed)} ({', '.join(changed)})",
+             f"windows that their wires cross: {len(windows)}"]
+    for place in sorted(windows):
+        runs = drawn_by.get(place, [])
+        label = f"  {place[0]}:{place[1]} ({', '.join(sorted(windows[place]))})"
+        if not runs:
+            lines.append(f"{label}: not drawn")
+            continue
+        rules = {}
+        for run in runs:
+            for rule, count in markers_by_run[run].get(place, {}).items():
+                rules[rule] = max(rules.get(rule, 0), count)
+        base = base_markers.get(place) if place in base_drawn else None
+        base_text = "not drawn in the base's runs" if base is None else \
+            "base " + (", ".join(f"{rule} {count}" for rule, count in sorted(base.items())) or "no marker")
+        lines.append(f"{label}: drawn by {', '.join(runs)}; "
+                     + (", ".join(f"{rule} {count}" for rule, count in sorted(rules.items())) or "no marker")
+                     + f"; {base_text}")
+    missing = [place for place in windows if place not in drawn_by]
+    lines.append(f"windows of the changed nets drawn: {len(windows) - len(missing)} of {len(windows)}")
+    return lines
 
 
 # WINDOWS OF INTEREST
