@@ -687,6 +687,56 @@ once the tree is built, since the tree builder must connect their clock pins. ``
 checks on the final design that every spare cell kept its master and place and that each tie net
 reaches only its own island.
 
+Metal-only change
+~~~~~~~~~~~~~~~~~
+
+Release 1.3.1 changes the device pipe's re-check (Bank priority and throughput) on release 1.3's
+layout, in the metal layers alone. Its base layers, pins and outline are release 1.3's, and its
+netlist is release 1.3's with two spare gates connected and three pins moved.
+
+In the base netlist the serialized lookup's table term, ``s1_pending & s1_needs_table``, is one
+AND2 (``_71499_``, net ``_40040_``) that both pipes' re-checks read, because synthesis merged
+their equal credit compares. The grant's kept condition without ``s1_needs_table``,
+``device_turn & d1_valid & !d1_op & !d1_line_wait``, is the net ``_11239_`` of an AND4. The patch
+takes the SLVT NAND2 and the NOR2 of island ``spare_2_4``, 12 to 21 um from the term's drivers and
+loads, and moves the term's three loads to a new net:
+
+=========================  ==========================================  =====================
+Cell                       Inputs                                      Output
+=========================  ==========================================  =====================
+``spare_2_4_nand2_fast``   ``s1_pending`` (``_11227_``),               ``eco_s1_table_term_n``
+                           ``s1_needs_table`` (``_11236_``)
+``spare_2_4_nor2``         ``eco_s1_table_term_n``, kept (``_11239_``)  ``eco_s1_table_term``
+=========================  ==========================================  =====================
+
+The new term is low while the turn keeps S1 off the table. The serialized pipe's re-check reads
+it too, but in such a cycle S1 does not fire, so its stall bit is set whatever the term, and its
+next state is the RTL's in every state. The patch is ``eco/patch.txt``, a list of ``connect``
+lines, each a pin and the net that it joins.
+
+The change's stage (``make eco-route``, ``eco/route.tcl``) follows the base's last stage. It
+rebuilds the base in a folder of its own from the base's file list, ``eco/base/files.f``, which
+names release 1.3's copies of the three changed RTL files in ``eco/base/rtl``, and stops unless the
+rebuilt final DEF, GDS and netlist, the kit and the tools' versions equal ``eco/base_digest.txt``
+(finding R46). It then reads the base's final database, releases the taken spares and their tie
+net from dont-touch, applies the patch, removes the wires of every touched net, routes them with an
+incremental global route and the detailed router, and writes the change's DEF, netlist and
+database. It places, moves, sizes and removes nothing, and inserts no buffer. Its settings are in
+``eco/settings.tcl``, which no base stage reads. The GDS, parasitics, views and timing of the
+change come from the base's rules run on its folder.
+
+From release 1.3.1 ``rtl/``, the bench, the models, ``design.json`` and both sign-off
+configurations describe the changed design, and sign-off judges the change's layout (finding R47).
+Its ``rtl`` check compares the change's netlist with the changed RTL, its ``equiv`` check with the
+changed RTL as synthesized, and its ``frozen`` check holds the base layers, pins, pin order,
+outline and the power layers V7 to M9 to the rebuilt base's DEF. Release 1.3 is signed off at its
+own commit.
+
+Sign-off's DRC draws a sample of the die's windows. The windows that the change's rerouted nets
+cross are listed by ``make drc-windows`` with the base's DEF and runs named, with the runs that drew
+each and their markers beside the base's, and further DRC seeds run until each is drawn (finding
+R49).
+
 Clock tree
 ~~~~~~~~~~
 
