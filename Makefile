@@ -81,6 +81,8 @@ power-sources: $(BUILD)/layout/final.def
 # the DRC windows that the whole run and every further seed's run under build/signoff/drc_seed* drew.
 SIGNOFF_RUN ?= $(BUILD)/signoff/full
 SIGNOFF_RUN_1G ?= $(BUILD)/signoff/full_1g
+# The base's sign-off runs, whose DRC windows the change's are compared with (release 1.3's build).
+BASE_DRC_RUNS ?=
 .PHONY: path-excerpts drc-windows
 path-excerpts: eco-timing
 	python3 scripts/path_excerpts.py $(SIGNOFF_RUN)/timing $(ECO_DIR)/timing_850_SS_func.rpt runs/worst_paths.rst
@@ -88,7 +90,8 @@ path-excerpts: eco-timing
 
 drc-windows:
 	$(or $(PYTHON_EXE),python3) scripts/drc_windows.py $(ECO_DIR)/final.gds $(SIGNOFF_RUN) \
-	  $(patsubst %/report.json,%,$(wildcard $(BUILD)/signoff/drc_seed*/report.json))
+	  $(patsubst %/report.json,%,$(wildcard $(BUILD)/signoff/drc_seed*/report.json)) \
+	  --changed-from $(BASE_BUILD)/layout/final.def --base $(BASE_DRC_RUNS)
 
 # BASE DIGEST
 # The base layout of a metal-only change is recorded as the hashes of its final DEF, GDS and

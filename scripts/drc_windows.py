@@ -159,7 +159,7 @@ def main():
         base_def = arguments[at + 1]
         rest = arguments[at + 2:]
         arguments = arguments[:at]
-        if not rest or rest[0] != "--base" or len(rest) < 2:
+        if not rest or rest[0] != "--base":
             sys.exit(__doc__)
         base_runs = [Path(run) for run in rest[1:]]
     if len(arguments) < 2:
