@@ -45,3 +45,8 @@ eco-paths: eco-views
 	    $(LAYPNR) -exit eco/paths.tcl > $(ECO_DIR)/paths_$$name.log 2>&1 || { echo "eco-paths: $(ECO_DIR)/paths_$$name.log"; exit 1; }; \
 	  echo "$${pair%%:*}: $$(head -1 $(ECO_DIR)/paths_$$name.rpt)"; \
 	done; done; done | tee $(ECO_DIR)/paths.txt
+
+# The committed views are the change's from release 1.3.1.
+.PHONY: eco-update-views
+eco-update-views: eco-views
+	$(ECO_MAKE) update-views
