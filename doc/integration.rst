@@ -303,17 +303,17 @@ hold check.
 Scan
 ----
 
-Every flop is in one of 16 chains, 10,249 flops in all, shifting from ``scan_in[n]`` to
-``scan_out[n]``. Chains 0 to 8 hold 641 flops and chains 9 to 15 hold 640. For shift the parent
-sets ``scan_mode`` to 1, which clocks the ``pclk`` registers from ``clk``. It then sets ``scan_en``
-to 1, which shifts the chains and opens every clock gate, and runs ``clk`` at 100 MHz. The 56
-``pclk`` registers sit together in chain 15, at positions 293 to 348 from ``scan_in``, so that
-every scan port stays on ``clk`` registers. In ``func`` each ``scan_out`` shows the last register
-of its chain and carries no function.
+Every flop is in one of 16 chains, 10,288 flops in all, shifting from ``scan_in[n]`` to
+``scan_out[n]``: the design's 10,249 and the 39 spare flops, which the stitch takes by location
+like any other. Each chain holds 643 flops. For shift the parent sets ``scan_mode`` to 1, which
+clocks the ``pclk`` registers from ``clk``. It then sets ``scan_en`` to 1, which shifts the chains
+and opens every clock gate, and runs ``clk`` at 100 MHz. The 56 ``pclk`` registers sit together in
+chain 15, at positions 294 to 349 from ``scan_in``, so that every scan port stays on ``clk``
+registers. In ``func`` each ``scan_out`` shows the last register of its chain and carries no
+function. A spare flop loads a constant 0 in ``func`` and shifts like the others.
 
-The kit's scan flop (SDFH) has only an inverting output, so data inverts at each stage. Chains 0
-to 8, of odd length, deliver the complement of the bit shifted in, and chains 9 to 15 the bit
-itself.
+The kit's scan flop (SDFH) has only an inverting output, so data inverts at each stage. Every
+chain is of odd length and delivers the complement of the bit shifted in.
 
 The flow stitches the chains by location after the first global placement and writes their order to
 ``build/layout/scan_chains.txt``. Each chain there has a header line with its ports and length,
@@ -322,9 +322,22 @@ backslash as the layout database writes them. No chain ends on a synchronizer's 
 DEF and the netlist carry the stitched connections, but the DEF has no SCANCHAINS section, so a
 tool that reorders chains finds none there.
 
-``make scan-shift`` simulates the routed netlist through 1,346 shifts of all 16 chains at 10 ns,
+``make scan-shift`` simulates the routed netlist through 1,350 shifts of all 16 chains at 10 ns,
 checks each chain's length and polarity against the chain file, and must fail on a copy with two
-flops of chain 3 exchanged. It passed in run R10.
+flops of chain 3 exchanged. It passed in run R12.
+
+Spare cells
+-----------
+
+From release 1.3 the base layers hold 39 islands of spare cells, 507 cells in all, so that a logic
+fix can be made in the metal layers alone. Each island is one row of 13 abutted cells named
+``spare_LINE_COLUMN_ROLE``: a tie-low, a NAND2, a NOR2, two inverters, an AOI21, an OAI21, an
+AO22, an XOR2, a BUFx4 and a scan flop, all RVT, and an SLVT NAND2 and inverter. The islands stand
+on a 23 um grid over the standard-cell area and keep out of the macros' keep-outs and channels.
+Every input of an island's logic gates and its flop's data input take the island's tie-low, and
+the outputs are open. The spare flops are in the scan chains (see Scan) and clocked from the free
+tree. The netlist and the views hold the spare cells with their outputs open, and no timing path
+of the parent runs through them.
 
 Rules for the neighbours
 ------------------------
