@@ -287,6 +287,61 @@ is sign-off's, on the GDS.
      - 8,383
      - 53.0%
      - 56,282
+   * - L7
+     - uncommitted trial
+     - global route at 1.0 GHz, flow's timing: spare islands on a 21 um grid, SRAM feeds by arrival from free-tree nets' drivers
+     - +43.1 (flow)
+     - 0
+     - +18.9 (flow)
+     - 0
+     - not run
+     - not kept
+     - not kept
+     - not kept
+   * - L8
+     - uncommitted trial
+     - GDS at 1.0 GHz, flow's timing: islands on a 23 um grid moved off macros; 2 clock slew misses on an SRAM feed; skew 36.5 ps
+     - +42.9 (flow)
+     - 0
+     - +16.5 (flow)
+     - 0
+     - not run
+     - not kept
+     - 53.3%
+     - 56,981 with the spares
+   * - L9
+     - uncommitted trial
+     - GDS at 1.0 GHz, flow's timing: SRAM feeds by arrival at any free-tree load within 90 um; 13 clock slew misses
+     - +35.0 (flow)
+     - 0
+     - +16.4 (flow)
+     - 0
+     - not run
+     - not kept
+     - not kept
+     - not kept
+   * - L10
+     - 161f928
+     - GDS at 1.0 GHz, flow's timing: reach 65 um, two SRAM buffers a net, buffer at 0.6 of the way; skew 46.9 ps (release 1.3 layout)
+     - +34.7 (flow)
+     - 0
+     - +16.1 (flow)
+     - 0
+     - not run
+     - 8,596 with taps (utilization check)
+     - 53.2%
+     - 56,544 with the spares
+   * - R12
+     - 20d13e2
+     - release 1.3 layout with spare cells: ``make signoff`` from a clean checkout, both grades SIGNOFF PASS, 10 of 10 project checks
+     - +35.4 at 1.0 GHz, +211.4 at 850 MHz
+     - 0
+     - +16.1
+     - 0
+     - 0
+     - 8,436
+     - 53.2%
+     - 56,544 with 507 spares
 
 The records of the runs are in this folder, one file each, with excerpts of the last sign-off
 run's reports in signoff_excerpts.rst, its worst paths at 850 MHz in worst_paths.rst and at
@@ -294,7 +349,8 @@ run's reports in signoff_excerpts.rst, its worst paths at 850 MHz in worst_paths
 layouts at 1.0 GHz from uncommitted states of the flow, which the plan's section The 1.0 GHz speed
 grade describes as attempts 1 to 3, and the L runs are the layouts of release 1.2's RTL and its
 drafts that run R10 describes; their cell figures are the flow's own, with the taps. Run T1 holds
-the model and bench runs of the table-turn fix, which reach no layout. The R runs' cell areas include the taps, and their cell counts do not.
+the model and bench runs of the table-turn fix, which reach no layout. The L7 to L10 runs are the
+layouts with the spare cells that run R12 describes. The R runs' cell areas include the taps, and their cell counts do not.
 ``signoff.csv`` holds the main figures of the last recorded whole sign-off run of each
 configuration (``snoop_filter`` at 850 MHz, ``snoop_filter_1g`` at 1.0 GHz), against which
 sign-off's record check holds later runs of that configuration.
