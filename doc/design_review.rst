@@ -555,7 +555,8 @@ R46 to R49 come from one reading of the plan of the metal-only change (releases 
        reads.
      - ``make base-digest-check`` on a fresh clone, and once on a copy with one placement setting
        changed.
-     - open
+     - passes in part: the fresh clone of run R12 matched the digest; the stop on a changed
+       setting belongs to the change's stage
    * - R47
      - The new bench case makes the base fail its own sign-off in the 1.3.1 checkout. With the
        change in ``rtl/``, the base configuration's ``rtl`` check compares the base layout with the
@@ -580,7 +581,8 @@ R46 to R49 come from one reading of the plan of the metal-only change (releases 
        within one flop.
      - The floorplan and scan check on the first placement with islands, and the shift simulation
        of the base's routed netlist.
-     - open
+     - passes: 16 chains of 643 flops, every scan flop on the ``scan_en`` tree, and every chain
+       shifts in the routed netlist (run R12)
    * - R49
      - Sign-off's DRC may never look at the change's new metal. Each run draws 89 of the 442
        windows, and five runs of release 1.2 drew 176. The change's nets cross perhaps five to ten
