@@ -2,11 +2,11 @@ Snoop filter integration notes
 ==============================
 
 The snoop filter is placed in the SmartNIC as one hard block, ``snoop_filter``, laid out flat on
-ASAP7 with 56,282 standard cells and 20 SRAM macros, and built for the long-life grade. Release 1.2
+ASAP7 with 56,544 standard cells and 20 SRAM macros, and built for the long-life grade. Release 1.3
 is one layout, closed at 1.0 GHz, that is signed off at two speed grades of the core clock: 1.0 GHz
 and 850 MHz, the specification's frequency. The link's CXL.cache layer lies to its west, the device
 cache and the DMA engine to its south, and the translation cache fills a notch cut from its
-northeast corner. Measured figures below are those of run R10, whose two sign-off runs, one under
+northeast corner. Measured figures below are those of run R12, whose two sign-off runs, one under
 each grade's configuration, passed on this layout. Where the grades differ, both figures are given.
 What is seen at the ports and registers is specified in "Snoop filter interface", and the
 floorplan and clocking are derived in "Snoop filter plan", the faster grade in its section The
@@ -80,9 +80,9 @@ grid): the block, a 256x34 SRAM in the notch, and 23 nets to pins on every edge 
   should put a routing blockage over the L on M1 to M7 unless it checks them.
 
 Power, timing and DRC were not part of this trial, and it was not repeated with the abstracts of
-releases 1.1 and 1.2. The abstract of release 1.2 has the same outline and pins, and its
-obstructions cover about as much of the L as before (52% on M5, 55% on M6 and 28% on M7, in run
-R10's views), so the gaps and the advice above still apply. Whether every pin still has an access
+releases 1.1, 1.2 and 1.3. The abstract of release 1.3 has the same outline and pins, and its
+obstructions cover about as much of the L as before (51% on M5, 55% on M6 and 27% on M7, in run
+R12's views), so the gaps and the advice above still apply. Whether every pin still has an access
 point was not checked.
 
 Pins
@@ -147,27 +147,27 @@ A budget counts from the block's mean clock arrival at its registers, not from t
 The constraints take as reference pin the register clock pin that stays nearest the mean over all
 corners, and the written constraints name it. The means below (ps) are sign-off's, with the
 derates, midway between early and late. The two grades share the layout and its tree, so they
-have the same reference pins and the same means (run R10).
+have the same reference pins and the same means (run R12).
 
 =============  ====================================================  ======================
 Mode, clock    Reference pin                                         Mean, SS / TT / FF
 =============  ====================================================  ======================
-func, clk      ``u_conflict_queue.g_entry[0].line[22]$_DFF_P_/CLK``  250.9 / 181.7 / 147.3
-func, pclk     ``u_apb_bridge.apb_rdata[4]$_DFF_P_/CLK``             163.0 / 115.3 / 91.3
-shift, clk     ``u_binv_tracker.g_entry[10].line[19]$_DFF_P_/CLK``   250.9 / 181.7 / 147.3
+func, clk      ``u_bank0.g_wb[1].backptr_write$_DFF_P_/CLK``         267.4 / 192.6 / 155.2
+func, pclk     ``u_apb_bridge.apb_rdata[27]$_DFF_P_/CLK``            174.4 / 123.6 / 98.1
+shift, clk     ``u_serial_arbiter.s0_addr[10]$_DFF_P_/CLK``          267.4 / 192.7 / 155.2
 =============  ====================================================  ======================
 
-Every port register takes the clock within 15.1 ps of the mean at SS (11.4 ps at TT, 9.9 ps at
-FF), over 749 port registers on ``clk`` and 50 on ``pclk`` in ``func`` and 799 on ``clk`` in
+Every port register takes the clock within 12.5 ps of the mean at SS (11.4 ps at TT, 12.0 ps at
+FF), over 751 port registers on ``clk`` and 50 on ``pclk`` in ``func`` and 801 on ``clk`` in
 ``shift``. The specification allows 5% of the period, which is 50 ps on ``clk`` at 1.0 GHz and
-58.8 ps at 850 MHz. The farthest at SS is ``u_binv_tracker.skid_line[6]``, 15.1 ps late. A parent
+58.8 ps at 850 MHz. The farthest at SS is ``u_conflict_queue.hold_line[8]``, 12.5 ps late. A parent
 register at these ports that takes the clock at the block's mean arrival thus has the whole budget
 for its own clock-to-output, wire and setup.
 
 Inside, the worst port path at SS is also the block's worst setup path at both grades. It runs
-from ``h2d_req_valid`` into the enable of an ingress queue entry's clock gate, and its slack
-is +46.0 ps at 1.0 GHz and +222.0 ps at 850 MHz. The worst output, ``d2h_rsp_opcode[1]``, has a
-slack of +136.5 ps at 1.0 GHz and +312.5 ps at 850 MHz (run R10).
+from ``h2d_req_addr[39]`` into the address register of an ingress queue entry, and its slack
+is +35.4 ps at 1.0 GHz and +211.4 ps at 850 MHz. The worst output, ``d2h_rsp_tag[6]``, has a
+slack of +153.0 ps at 1.0 GHz and +329.0 ps at 850 MHz (run R12).
 
 Sign-off drove every input with a ``BUFx4_ASAP7_75t_R`` and loaded every port with 5 fF. A weaker
 driver or a heavier load must be timed in the parent.
@@ -208,7 +208,7 @@ VSS    137.5    31.08, 81.08, 131.08
 
 A bump map that puts the pads elsewhere needs the drop run again with its own points.
 
-Run R10 took the static drop of each grade at TT on the bench's sustained workload in the
+Run R12 took the static drop of each grade at TT on the bench's sustained workload in the
 functional mode, 11,598 ns long at 1.0 GHz and 13,535.76 ns at 850 MHz, with that grade's clock
 and macro power. The specification allows 3% on each rail (21 mV) at both grades. The last two
 columns give what is left of the 3% for the parent.
@@ -216,21 +216,21 @@ columns give what is left of the 3% for the parent.
 =======  ========  ===============  ===============  ====================  ====================
 Grade    Power     VDD drop         VSS drop         Left on VDD           Left on VSS
 =======  ========  ===============  ===============  ====================  ====================
-1.0 GHz  46.34 mW  2.54% (17.8 mV)  1.90% (13.3 mV)  0.46 points (3.2 mV)  1.10 points (7.7 mV)
-850 MHz  39.45 mW  2.16% (15.1 mV)  1.61% (11.3 mV)  0.84 points (5.9 mV)  1.39 points (9.7 mV)
+1.0 GHz  46.51 mW  2.55% (17.8 mV)  1.91% (13.4 mV)  0.45 points (3.2 mV)  1.09 points (7.6 mV)
+850 MHz  39.61 mW  2.17% (15.2 mV)  1.62% (11.4 mV)  0.83 points (5.8 mV)  1.38 points (9.6 mV)
 =======  ========  ===============  ===============  ====================  ====================
 
 Each rail is worst at the same place at both grades:
 
-- VDD at (41.526, 156.87), near the north edge at the clock buffer of bank 0's way-1 SRAM.
+- VDD at (36.99, 156.87), near the north edge at the clock buffer of bank 0's way-1 SRAM.
 - VSS at bank 2's way-0 SRAM, (208.641, 21.888).
 
 The figures run from ideal supplies at the feed points to the cell rails. The limit is divided
 between the levels of the chip, because their drops add, so the parent's drop down to our M9
 points comes on top of ours. If the chip holds each rail to 3% from the bumps down, the parent
 keeps the shares in the table. VDD at 1.0 GHz binds, where the parent's own drop to our VDD feed
-points must stay within 0.46 points (3.2 mV). A chip that runs the block at 850 MHz only can give
-the parent 0.84 points on VDD.
+points must stay within 0.45 points (3.2 mV). A chip that runs the block at 850 MHz only can give
+the parent 0.83 points on VDD.
 
 Clocks
 ------
@@ -251,23 +251,24 @@ declare the two clocks asynchronous groups, which would remove the bounds.
 
 The parent's tree sees each clock as one pin with a tree behind it. ``make clock-check`` measured
 it from the pin to every register and SRAM clock pin on nominal delays, with the 6% aging at SS,
-no OCV and a ``BUFx4_ASAP7_75t_R`` driving the pin (run R10, in ps). The check has no period in
+no OCV and a ``BUFx4_ASAP7_75t_R`` driving the pin (run R12, in ps). The check has no period in
 it, so its figures hold at both grades.
 
 ======  ============  ========  ==========  ========  =========  ===========  =========
 Corner  clk earliest  clk mean  clk latest  clk skew  pclk mean  pclk latest  pclk skew
 ======  ============  ========  ==========  ========  =========  ===========  =========
-SS      226.7         249.4     296.9       70.2      156.5      160.6        5.7
-TT      160.9         178.0     212.7       51.8      109.7      112.9        4.9
-FF      130.5         145.4     174.2       43.8      87.8       90.5         4.3
+SS      233.7         266.3     280.6       46.9      168.5      170.4        4.0
+TT      167.3         189.0     200.2       32.8      118.1      119.7        3.1
+FF      136.5         153.3     164.1       27.6      94.6       96.5         3.2
 ======  ============  ========  ==========  ========  =========  ===========  =========
 
-The latest ``clk`` sinks are the SRAM clock pins of the north row. The parent balances its tree to
+The earliest ``clk`` sinks are the clock pins of bank 2's way-0 and way-1 SRAMs, and the latest are
+registers (at SS a response queue entry and bank 2's write buffer). The parent balances its tree to
 these insertion delays (the specification allows 350 ps, and 80 ps of skew), and its registers at
 our ports to the mean arrival given under Port budgets. The specification's 60 ps limit holds on
 every clock net from the pin on, so the parent must deliver ``clk`` and ``pclk`` with faster
-transitions than that. Sign-off measured 29.99 ps at worst on the register clock pins, at TT
-(run R10, both grades).
+transitions than that. Sign-off measured 28.565 ps at worst on the register clock pins, at TT
+(run R12, both grades).
 
 Sign-off timed the block with a ``BUFx4_ASAP7_75t_R`` at the clock pins, as at every input. The
 Liberty and SDC views are written without port driving cells, because a driver on the clock
@@ -405,7 +406,7 @@ the reset inputs. Their Liberty views differ only in the library name, since no 
 depends on the period. ``make views`` builds every view under ``build/layout/views``, and
 ``make update-views`` replaces the LEF, Liberty and SDC in ``views/``, where they are kept, eleven
 files in all. Each grade's sign-off configuration compares the kept LEF and that grade's Liberty
-and SDC with the built ones, and in run R10 all eleven were equal.
+and SDC with the built ones, and in run R12 all eleven were equal.
 
 ``make handoff`` collects the views into ``build/handoff`` with the SHA-256 of every file in
 ``MANIFEST.sha256``. The layout's files stand once (``gds/``, ``lef/``, ``netlist/``, ``spef/``),
@@ -424,24 +425,24 @@ off another GDS. In run R11, the release 1.2, it was built from the release runs
 35 files, built again at the commit that records R11 so that it holds the limits record with R10's
 figures.
 
-The Liberty's cell area (16,982.414 um2) is not the outline. Take the outline from the LEF or
+The Liberty's cell area (17,035.252 um2) is not the outline. Take the outline from the LEF or
 the DEF.
 
 Margins and estimates
 ---------------------
 
-Run R10 measured these margins, in the functional mode unless stated:
+Run R12 measured these margins, in the functional mode unless stated:
 
 =============================  ===========  ===========  =================================================
 Check                          1.0 GHz      850 MHz      Worst path
 =============================  ===========  ===========  =================================================
-setup at SS                    +46.0 ps     +222.0 ps    ``h2d_req_valid`` into the enable of an ingress
-                                                         queue entry's clock gate
-setup at SS, ``shift``         +893.5 ps    +1,069.5 ps  ``presetn`` into its synchronizer, under the
+setup at SS                    +35.4 ps     +211.4 ps    ``h2d_req_addr[39]`` into the address register
+                                                         of an ingress queue entry
+setup at SS, ``shift``         +899.7 ps    +1,075.7 ps  ``presetn`` into its synchronizer, under the
                                                          bound of one core period
-hold at FF, both modes         +14.3 ps     +14.3 ps     a write-buffer word of bank 0 into its way-2
+hold at FF, both modes         +16.1 ps     +16.1 ps     a write-buffer word of bank 3 into its way-3
                                                          SRAM
-hold at SS, both modes         +23.1 ps     +23.1 ps     ``s1_line[1]`` into ``s2_line[1]`` in the
+hold at SS, both modes         +22.2 ps     +22.2 ps     ``s1_line[1]`` into ``s2_line[1]`` in the
                                                          serialized pipe
 =============================  ===========  ===========  =================================================
 
@@ -450,15 +451,15 @@ hold at SS, both modes         +23.1 ps     +23.1 ps     ``s1_line[1]`` into ``s
 - We keep 10 ps of hold as the least that survives a parent's flat timing, which reads hold 4 to
   6 ps worse than the block alone. The repairs aim at 18 ps, because OpenROAD's extraction reads
   the repaired ends about 2 ps lower at FF than the router's, and the routed block is meant to keep
-  15 ps ("Snoop filter plan", section Timing repair). Run R10 has 14.3 ps at FF, in the flow's
-  timing and in sign-off's alike, 0.7 ps short of that.
+  15 ps ("Snoop filter plan", section Timing repair). Run R12 has 16.1 ps at FF in sign-off's
+  timing, 1.1 ps above that.
 - The SRAMs have only the kit's typical timing view, derated 10% both ways and at SS also by the
   aging (late 1.166). Every path through an SRAM is an estimate, the worst hold above among them.
 - The macros count their specified power, 1.2 mW for each 256x34 and 2.0 mW for each 256x64 at
   850 MHz, scaled with the clock to 1.412 and 2.353 mW at 1.0 GHz, with the views' placeholder
   clock energy removed. The power and drop figures are estimates for that reason.
-- Sign-off's DRC draws 89 of the die's 442 windows in a run. R10's run and four further seeds (21
-  to 24) drew 176 windows of this layout (``make drc-windows``), among them the notch corner but
-  only 7 of the 9 windows that hold ATS pins and 15 of the 70 between facing SRAM pin edges. DRC at
-  the other notch pins and channels is unchecked on this layout. LVS traces the GDS's metal and
-  vias to the cells' pins, with the SRAMs as black boxes.
+- Sign-off's DRC draws 89 of the die's 442 windows in a run. R12's two runs drew the same 89
+  windows of this layout (``make drc-windows``), among them the notch corner but only 1 of the 9
+  windows that hold ATS pins and 3 of the 70 between facing SRAM pin edges. R12 ran no further
+  seeds, so DRC at the other notch pins and channels is unchecked on this layout. LVS traces the
+  GDS's metal and vias to the cells' pins, with the SRAMs as black boxes.
