@@ -555,8 +555,9 @@ R46 to R49 come from one reading of the plan of the metal-only change (releases 
        reads.
      - ``make base-digest-check`` on a fresh clone, and once on a copy with one placement setting
        changed.
-     - passes in part: the fresh clone of run R12 matched the digest; the stop on a changed
-       setting belongs to the change's stage
+     - passes: the fresh clone of run R12 matched the digest, the change's stage rebuilt the base
+       from its own file list and matched it, and a copy with the placement density at 0.63
+       stopped at the comparison before the patch (run E1)
    * - R47
      - The new bench case makes the base fail its own sign-off in the 1.3.1 checkout. With the
        change in ``rtl/``, the base configuration's ``rtl`` check compares the base layout with the
