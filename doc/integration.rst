@@ -340,6 +340,13 @@ the outputs are open. The spare flops are in the scan chains (see Scan) and cloc
 tree. The netlist and the views hold the spare cells with their outputs open, and no timing path
 of the parent runs through them.
 
+Release 1.3.1 uses two of them, the SLVT NAND2 and the NOR2 of island ``spare_2_4``, for the device
+pipe's re-check (plan, section Metal-only change). Its masks of M1 to M7 and their vias differ from
+release 1.3's. The base layers, the pins and their order, the outline and the layers V7 to M9 are
+release 1.3's, and its abstract LEF is the same file. A parent that holds release 1.3 takes the
+new GDS, netlist, SPEF and Liberty views. The Liberty figures move by 0.01 ps at most, and the
+functional constraints name another port reference register, chosen from the change's arrivals.
+
 Rules for the neighbours
 ------------------------
 
