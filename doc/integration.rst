@@ -344,7 +344,7 @@ Release 1.3.1 uses two of them, the SLVT NAND2 and the NOR2 of island ``spare_2_
 pipe's re-check (plan, section Metal-only change). Its masks of M1 to M7 and their vias differ from
 release 1.3's. The base layers, the pins and their order, the outline and the layers V7 to M9 are
 release 1.3's, and its abstract LEF is the same file. A parent that holds release 1.3 takes the
-new GDS, netlist, SPEF and Liberty views. The Liberty figures move by 0.01 ps at most, and the
+new GDS, netlist, SPEF and Liberty views. No Liberty table entry moves by more than 0.04, and the
 functional constraints name another port reference register, chosen from the change's arrivals.
 
 Rules for the neighbours
