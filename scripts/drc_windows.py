@@ -214,7 +214,7 @@ def change_lines(base_def, base_runs, box, columns, rows, drawn_by, markers_by_r
             base_drawn.setdefault(place, []).append(run.name)
             base_markers.setdefault(place, {})
             for rule, count in found.get(place, {}).items():
-                base_markers[place][rule] = base_markers[place].get(rule, 0) + count
+                base_markers[place][rule] = max(base_markers[place].get(rule, 0), count)
     lines = [f"nets whose wiring differs from {base_def}: {len(changed)} ({', '.join(changed)})",
              f"windows that their wires cross: {len(windows)}"]
     for place in sorted(windows):
