@@ -421,9 +421,9 @@ files:
 The trunk audit (``reports/``) and the record of the applied derate and limits (``record/``) stand
 once. By default the package takes the two runs that ``make signoff`` writes, and ``make release``
 builds it from the release runs of both grades. It refuses a run that did not pass, or that signed
-off another GDS. In run R11, the release 1.2, it was built from the release runs of both grades:
-35 files, built again at the commit that records R11 so that it holds the limits record with R10's
-figures.
+off another GDS. In run R13, the release 1.3, it was built from the release runs of both grades:
+35 files, built again at the commit that records R12 and R13 so that it holds the limits record
+with R12's figures.
 
 The Liberty's cell area (17,035.252 um2) is not the outline. Take the outline from the LEF or
 the DEF.

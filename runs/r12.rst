@@ -126,8 +126,16 @@ to 61 um from an island, since the channels hold none. The spare cells add 0.17 
 utilization (53.00% without them, 53.17% with), and the final design kept every spare cell's
 master and place, with each tie net on its own island.
 
+Release runs (R13)
+------------------
+
+On a second fresh clone, of commit d5211eb, ``make release`` rebuilt the same final DEF and GDS
+(byte for byte), ran the ``--release`` run of each grade side by side and built the hand-off
+package. Both gave SIGNOFF PASS with 30 checks passed and nothing pending, in 84 minutes, and the
+package holds 35 files with their SHA-256.
+
 What was not run
 ----------------
 
-The DRC windows of this layout were drawn by R12's two runs only, 89 windows each. No further seed
-ran on this layout.
+The DRC windows of this layout were drawn by the whole and release runs of R12 and R13 only, the
+same 89 windows in each. No further seed ran on this layout.

@@ -1,77 +1,77 @@
 Sign-off excerpts
 =================
 
-Run R11, the release 1.2: on two fresh clones of commit df2c69a with empty build folders,
-``make signoff`` in one and ``make release`` in the other. The first rebuilt the kit, synthesis and
-every layout stage to the GDS and the views, ran the whole sign-off of both speed grades side by
-side (modes ``func`` and ``shift``, corners SS, TT and FF) and the project's own checks, in
-94 minutes. The second rebuilt the same, ran the release run of each grade
-(``signoff run signoff/snoop_filter.toml --release`` and ``signoff run
-signoff/snoop_filter_1g.toml --release``) in a folder of its own, side by side, in 77
-minutes, and built the hand-off package from their reports. The final DEF of both clones is byte
-for byte that of run R10.
+Runs R12 and R13, the release 1.3: on two fresh clones with empty build folders, ``make signoff``
+on commit 20d13e2 (R12) and ``make release`` on commit d5211eb (R13), which differ only in the
+prerequisites of the digest check. The first rebuilt the kit, synthesis and every layout stage to
+the GDS and the views, ran the whole sign-off of both speed grades side by side (modes ``func`` and
+``shift``, corners SS, TT and FF) and the project's own checks, in 88 minutes. The second rebuilt
+the same, ran the release run of each grade (``signoff run signoff/snoop_filter.toml --release``
+and ``signoff run signoff/snoop_filter_1g.toml --release``) in a folder of its own, side by side,
+in 84 minutes, and built the hand-off package from their reports. The final DEF and GDS of both
+clones are byte for byte those of the working build from which ``eco/base_digest.txt`` was written.
 
 The release run of the 1.0 GHz grade:
 
 .. code-block:: text
 
+   N/A   frozen       the configuration freezes nothing
    PASS  lock         1 of 1 items passed, 0 s
            note: this configuration includes no locked *.limits.toml, so its limits are its own
-   N/A   frozen       the configuration freezes nothing
    PASS  rebuilt      6 of 6 items passed, 3 s
    N/A   antenna      the kit has no antenna rules
-   PASS  size         2 of 2 items passed, 106 s
+   PASS  size         2 of 2 items passed, 88 s
            note: the design has 41652 of the 100000 cells planned
-   PASS  structure    7 of 7 items passed, 125 s
+   PASS  design       14 of 14 items passed, 99 s
+   PASS  structure    7 of 7 items passed, 110 s
            note: unread inputs that are listed: 33
-   PASS  design       14 of 14 items passed, 131 s
-   PASS  equiv        6 of 6 items passed, 322 s
+   PASS  placement    4 of 4 items passed, 442 s
+   PASS  equiv        6 of 6 items passed, 445 s
            note: compared only with scan_en = 0, scan_mode = 0
            note: outputs not compared: scan_out[0], scan_out[1], scan_out[2], scan_out[3], scan_out[4] and 11 more
-   PASS  placement    4 of 4 items passed, 423 s
-   PASS  grid         7 of 7 items passed, 498 s
-   PASS  lvs          7 of 7 items passed, 553 s
+   PASS  lvs          7 of 7 items passed, 526 s
            note: black boxes with no layout, taken as their LEF pins: fakeram7_256x34, fakeram_256x64
            note: asap7 has no LVS deck: the GDS's metal and vias were traced to the cells' pins, and no device was extracted
-   PASS  rtl          6 of 6 items passed, 608 s
+   PASS  rtl          6 of 6 items passed, 690 s
            note: compared only with scan_en = 0, scan_mode = 0
            note: outputs not compared: scan_out[0], scan_out[1], scan_out[2], scan_out[3], scan_out[4] and 11 more
-   PASS  crossings    6 of 6 items passed, 818 s
+   PASS  grid         7 of 7 items passed, 913 s
+   PASS  crossings    6 of 6 items passed, 921 s
            note: mode shift only shifts scan chains, and was not searched
            note: an input that the SDC times against a clock is taken as synchronous unless a [[crossing]] names it
            note: structure only: Gray coding, pulse widths and the data's stability are left to the bench
-   PASS  macros       11 of 11 items passed, 1199 s
-   PASS  electrical   13 of 13 items passed, 1244 s
+   PASS  power        4 of 4 items passed, 1694 s
+           note: activity comes from a run without cell delays, so glitch power is left out
+           note: the power of fakeram_256x64, fakeram7_256x34 is only what Liberty and power.macro_mw state, if anything, so power and IR drop are estimates
+   PASS  macros       11 of 11 items passed, 1884 s
+   PASS  coverage     3 of 3 items passed, 1888 s
+   PASS  parasitics   3 of 3 items passed, 1911 s
+   PASS  electrical   13 of 13 items passed, 1911 s
            note: neither Liberty nor the SDC limits fanout
-   PASS  parasitics   3 of 3 items passed, 1249 s
-   PASS  slack        36 of 36 items passed, 1253 s
+   PASS  slack        36 of 36 items passed, 1916 s
            note: paths that touch fakeram7_256x34, fakeram_256x64 are estimates: the timing views are typical only
-   PASS  corners      17 of 17 items passed, 1255 s
+   PASS  corners      17 of 17 items passed, 1918 s
            note: SS takes the project's own build/kit/lib/asap7sc7p5t_AO_LVT_SS_nldm_211120.lib.gz, build/kit/lib/asap7sc7p5t_AO_RVT_SS_nldm_211120.lib.gz and 13 more as given
            note: TT takes the project's own build/kit/lib/asap7sc7p5t_AO_LVT_TT_nldm_211120.lib.gz, build/kit/lib/asap7sc7p5t_AO_RVT_TT_nldm_211120.lib.gz and 13 more as given
            note: FF takes the project's own build/kit/lib/asap7sc7p5t_AO_LVT_FF_nldm_211120.lib.gz, build/kit/lib/asap7sc7p5t_AO_RVT_FF_nldm_211120.lib.gz and 13 more as given
            note: one set of RC rules serves the slow and the fast corner
-   PASS  coverage     3 of 3 items passed, 1506 s
-   PASS  power        4 of 4 items passed, 2275 s
-           note: activity comes from a run without cell delays, so glitch power is left out
-           note: the power of fakeram_256x64, fakeram7_256x34 is only what Liberty and power.macro_mw state, if anything, so power and IR drop are estimates
-   PASS  exceptions   3 of 3 items passed, 2705 s
-           note: paths through the arcs disabled at flow/constraints/snoop_filter.sdc:56 are not timed
-   PASS  constrained  19 of 19 items passed, 2706 s
-           note: timed by set_max_delay alone, with no port budget: presetn, rst_n
-   PASS  clocks       13 of 13 items passed, 2706 s
-   PASS  sdc          23 of 23 items passed, 2706 s
-   PASS  routing      6 of 6 items passed, 3007 s
-           note: nets with a non-default rule were held to the LEF's spacing, not to that rule's
-   PASS  ir           2 of 2 items passed, 3011 s
+   PASS  ir           2 of 2 items passed, 2056 s
            note: static, with ideal supplies: VDD at the 130 points of power.sources; VSS at the 110 points of power.sources
-   PASS  bench        16 of 16 items passed, 3043 s
-   PASS  gatesim      24 of 24 items passed, 3215 s
-   PASS  drc          3 of 3 items passed, 4411 s
+   PASS  bench        16 of 16 items passed, 2113 s
+   PASS  routing      6 of 6 items passed, 2529 s
+           note: nets with a non-default rule were held to the LEF's spacing, not to that rule's
+   PASS  exceptions   3 of 3 items passed, 3236 s
+           note: paths through the arcs disabled at flow/constraints/snoop_filter.sdc:56 are not timed
+   PASS  constrained  19 of 19 items passed, 3237 s
+           note: timed by set_max_delay alone, with no port budget: presetn, rst_n
+   PASS  clocks       13 of 13 items passed, 3237 s
+   PASS  sdc          23 of 23 items passed, 3238 s
+   PASS  gatesim      24 of 24 items passed, 3349 s
+   PASS  drc          3 of 3 items passed, 4586 s
            note: black boxes with no layout, taken as their LEF pins: fakeram7_256x34, fakeram_256x64
            note: the deck ran on 89 of the die's 442 windows; --seed draws others
-           note: 41776 markers lie in 13 rules that stock blocks break too, and are not judged
-   PASS  mutants      2 of 2 items passed, 4492 s
+           note: 42228 markers lie in 13 rules that stock blocks break too, and are not judged
+   PASS  mutants      2 of 2 items passed, 4643 s
            note: all: set aside by rule, without proof, and redrawn: 12. Each changes only a RAM's idle pins, unused reads or order of words, or scan mode
            note: survivor 11 (all): rtl/conflict_queue.sv:90: '!hold_id_wait' stuck at 1, in the logic of u_conflict_queue.hold_register
            note: survivor 92 (control): rtl/apb_bridge.sv:67: u_apb_bridge.access_start stuck at 1 as the condition of 'else if (access_start) begin', in the logic of u_apb_bridge.cfg_write_data
@@ -80,7 +80,7 @@ The release run of the 1.0 GHz grade:
    PASS  goals        3 of 3 items passed, 0 s
    N/A   faults       no [[fault]] is listed for this run
    PASS  record       19 of 19 items passed, 0 s
-   figures: bench_lookups_per_kcycle=2000 bench_mixed_lookups_per_kcycle=1759 bench_snoop_latency_cycles=9 bench_single_bank_lookups_per_kcycle=500 synth_cells=41909 die_area_um2=41016 core_area_um2=40122 cell_area_um2=8382.8 wire_length_um=4.3556e+05 power_mw=46.337 period_ns=1 setup_slack_ns=0.04595 hold_slack_ns=0.014334 timed_endpoints=44832 exceptions=19 excepted_endpoints=416 max_delays_ns=1
+   figures: bench_lookups_per_kcycle=2000 bench_mixed_lookups_per_kcycle=1759 bench_snoop_latency_cycles=9 bench_single_bank_lookups_per_kcycle=500 synth_cells=41909 die_area_um2=41016 core_area_um2=40122 cell_area_um2=8435.6 wire_length_um=4.3784e+05 power_mw=46.514 period_ns=1 setup_slack_ns=0.035386 hold_slack_ns=0.016113 timed_endpoints=44910 exceptions=19 excepted_endpoints=416 max_delays_ns=1
    SIGNOFF PASS snoop_filter_1g: 30 passed; not applicable: frozen, antenna, levels, faults
 
 The release run of the 850 MHz grade ended:
@@ -107,8 +107,10 @@ The project's checks after them, from the same ``make signoff``:
    SIGN-OFF trunk-audit: pass
    SIGN-OFF vt-share: pass
    SIGN-OFF utilization: pass
+   SIGN-OFF spare-cells: pass
    SIGN-OFF hold-derate: pass
-   8 passed, 0 failed
+   SIGN-OFF base-digest-check: pass
+   10 passed, 0 failed
 
 The drop reports of the two rails at 1.0 GHz, as the hand-off package holds them:
 
@@ -117,25 +119,25 @@ The drop reports of the two rails at 1.0 GHz, as the hand-off package holds them
    ########## IR report #################
    Net              : VDD
    Corner           : default
-   Total power      : 4.63e-02 W
+   Total power      : 4.65e-02 W
    Supply voltage   : 7.00e-01 V
    Worstcase voltage: 6.82e-01 V
    Average voltage  : 6.96e-01 V
-   Average IR drop  : 3.91e-03 V
+   Average IR drop  : 3.93e-03 V
    Worstcase IR drop: 1.78e-02 V
-   Percentage drop  : 2.54 %
+   Percentage drop  : 2.55 %
    ######################################
    
    ########## IR report #################
    Net              : VSS
    Corner           : default
-   Total power      : 4.63e-02 W
+   Total power      : 4.65e-02 W
    Supply voltage   : 0.00e+00 V
-   Worstcase voltage: 1.33e-02 V
-   Average voltage  : 5.08e-03 V
-   Average IR drop  : 5.08e-03 V
-   Worstcase IR drop: 1.33e-02 V
-   Percentage drop  : 1.90 %
+   Worstcase voltage: 1.34e-02 V
+   Average voltage  : 5.13e-03 V
+   Average IR drop  : 5.13e-03 V
+   Worstcase IR drop: 1.34e-02 V
+   Percentage drop  : 1.91 %
    ######################################
 
 And at 850 MHz:
@@ -145,25 +147,25 @@ And at 850 MHz:
    ########## IR report #################
    Net              : VDD
    Corner           : default
-   Total power      : 3.95e-02 W
+   Total power      : 3.96e-02 W
    Supply voltage   : 7.00e-01 V
    Worstcase voltage: 6.85e-01 V
    Average voltage  : 6.97e-01 V
-   Average IR drop  : 3.33e-03 V
-   Worstcase IR drop: 1.51e-02 V
-   Percentage drop  : 2.16 %
+   Average IR drop  : 3.35e-03 V
+   Worstcase IR drop: 1.52e-02 V
+   Percentage drop  : 2.17 %
    ######################################
    
    ########## IR report #################
    Net              : VSS
    Corner           : default
-   Total power      : 3.95e-02 W
+   Total power      : 3.96e-02 W
    Supply voltage   : 0.00e+00 V
-   Worstcase voltage: 1.13e-02 V
-   Average voltage  : 4.34e-03 V
-   Average IR drop  : 4.34e-03 V
-   Worstcase IR drop: 1.13e-02 V
-   Percentage drop  : 1.61 %
+   Worstcase voltage: 1.14e-02 V
+   Average voltage  : 4.38e-03 V
+   Average IR drop  : 4.38e-03 V
+   Worstcase IR drop: 1.14e-02 V
+   Percentage drop  : 1.62 %
    ######################################
 
 The trunk audit of the release layout:
@@ -174,10 +176,10 @@ The trunk audit of the release layout:
    input build/layout/final.def
    trunk nets: clock nets from clk and pclk that reach only buffers, inverters, clock gates and the test clock mux
    allowed outside M6 and M7: wiring and vias below M6 that lie wholly within 1.0 um of a pin shape of the same net (the via stacks at tree-cell pins and clock ports)
-   trunk nets 1010 of 2034 clock nets, 1010 with the clock_trunk rule
-   wire on M6 4752.9 um, of which 0.3 um at the default width (TAPER)
-   wire on M7 4250.5 um, of which 0.0 um at the default width (TAPER)
-   pieces below M6 within the pin boxes 32644
+   trunk nets 986 of 2058 clock nets, 986 with the clock_trunk rule
+   wire on M6 5499.6 um, of which 0.3 um at the default width (TAPER)
+   wire on M7 5006.0 um, of which 0.0 um at the default width (TAPER)
+   pieces below M6 within the pin boxes 32749
    offending pieces 0
 
 The worst paths of the whole runs' timing reports are in ``runs/worst_paths.rst`` (850 MHz) and
