@@ -1,9 +1,9 @@
 E1: the metal-only change of release 1.3.1, from model to routed patch
 ======================================================================
 
-E1 holds the runs that decided the change of release 1.3.1 before its whole sign-off: the models
-with the changed re-check, the bench case at the ports, the patch and its route on the base, and
-the checks of the base's rebuild.
+E1 holds the runs that decided the change of release 1.3.1: the models with the changed re-check,
+the bench case at the ports, the patch and its route on the base, the checks of the base's rebuild,
+and a whole sign-off of the change's layout at 850 MHz on the working build of commit 48fd697.
 
 Models
 ------
@@ -108,3 +108,58 @@ from the base's power stage. The digest check stopped it before the patch:
    make: *** [tools/eco.mk:17: base-layout] Error 2
 
 No folder of the change was written.
+
+Whole sign-off of the change
+----------------------------
+
+``signoff run signoff/snoop_filter.toml`` on the change's layout of the working build, with the
+rebuilt base as the frozen check's start, gave SIGNOFF PASS with 31 checks passed (antenna, levels
+and faults not applicable) in about 80 minutes, while the release runs of release 1.3 shared the
+machine. The record check passed against the figures of run R10.
+
+.. code-block:: text
+
+   PASS  frozen       8 of 8 items passed, 394 s
+   PASS  record       19 of 19 items passed, 0 s
+   figures: ... synth_cells=41735 ... cell_area_um2=8435.6 wire_length_um=4.3789e+05 power_mw=39.606
+            period_ns=1.176 setup_slack_ns=0.21138 hold_slack_ns=0.016113 ...
+   SIGNOFF PASS snoop_filter: 31 passed; not applicable: antenna, levels, faults
+
+=====================================  =========================  =========================
+Figure                                 Release 1.3 (R12)          Change (E1)
+=====================================  =========================  =========================
+Cells added, removed, resized, moved   none                       0, 0, 0, 0
+Nets rerouted                          none                       8
+Wire length                            437,838 um                 437,893 um
+Setup, 850 MHz (func, SS)              +211.4 ps                  +211.4 ps
+Hold, worst (FF)                       +16.1 ps                   +16.1 ps
+Power, TT, workload                    39.61 mW                   39.61 mW
+Static drop, VDD                       2.17%                      2.17%
+Synthesized cells of the RTL           41,909                     41,735 (the changed RTL,
+                                                                  for the equiv check)
+Mutants caught                         29 of 30, 18 of 20         29 of 30, 18 of 20
+=====================================  =========================  =========================
+
+DRC windows of the new metal
+----------------------------
+
+The eight rerouted nets cross eight windows (``make drc-windows`` with the base's DEF and the
+base's runs of R12 and R13). The whole run drew five of them, and each shows the base's stock-rule
+markers or a few more on the same rules, none outside them:
+
+=======  ================================================  ==================================
+Window   Nets                                              Stock-rule markers against the base
+=======  ================================================  ==================================
+10:6     all seven touched nets and ``net1304``            M4.S.5 62 (52), V5.M6.AUX.2 238
+                                                           (237), the rest equal
+10:7     ``_11227_``, ``_11236_``, ``net1304``             equal
+11:5     ``_11227_``, ``net1304``                          V5.M6.AUX.2 184 (186), the rest
+                                                           equal
+11:6     ``_11227_``, ``_11236_``, ``_11239_``, the new    M4.S.5 66 (64), V5.M6.AUX.2 232
+         term, ``net1304``                                 (227), the rest equal
+11:7     ``_11227_``, ``_11236_``, ``_11239_``, the new    equal
+         term
+=======  ================================================  ==================================
+
+Windows 10:5 (``_11227_``), 10:8 and 10:9 (``net1304`` alone) were not drawn by that run. Further
+seeds run on the change's layout until each is drawn (finding R49).
