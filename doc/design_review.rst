@@ -569,7 +569,8 @@ R46 to R49 come from one reading of the plan of the metal-only change (releases 
        the change's start, and the base is signed off at its own commit.
      - Whole and release runs of both grades at release 1.3.1 on the changed layout, and at 1.3's
        commit on the base.
-     - open
+     - passes in part: release 1.3's whole and release runs passed at its commit (runs R12, R13),
+       and the change's whole run at 850 MHz passed on the working build (run E1); R47_STATUS
    * - R48
      - Spare scan flops with their scan enable tied low break the chains. The flow's scan swap
        skips masters that are scan flops already, and the stitch connects only the scan input, so
@@ -593,4 +594,5 @@ R46 to R49 come from one reading of the plan of the metal-only change (releases 
      - The windows that the rerouted nets cross are listed, and further seeds run until each is
        drawn, with their stock-rule markers compared with the same windows of the base.
      - The DRC window report of the change lists each such window with the seed that drew it.
-     - open
+     - open: the change's nets cross 8 windows, 5 drawn by the whole run with the base's stock-rule
+       markers or a few more on the same rules (run E1); R49_STATUS

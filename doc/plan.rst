@@ -680,6 +680,10 @@ ungated leaf. Its scan input is left to the stitch, which cuts the chains by loc
 spares of each chain follow placement and the 16 chains stay balanced within one flop (finding
 R48). An ECO that uses a spare flop needs no clock or scan change.
 
+Sign-off's ``rtl`` and ``equiv`` checks needed no entry for the unused spares: their outputs drive
+nothing, and the spare flops load a tied input, so both checks passed on the layout with the
+islands without a declaration (run R12).
+
 The islands are made after the taps and before global placement, named ``spare_LINE_COLUMN_ROLE``,
 and placed FIRM, so that no placement moves them. Every spare gate, the tie cells and the tie nets
 are marked dont-touch, so no repair resizes, removes or buffers them. The spare flops get the mark
