@@ -353,6 +353,17 @@ is sign-off's, on the GDS.
      - 8,436
      - 53.2%
      - 56,544 with 507 spares
+   * - E1
+     - 48fd697
+     - release 1.3.1's metal-only change on release 1.3's layout: whole sign-off at 850 MHz on the working build, SIGNOFF PASS with the frozen check (0 cells changed, 8 nets rerouted)
+     - +211.4 at 850 MHz
+     - 0
+     - +16.1
+     - 0
+     - 0
+     - 8,436
+     - 53.2%
+     - 56,544 with 507 spares, 2 of them taken
 
 The records of the runs are in this folder, one file each, with excerpts of the last sign-off
 run's reports in signoff_excerpts.rst, its worst paths at 850 MHz in worst_paths.rst and at
@@ -361,7 +372,8 @@ layouts at 1.0 GHz from uncommitted states of the flow, which the plan's section
 grade describes as attempts 1 to 3, and the L runs are the layouts of release 1.2's RTL and its
 drafts that run R10 describes; their cell figures are the flow's own, with the taps. Run T1 holds
 the model and bench runs of the table-turn fix, which reach no layout. The L7 to L10 runs are the
-layouts with the spare cells that run R12 describes. The R runs' cell areas include the taps, and their cell counts do not.
+layouts with the spare cells that run R12 describes, and E1 is the metal-only change of release
+1.3.1 on release 1.3's layout. The R runs' cell areas include the taps, and their cell counts do not.
 ``signoff.csv`` holds the main figures of the last recorded whole sign-off run of each
 configuration (``snoop_filter`` at 850 MHz, ``snoop_filter_1g`` at 1.0 GHz), against which
 sign-off's record check holds later runs of that configuration.
