@@ -43,7 +43,7 @@ eco-paths: eco-views
 	  layout=$${pair#*:}; name=$${pair%%:*}_$${grade}_$$scene; \
 	  SPEED_GRADE=$$grade LAYOUT_SCENE=$$scene LAYOUT_DIR=$$layout KIT_DIR=$(KIT_DIR) ECO_REPORT=$(ECO_DIR)/paths_$$name.rpt \
 	    $(LAYPNR) -exit eco/paths.tcl > $(ECO_DIR)/paths_$$name.log 2>&1 || { echo "eco-paths: $(ECO_DIR)/paths_$$name.log"; exit 1; }; \
-	  echo "$${pair%%:*}: $$(head -1 $(ECO_DIR)/paths_$$name.rpt)"; \
+	  sed -n -e '1p' -e '/^net /p' $(ECO_DIR)/paths_$$name.rpt | sed "s/^/$${pair%%:*}, $$grade $$scene: /"; \
 	done; done; done | tee $(ECO_DIR)/paths.txt
 
 # The committed views are the change's from release 1.3.1.
