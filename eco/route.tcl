@@ -65,6 +65,13 @@ foreach line [split [read $patch] "\n"] {
 close $patch
 set touched [lsort -unique $touched]
 
+# The islands' tie nets stay dont-touch, the taken island's too, since it still ties the other spares.
+foreach net [$block getNets] {
+  if {[string match spare_*_low [$net getName]]} {
+    $net setDoNotTouch 1
+  }
+}
+
 # Each touched net is left with one driver, and each new net drives something.
 foreach net $touched {
   set drivers 0
