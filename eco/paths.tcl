@@ -8,13 +8,20 @@ set wires_before_constraints [list read_spef $build_dir/final.spef]
 source $layout_dir/constraints.tcl
 set_propagated_clock [all_clocks]
 
-# PINS OF THE PATCH
+# PINS AND NETS OF THE PATCH
+# The nets that the patch reads gain a load, so their other loads' paths are reported too.
 set pins {}
+set nets {}
 set patch [open $eco_patch]
 foreach line [split [read $patch] "\n"] {
   set line [string trim $line]
-  if {[lindex $line 0] eq "connect" && ![string match spare_* [lindex $line 1]]} {
+  if {[lindex $line 0] ne "connect"} {
+    continue
+  }
+  if {![string match spare_* [lindex $line 1]]} {
     lappend pins [get_pins "[lindex $line 1]/[lindex $line 2]"]
+  } elseif {![string match eco_* [lindex $line 3]] && [get_nets -quiet [lindex $line 3]] ne {}} {
+    lappend nets [lindex $line 3]
   }
 }
 close $patch
@@ -36,4 +43,14 @@ with_output_to_variable paths {
   report_checks -through $pins -path_delay min -format full_clock_expanded -fields {slew cap fanout}
 }
 puts $report $paths
+
+# Every load of each read net, on the base and on the change alike
+foreach net [lsort -unique $nets] {
+  set driver [get_pins -of_objects [get_nets $net] -filter "direction == output"]
+  set setup_path [find_timing_paths -through $driver -path_delay max]
+  set hold_path [find_timing_paths -through $driver -path_delay min]
+  puts $report [format "net %s: setup %.1f ps to %s, hold %.1f ps to %s" $net \
+    [get_property $setup_path slack] [get_full_name [get_property $setup_path endpoint]] \
+    [get_property $hold_path slack] [get_full_name [get_property $hold_path endpoint]]]
+}
 close $report
