@@ -12,7 +12,11 @@ its section against the budgets, and R37 and R38 from the layout's first runs at
 R43 come from one reading of the plan of the table-turn fix of release 1.2, R44 from a reading of
 the fixed grant against the pipeline's rules (deadlock, bank aging, hazard window, page walk,
 response order) before its layout, and R45 from a bench case written against the fixed grant.
-R46 to R49 come from one reading of the plan of the metal-only change (releases 1.3 and 1.3.1).
+R46 to R49 come from one reading of the plan of the metal-only change (releases 1.3 and 1.3.1),
+and R50 and R51 from a reading of the patch against the RTL change, after its first trial routes
+and before the change's release runs. That reading traced every net of the patch to its registers,
+proved both stall registers' next states against the RTL of both releases in every state, and
+found no functional fault.
 
 .. list-table::
    :header-rows: 1
@@ -596,3 +600,25 @@ R46 to R49 come from one reading of the plan of the metal-only change (releases 
      - The DRC window report of the change lists each such window with the seed that drew it.
      - open: the change's nets cross 8 windows, 5 drawn by the whole run with the base's stock-rule
        markers or a few more on the same rules (run E1); R49_STATUS
+   * - R50
+     - The record of the changed paths covers only paths through the three moved pins. The nets that
+       the patch reads gain a load, and the largest slack loss of the change is off those pins:
+       ``_11239_``'s other load, into bank 2's write-buffer clock gate enable, loses 27.5 ps at
+       1.0 GHz and SS (+172.4 to +144.9 ps).
+     - low
+     - ``eco/paths.tcl`` also reports the worst setup and hold through every load of each net that
+       the patch reads, on the base and on the change.
+     - ``make eco-paths``.
+     - passes: ``make eco-paths`` lists the loads of the three read nets; the worst is ``_11239_``'s
+       into bank 2's write-buffer gate enable, +172.4 ps on the base and +144.9 ps on the change at
+       1.0 GHz and SS (run E1)
+   * - R51
+     - The change's stage releases the taken island's tie net from dont-touch and never restores it,
+       so in the change's database the net that still ties 17 unused spares could be buffered by a
+       later repair, which the plan forbids.
+     - low
+     - The stage marks every island's tie net dont-touch again after the patch.
+     - The change's route rerun, with its final DEF compared with the one before.
+     - passes: in the rerouted change's database all 39 tie nets are dont-touch, and its final DEF
+       is the same, byte for byte (run E1)
+

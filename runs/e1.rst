@@ -88,10 +88,36 @@ Grade, corner       Setup, base      Setup, change      Hold, base      Hold, ch
 850 MHz, FF         +821.5 ps        +799.1 ps          +139.9 ps       +164.4 ps
 ==================  ===============  =================  ==============  ================
 
-Setup is to the serialized pipe's stall bit and hold to the device pipe's in every row. The new
+Setup is to the serialized pipe's stall bit and hold to the device pipe's in every row. The three
+nets that the patch reads gain a load each, and their other loads' paths lose a little
+(``make eco-paths``, 1.0 GHz, SS):
+
+================  ======================================  =========  =========
+Net read          Worst endpoint through it               Base       Change
+================  ======================================  =========  =========
+``_11227_``       ``u_device_ingress.dc_req_ready``       +163.5 ps  +158.6 ps
+``_11236_``       bank 2's write-buffer gate enable       +166.4 ps  +159.1 ps
+``_11239_``       bank 2's write-buffer gate enable       +172.4 ps  +144.9 ps
+================  ======================================  =========  =========
+
+Hold through them only grows (at FF, ``_11236_`` +38.0 to +40.9 ps and ``_11239_`` +78.3 to +89.5
+ps). The new
 wire to the island and the two gates cost 56 ps of setup at SS, far from the worst path of the
 block. The whole design's worst setup and hold are unchanged by the flow's timing of the change's
 final database (+34.7 and +16.1 ps at 1.0 GHz).
+
+Reading of the patch
+--------------------
+
+One reading of the patch against the RTL change, after the trial routes above, traced every net
+that the patch names to its registers with the flops' output polarity, and proved the next states
+of ``d1_stall`` and ``s1_stall`` in the change's netlist equal to the RTL of release 1.3.1 in every
+state (miters with every register free, solved by ABC), while the base's ``d1_stall`` differs from
+it and a patch with the turn alone breaks both. It compared the change's netlist with the base's
+plus the patch and found exactly the nine connections. It found no functional fault and two small
+ones: the record of the changed paths left out the read nets' other loads (finding R50), and the
+stage left the taken island's tie net without dont-touch (finding R51). Both are fixed; the route
+rerun with the fix gave the same final DEF.
 
 Base digest on a changed setting
 --------------------------------
