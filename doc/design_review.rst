@@ -574,7 +574,9 @@ found no functional fault.
      - Whole and release runs of both grades at release 1.3.1 on the changed layout, and at 1.3's
        commit on the base.
      - passes in part: release 1.3's whole and release runs passed at its commit (runs R12, R13),
-       and the change's whole run at 850 MHz passed on the working build (run E1); R47_STATUS
+       and the change's whole run at 850 MHz passed on the working build (run E1), and ``make signoff``
+       on a fresh clone of 48fd697 passed at both grades on the change's layout (run R14); the
+       release runs of release 1.3.1 have not run
    * - R48
      - Spare scan flops with their scan enable tied low break the chains. The flow's scan swap
        skips masters that are scan flops already, and the stitch connects only the scan input, so

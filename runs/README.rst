@@ -364,6 +364,17 @@ is sign-off's, on the GDS.
      - 8,436
      - 53.2%
      - 56,544 with 507 spares, 2 of them taken
+   * - R14
+     - 48fd697
+     - release 1.3.1's change: ``make signoff`` from a clean checkout, base rebuilt and held to its digest, both grades SIGNOFF PASS with the frozen check, 9 of 9 project checks
+     - +35.4 at 1.0 GHz, +211.4 at 850 MHz
+     - 0
+     - +16.1
+     - 0
+     - 0
+     - 8,436
+     - 53.2%
+     - 56,544 with 507 spares, 2 of them taken
 
 The records of the runs are in this folder, one file each, with excerpts of the last sign-off
 run's reports in signoff_excerpts.rst, its worst paths at 850 MHz in worst_paths.rst and at

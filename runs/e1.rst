@@ -166,19 +166,53 @@ Synthesized cells of the RTL           41,909                     41,735 (the ch
 Mutants caught                         29 of 30, 18 of 20         29 of 30, 18 of 20
 =====================================  =========================  =========================
 
+Sign-off from a fresh clone (R14)
+---------------------------------
+
+On a fresh clone of commit 48fd697 with an empty build folder, ``make signoff`` synthesized the
+changed RTL, rebuilt the base under ``build/base`` from ``eco/base/files.f`` (its digest check
+passed), routed the patch under ``build/eco``, built its views and ran the whole sign-off of both
+grades on the change's layout side by side, then the project's checks, in 91 minutes:
+
+.. code-block:: text
+
+   SIGNOFF PASS snoop_filter: 31 passed; not applicable: antenna, levels, faults
+   SIGNOFF PASS snoop_filter_1g: 31 passed; not applicable: antenna, levels, faults
+   SIGN-OFF signoff-runs: pass
+   SIGN-OFF scan-shift: pass
+   SIGN-OFF reset-check: pass
+   SIGN-OFF clock-check: pass
+   SIGN-OFF trunk-audit: pass
+   SIGN-OFF vt-share: pass
+   SIGN-OFF utilization: pass
+   SIGN-OFF spare-cells: pass
+   SIGN-OFF hold-derate: pass
+   9 passed, 0 failed
+
+Both frozen checks passed with no cell added, removed, resized or moved and 8 nets rerouted. Setup
+is +211.4 ps at 850 MHz and +35.4 ps at 1.0 GHz, hold +16.1 ps at FF, power 39.61 and 46.51 mW,
+and the drop on VDD 2.17% and 2.55%, all as on release 1.3. The record check passed against run
+R10's figures. The later commits of the change's stage (findings R50 and R51) leave its final DEF
+as it was.
+
 DRC windows of the new metal
 ----------------------------
 
 The eight rerouted nets cross eight windows (``make drc-windows`` with the base's DEF and the
-base's runs of R12 and R13). The whole run drew five of them, and each shows the base's stock-rule
-markers or a few more on the same rules, none outside them:
+base's runs of R12 and R13). The whole run drew five of them, and seed 31 (``signoff run
+signoff/snoop_filter.toml --only drc --seed 31``, on the same working build) drew the other three
+and again three of the first five. Every run's DRC check passed, so every marker in them lies in a
+rule that stock blocks also break. Against the base's runs:
 
 =======  ================================================  ==================================
 Window   Nets                                              Stock-rule markers against the base
 =======  ================================================  ==================================
+10:5     ``_11227_``                                       BASE_10_5
 10:6     all seven touched nets and ``net1304``            M4.S.5 62 (52), V5.M6.AUX.2 238
                                                            (237), the rest equal
 10:7     ``_11227_``, ``_11236_``, ``net1304``             equal
+10:8     ``net1304``                                       BASE_10_8
+10:9     ``net1304``                                       BASE_10_9
 11:5     ``_11227_``, ``net1304``                          V5.M6.AUX.2 184 (186), the rest
                                                            equal
 11:6     ``_11227_``, ``_11236_``, ``_11239_``, the new    M4.S.5 66 (64), V5.M6.AUX.2 232
@@ -187,5 +221,6 @@ Window   Nets                                              Stock-rule markers ag
          term
 =======  ================================================  ==================================
 
-Windows 10:5 (``_11227_``), 10:8 and 10:9 (``net1304`` alone) were not drawn by that run. Further
-seeds run on the change's layout until each is drawn (finding R49).
+The new metal adds ten M4.S.5 markers in window 10:6 and two in 11:6, and V5.M6.AUX.2 markers move
+by +1, +5 and -2 in windows 10:6, 11:6 and 11:5, all in rules that the stock blocks break and that
+sign-off does not judge. BASE_NOTE
