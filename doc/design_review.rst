@@ -600,8 +600,9 @@ found no functional fault.
      - The windows that the rerouted nets cross are listed, and further seeds run until each is
        drawn, with their stock-rule markers compared with the same windows of the base.
      - The DRC window report of the change lists each such window with the seed that drew it.
-     - open: the change's nets cross 8 windows, 5 drawn by the whole run with the base's stock-rule
-       markers or a few more on the same rules (run E1); R49_STATUS
+     - passes: the change's rerouted nets cross 8 windows; the whole run drew 5 and seed 31 the
+       other 3, with no marker outside the stock rules, the base's markers in 5 of them and up to
+       ten more M4.S.5 and five more V5.M6.AUX.2 markers in 10:6 and 11:6 (run E1)
    * - R50
      - The record of the changed paths covers only paths through the three moved pins. The nets that
        the patch reads gain a load, and the largest slack loss of the change is off those pins:

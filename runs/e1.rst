@@ -201,18 +201,19 @@ DRC windows of the new metal
 The eight rerouted nets cross eight windows (``make drc-windows`` with the base's DEF and the
 base's runs of R12 and R13). The whole run drew five of them, and seed 31 (``signoff run
 signoff/snoop_filter.toml --only drc --seed 31``, on the same working build) drew the other three
-and again three of the first five. Every run's DRC check passed, so every marker in them lies in a
+and again three of the first five. Over the whole run and seed 31, 130 of the die's 442 windows
+were drawn on the change's layout. Every run's DRC check passed, so every marker in them lies in a
 rule that stock blocks also break. Against the base's runs:
 
 =======  ================================================  ==================================
 Window   Nets                                              Stock-rule markers against the base
 =======  ================================================  ==================================
-10:5     ``_11227_``                                       BASE_10_5
+10:5     ``_11227_``                                       equal
 10:6     all seven touched nets and ``net1304``            M4.S.5 62 (52), V5.M6.AUX.2 238
                                                            (237), the rest equal
 10:7     ``_11227_``, ``_11236_``, ``net1304``             equal
-10:8     ``net1304``                                       BASE_10_8
-10:9     ``net1304``                                       BASE_10_9
+10:8     ``net1304``                                       equal
+10:9     ``net1304``                                       equal
 11:5     ``_11227_``, ``net1304``                          V5.M6.AUX.2 184 (186), the rest
                                                            equal
 11:6     ``_11227_``, ``_11236_``, ``_11239_``, the new    M4.S.5 66 (64), V5.M6.AUX.2 232
@@ -223,4 +224,7 @@ Window   Nets                                              Stock-rule markers ag
 
 The new metal adds ten M4.S.5 markers in window 10:6 and two in 11:6, and V5.M6.AUX.2 markers move
 by +1, +5 and -2 in windows 10:6, 11:6 and 11:5, all in rules that the stock blocks break and that
-sign-off does not judge. BASE_NOTE
+sign-off does not judge. The base's runs of R12 and R13 had not drawn windows 10:5, 10:8 and 10:9,
+so seed 31 ran on release 1.3's layout too (the build of R12), drew the same three windows and
+found the same markers there. A second seed on the change (32) was stopped unfinished once every
+window had been drawn, and is not counted.
