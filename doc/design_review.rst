@@ -601,8 +601,9 @@ found no functional fault.
        drawn, with their stock-rule markers compared with the same windows of the base.
      - The DRC window report of the change lists each such window with the seed that drew it.
      - passes: the change's rerouted nets cross 8 windows; the whole run drew 5 and seed 31 the
-       other 3, with no marker outside the stock rules, the base's markers in 5 of them and up to
-       ten more M4.S.5 and five more V5.M6.AUX.2 markers in 10:6 and 11:6 (run E1)
+       other 3, with no marker outside the stock rules: the base's markers in 5 of them, up to ten
+       more M4.S.5 and five more V5.M6.AUX.2 markers in 10:6 and 11:6, and two fewer in 11:5
+       (run E1)
    * - R50
      - The record of the changed paths covers only paths through the three moved pins. The nets that
        the patch reads gain a load, and the largest slack loss of the change is off those pins:
