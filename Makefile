@@ -119,6 +119,10 @@ SIGNOFF_CONFIG_1G := signoff/snoop_filter_1g.toml
 SIGNOFF_STEPS := signoff-runs scan-shift reset-check clock-check trunk-audit vt-share utilization spare-cells hold-derate
 FINAL_NETLIST := $(ECO_DIR)/final.v
 SIGNOFF_THREADS ?= 4
+# SIGNOFF_FLAGS adds flags to the whole runs of make signoff, such as --record, which writes each
+# grade's figures to runs/signoff.csv for the record check of later runs (make signoff
+# SIGNOFF_FLAGS=--record, then commit the file).
+SIGNOFF_FLAGS ?=
 SIGNED_CHECKS := LAYOUT_DIR=$(ECO_DIR) SCAN_NETLIST=$(FINAL_NETLIST) RESET_NETLIST=$(FINAL_NETLIST) \
   SCAN_CHAINS=$(BASE_BUILD)/layout/scan_chains.txt CHECKS_PLACED_DEF=$(BASE_BUILD)/layout/3_place.def
 
@@ -137,11 +141,11 @@ signoff-runs: eco-views
 	@$(MAKE) --no-print-directory -j 2 signoff-850 signoff-1g
 
 signoff-850: eco-views
-	signoff run $(SIGNOFF_CONFIG) --out $(BUILD)/signoff/full -j $(SIGNOFF_THREADS) > $(BUILD)/signoff-850.log 2>&1; \
+	signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/full -j $(SIGNOFF_THREADS) > $(BUILD)/signoff-850.log 2>&1; \
 	  status=$$?; tail -n 3 $(BUILD)/signoff-850.log; exit $$status
 
 signoff-1g: eco-views
-	signoff run $(SIGNOFF_CONFIG_1G) --out $(BUILD)/signoff/full_1g -j $(SIGNOFF_THREADS) > $(BUILD)/signoff-1g.log 2>&1; \
+	signoff run $(SIGNOFF_CONFIG_1G) $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/full_1g -j $(SIGNOFF_THREADS) > $(BUILD)/signoff-1g.log 2>&1; \
 	  status=$$?; tail -n 3 $(BUILD)/signoff-1g.log; exit $$status
 
 # HAND-OFF PACKAGE
