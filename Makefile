@@ -93,6 +93,14 @@ drc-windows:
 	  $(patsubst %/report.json,%,$(wildcard $(BUILD)/signoff/drc_seed*/report.json)) \
 	  --changed-from $(BASE_BUILD)/layout/final.def --base $(BASE_DRC_RUNS)
 
+# PICTURE OF THE CHANGE
+# The nets that the metal-only change rerouted, drawn from the base's and the change's routed DEFs
+# as they stand, so the target runs no stage of the flow. doc/images/eco.png is a copy of eco.png.
+.PHONY: eco-picture
+eco-picture:
+	$(or $(PYTHON_EXE),python3) flow/layout/eco_picture.py $(BASE_BUILD)/layout/final.def $(ECO_DIR)/final.def \
+	  $(ECO_DIR)/eco.png eco/patch.txt
+
 # BASE DIGEST
 # The base layout of a metal-only change is recorded as the hashes of its final DEF, GDS and
 # netlist, of the kit as the flow reads it, and the tools' versions. A change made on that layout
