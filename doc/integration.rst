@@ -6,8 +6,8 @@ ASAP7 with 56,544 standard cells and 20 SRAM macros, and built for the long-life
 is one layout, closed at 1.0 GHz, that is signed off at two speed grades of the core clock: 1.0 GHz
 and 850 MHz, the specification's frequency. The link's CXL.cache layer lies to its west, the device
 cache and the DMA engine to its south, and the translation cache fills a notch cut from its
-northeast corner. Measured figures below are those of run R12, whose two sign-off runs, one under
-each grade's configuration, passed on this layout. Where the grades differ, both figures are given.
+northeast corner. Measured figures below are those of run R15, whose two sign-off runs, one under
+each grade's configuration, passed on the layout of release 1.3.1. Where the grades differ, both figures are given.
 What is seen at the ports and registers is specified in "Snoop filter interface", and the
 floorplan and clocking are derived in "Snoop filter plan", the faster grade in its section The
 1.0 GHz speed grade.
@@ -147,12 +147,15 @@ A budget counts from the block's mean clock arrival at its registers, not from t
 The constraints take as reference pin the register clock pin that stays nearest the mean over all
 corners, and the written constraints name it. The means below (ps) are sign-off's, with the
 derates, midway between early and late. The two grades share the layout and its tree, so they
-have the same reference pins and the same means (run R12).
+have the same reference pins and the same means (run R15). Release 1.3.1's functional
+constraints name another reference pin on ``clk`` than release 1.3's
+(``u_bank0.g_wb[1].backptr_write$_DFF_P_/CLK``), chosen again from the change's arrivals, with the
+same means.
 
 =============  ====================================================  ======================
 Mode, clock    Reference pin                                         Mean, SS / TT / FF
 =============  ====================================================  ======================
-func, clk      ``u_bank0.g_wb[1].backptr_write$_DFF_P_/CLK``         267.4 / 192.6 / 155.2
+func, clk      ``u_serial_arbiter.s0_addr[16]$_DFF_P_/CLK``          267.4 / 192.6 / 155.2
 func, pclk     ``u_apb_bridge.apb_rdata[27]$_DFF_P_/CLK``            174.4 / 123.6 / 98.1
 shift, clk     ``u_serial_arbiter.s0_addr[10]$_DFF_P_/CLK``          267.4 / 192.7 / 155.2
 =============  ====================================================  ======================
@@ -167,7 +170,7 @@ for its own clock-to-output, wire and setup.
 Inside, the worst port path at SS is also the block's worst setup path at both grades. It runs
 from ``h2d_req_addr[39]`` into the address register of an ingress queue entry, and its slack
 is +35.4 ps at 1.0 GHz and +211.4 ps at 850 MHz. The worst output, ``d2h_rsp_tag[6]``, has a
-slack of +153.0 ps at 1.0 GHz and +329.0 ps at 850 MHz (run R12).
+slack of +153.0 ps at 1.0 GHz and +329.0 ps at 850 MHz (run R15, as in release 1.3).
 
 Sign-off drove every input with a ``BUFx4_ASAP7_75t_R`` and loaded every port with 5 fF. A weaker
 driver or a heavier load must be timed in the parent.
@@ -208,7 +211,7 @@ VSS    137.5    31.08, 81.08, 131.08
 
 A bump map that puts the pads elsewhere needs the drop run again with its own points.
 
-Run R12 took the static drop of each grade at TT on the bench's sustained workload in the
+Run R15 took the static drop of each grade at TT on the bench's sustained workload in the
 functional mode, 11,598 ns long at 1.0 GHz and 13,535.76 ns at 850 MHz, with that grade's clock
 and macro power. The specification allows 3% on each rail (21 mV) at both grades. The last two
 columns give what is left of the 3% for the parent.
@@ -251,7 +254,8 @@ declare the two clocks asynchronous groups, which would remove the bounds.
 
 The parent's tree sees each clock as one pin with a tree behind it. ``make clock-check`` measured
 it from the pin to every register and SRAM clock pin on nominal delays, with the 6% aging at SS,
-no OCV and a ``BUFx4_ASAP7_75t_R`` driving the pin (run R12, in ps). The check has no period in
+no OCV and a ``BUFx4_ASAP7_75t_R`` driving the pin (run R15, in ps, the same as release 1.3's to
+0.1 ps). The check has no period in
 it, so its figures hold at both grades.
 
 ======  ============  ========  ==========  ========  =========  ===========  =========
@@ -268,7 +272,7 @@ these insertion delays (the specification allows 350 ps, and 80 ps of skew), and
 our ports to the mean arrival given under Port budgets. The specification's 60 ps limit holds on
 every clock net from the pin on, so the parent must deliver ``clk`` and ``pclk`` with faster
 transitions than that. Sign-off measured 28.565 ps at worst on the register clock pins, at TT
-(run R12, both grades).
+(run R15, both grades).
 
 Sign-off timed the block with a ``BUFx4_ASAP7_75t_R`` at the clock pins, as at every input. The
 Liberty and SDC views are written without port driving cells, because a driver on the clock
@@ -325,7 +329,7 @@ tool that reorders chains finds none there.
 
 ``make scan-shift`` simulates the routed netlist through 1,350 shifts of all 16 chains at 10 ns,
 checks each chain's length and polarity against the chain file, and must fail on a copy with two
-flops of chain 3 exchanged. It passed in run R12.
+flops of chain 3 exchanged. It passed in runs R12 (release 1.3) and R15 (release 1.3.1).
 
 Spare cells
 -----------
@@ -413,7 +417,7 @@ the reset inputs. Their Liberty views differ only in the library name, since no 
 depends on the period. ``make views`` builds every view under ``build/layout/views``, and
 ``make update-views`` replaces the LEF, Liberty and SDC in ``views/``, where they are kept, eleven
 files in all. Each grade's sign-off configuration compares the kept LEF and that grade's Liberty
-and SDC with the built ones, and in run R12 all eleven were equal.
+and SDC with the built ones, and in run R15 all eleven were equal.
 
 ``make handoff`` collects the views into ``build/handoff`` with the SHA-256 of every file in
 ``MANIFEST.sha256``. The layout's files stand once (``gds/``, ``lef/``, ``netlist/``, ``spef/``),
@@ -438,7 +442,8 @@ the DEF.
 Margins and estimates
 ---------------------
 
-Run R12 measured these margins, in the functional mode unless stated:
+Run R15 measured these margins on release 1.3.1, in the functional mode unless stated. They are
+release 1.3's to 0.002 ps:
 
 =============================  ===========  ===========  =================================================
 Check                          1.0 GHz      850 MHz      Worst path
@@ -458,7 +463,7 @@ hold at SS, both modes         +22.2 ps     +22.2 ps     ``s1_line[1]`` into ``s
 - We keep 10 ps of hold as the least that survives a parent's flat timing, which reads hold 4 to
   6 ps worse than the block alone. The repairs aim at 18 ps, because OpenROAD's extraction reads
   the repaired ends about 2 ps lower at FF than the router's, and the routed block is meant to keep
-  15 ps ("Snoop filter plan", section Timing repair). Run R12 has 16.1 ps at FF in sign-off's
+  15 ps ("Snoop filter plan", section Timing repair). Runs R12 and R15 have 16.1 ps at FF in sign-off's
   timing, 1.1 ps above that.
 - The SRAMs have only the kit's typical timing view, derated 10% both ways and at SS also by the
   aging (late 1.166). Every path through an SRAM is an estimate, the worst hold above among them.
@@ -466,7 +471,9 @@ hold at SS, both modes         +22.2 ps     +22.2 ps     ``s1_line[1]`` into ``s
   850 MHz, scaled with the clock to 1.412 and 2.353 mW at 1.0 GHz, with the views' placeholder
   clock energy removed. The power and drop figures are estimates for that reason.
 - Sign-off's DRC draws 89 of the die's 442 windows in a run. R12's two runs drew the same 89
-  windows of this layout (``make drc-windows``), among them the notch corner but only 1 of the 9
-  windows that hold ATS pins and 3 of the 70 between facing SRAM pin edges. R12 ran no further
-  seeds, so DRC at the other notch pins and channels is unchecked on this layout. LVS traces the
+  windows of release 1.3's layout (``make drc-windows``), among them the notch corner but only 1
+  of the 9 windows that hold ATS pins and 3 of the 70 between facing SRAM pin edges. On release
+  1.3.1's layout a further seed drew the three of the eight windows crossed by the change's
+  rerouted nets that the whole run had not drawn, 130 windows in all (run E1). DRC at the other
+  notch pins and channels is unchecked on this layout. LVS traces the
   GDS's metal and vias to the cells' pins, with the SRAMs as black boxes.

@@ -195,6 +195,22 @@ and the drop on VDD 2.17% and 2.55%, all as on release 1.3. The record check pas
 R10's figures. The later commits of the change's stage (findings R50 and R51) leave its final DEF
 as it was.
 
+Sign-off from a fresh clone with the record (R15)
+-------------------------------------------------
+
+On a fresh clone of commit 0554238 with an empty build folder, ``make signoff
+SIGNOFF_FLAGS=--record`` ran the same steps as R14, with ``--record`` on both whole runs, in 105
+minutes. Both gave SIGNOFF PASS with 29 checks passed; antenna, levels and faults were not
+applicable as in R14, and so were the record check, which wrote the figures to
+``runs/signoff.csv`` without comparing them, and the lock check, since the clone's folder had no
+locked limits beside it. The base digest check passed, both frozen checks passed with 0 cells
+added, removed, resized or moved and 8 nets rerouted, and the project's nine checks passed. Its
+figures are R14's: setup +211.385 ps at 850 MHz and +35.385 ps at 1.0 GHz, hold +16.113 ps at FF
+and +22.183 ps at SS, power 39.61 and 46.51 mW, wire 437,893 um, 41,735 synthesized and 41,493
+logic cells, 42,244 stock-rule DRC markers in the 89 windows drawn, skew and insertion 46.9 and
+280.6 ps at SS. Its final DEF has SHA-256 ``478f50cc...`` and its GDS ``c414d21e...``. The lines
+are in ``runs/signoff_excerpts.rst``.
+
 DRC windows of the new metal
 ----------------------------
 

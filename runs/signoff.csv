@@ -3,33 +3,33 @@ snoop_filter,bench_lookups_per_kcycle,2000
 snoop_filter,bench_mixed_lookups_per_kcycle,1759
 snoop_filter,bench_single_bank_lookups_per_kcycle,500
 snoop_filter,bench_snoop_latency_cycles,9
-snoop_filter,cell_area_um2,8382.79
+snoop_filter,cell_area_um2,8435.62
 snoop_filter,core_area_um2,40121.8
 snoop_filter,die_area_um2,41016.3
 snoop_filter,excepted_endpoints,416
 snoop_filter,exceptions,19
-snoop_filter,hold_slack_ns,0.014334
+snoop_filter,hold_slack_ns,0.016113
 snoop_filter,max_delays_ns,1.176
 snoop_filter,period_ns,1.176
-snoop_filter,power_mw,39.4548
-snoop_filter,setup_slack_ns,0.22195
-snoop_filter,synth_cells,41909
-snoop_filter,timed_endpoints,44832
-snoop_filter,wire_length_um,435555
+snoop_filter,power_mw,39.6063
+snoop_filter,setup_slack_ns,0.211385
+snoop_filter,synth_cells,41735
+snoop_filter,timed_endpoints,44910
+snoop_filter,wire_length_um,437893
 snoop_filter_1g,bench_lookups_per_kcycle,2000
 snoop_filter_1g,bench_mixed_lookups_per_kcycle,1759
 snoop_filter_1g,bench_single_bank_lookups_per_kcycle,500
 snoop_filter_1g,bench_snoop_latency_cycles,9
-snoop_filter_1g,cell_area_um2,8382.79
+snoop_filter_1g,cell_area_um2,8435.62
 snoop_filter_1g,core_area_um2,40121.8
 snoop_filter_1g,die_area_um2,41016.3
 snoop_filter_1g,excepted_endpoints,416
 snoop_filter_1g,exceptions,19
-snoop_filter_1g,hold_slack_ns,0.014334
+snoop_filter_1g,hold_slack_ns,0.016113
 snoop_filter_1g,max_delays_ns,1
 snoop_filter_1g,period_ns,1
-snoop_filter_1g,power_mw,46.337
-snoop_filter_1g,setup_slack_ns,0.04595
-snoop_filter_1g,synth_cells,41909
-snoop_filter_1g,timed_endpoints,44832
-snoop_filter_1g,wire_length_um,435555
+snoop_filter_1g,power_mw,46.5147
+snoop_filter_1g,setup_slack_ns,0.035385
+snoop_filter_1g,synth_cells,41735
+snoop_filter_1g,timed_endpoints,44910
+snoop_filter_1g,wire_length_um,437893

@@ -1,77 +1,74 @@
 Sign-off excerpts
 =================
 
-Runs R12 and R13, the release 1.3: on two fresh clones with empty build folders, ``make signoff``
-on commit 20d13e2 (R12) and ``make release`` on commit d5211eb (R13), which differ only in the
-prerequisites of the digest check. The first rebuilt the kit, synthesis and every layout stage to
-the GDS and the views, ran the whole sign-off of both speed grades side by side (modes ``func`` and
-``shift``, corners SS, TT and FF) and the project's own checks, in 88 minutes. The second rebuilt
-the same, ran the release run of each grade (``signoff run signoff/snoop_filter.toml --release``
-and ``signoff run signoff/snoop_filter_1g.toml --release``) in a folder of its own, side by side,
-in 84 minutes, and built the hand-off package from their reports. The final DEF and GDS of both
-clones are byte for byte those of the working build from which ``eco/base_digest.txt`` was written.
+Run R15, release 1.3.1: on a fresh clone of commit 0554238 with an empty build folder, ``make
+signoff SIGNOFF_FLAGS=--record`` synthesized the changed RTL, rebuilt release 1.3's base from
+``eco/base/files.f`` and held it to ``eco/base_digest.txt`` (it matched), routed the patch on it,
+built the views, ran the whole sign-off of both speed grades on the change's layout side by side
+(modes ``func`` and ``shift``, corners SS, TT and FF) with ``--record``, and then the project's own
+checks, in 105 minutes. The record check wrote the figures to ``runs/signoff.csv`` and compared
+nothing. The first line of each run, the lock check, was not applicable: the clone's folder had no
+locked limits beside it, so nothing was compared, and that line is left out below.
 
-The release run of the 1.0 GHz grade:
+The whole run of the 1.0 GHz grade:
 
 .. code-block:: text
 
-   N/A   frozen       the configuration freezes nothing
-   PASS  lock         1 of 1 items passed, 0 s
-           note: this configuration includes no locked *.limits.toml, so its limits are its own
-   PASS  rebuilt      6 of 6 items passed, 3 s
+   PASS  rebuilt      6 of 6 items passed, 4 s
    N/A   antenna      the kit has no antenna rules
-   PASS  size         2 of 2 items passed, 88 s
-           note: the design has 41652 of the 100000 cells planned
-   PASS  design       14 of 14 items passed, 99 s
-   PASS  structure    7 of 7 items passed, 110 s
+   PASS  design       14 of 14 items passed, 192 s
+   PASS  size         2 of 2 items passed, 206 s
+           note: the design has 41493 of the 100000 cells planned
+   PASS  structure    7 of 7 items passed, 258 s
            note: unread inputs that are listed: 33
-   PASS  placement    4 of 4 items passed, 442 s
-   PASS  equiv        6 of 6 items passed, 445 s
-           note: compared only with scan_en = 0, scan_mode = 0
-           note: outputs not compared: scan_out[0], scan_out[1], scan_out[2], scan_out[3], scan_out[4] and 11 more
-   PASS  lvs          7 of 7 items passed, 526 s
-           note: black boxes with no layout, taken as their LEF pins: fakeram7_256x34, fakeram_256x64
-           note: asap7 has no LVS deck: the GDS's metal and vias were traced to the cells' pins, and no device was extracted
-   PASS  rtl          6 of 6 items passed, 690 s
-           note: compared only with scan_en = 0, scan_mode = 0
-           note: outputs not compared: scan_out[0], scan_out[1], scan_out[2], scan_out[3], scan_out[4] and 11 more
-   PASS  grid         7 of 7 items passed, 913 s
-   PASS  crossings    6 of 6 items passed, 921 s
+   PASS  placement    4 of 4 items passed, 534 s
+   PASS  frozen       8 of 8 items passed, 753 s
+   PASS  grid         7 of 7 items passed, 1020 s
+   PASS  crossings    6 of 6 items passed, 1075 s
            note: mode shift only shifts scan chains, and was not searched
            note: an input that the SDC times against a clock is taken as synchronous unless a [[crossing]] names it
            note: structure only: Gray coding, pulse widths and the data's stability are left to the bench
-   PASS  power        4 of 4 items passed, 1694 s
-           note: activity comes from a run without cell delays, so glitch power is left out
-           note: the power of fakeram_256x64, fakeram7_256x34 is only what Liberty and power.macro_mw state, if anything, so power and IR drop are estimates
-   PASS  macros       11 of 11 items passed, 1884 s
-   PASS  coverage     3 of 3 items passed, 1888 s
-   PASS  parasitics   3 of 3 items passed, 1911 s
-   PASS  electrical   13 of 13 items passed, 1911 s
+   PASS  lvs          7 of 7 items passed, 1122 s
+           note: black boxes with no layout, taken as their LEF pins: fakeram7_256x34, fakeram_256x64
+           note: asap7 has no LVS deck: the GDS's metal and vias were traced to the cells' pins, and no device was extracted
+   PASS  rtl          6 of 6 items passed, 1515 s
+           note: compared only with scan_en = 0, scan_mode = 0
+           note: outputs not compared: scan_out[0], scan_out[1], scan_out[2], scan_out[3], scan_out[4] and 11 more
+   PASS  equiv        6 of 6 items passed, 1837 s
+           note: compared only with scan_en = 0, scan_mode = 0
+           note: outputs not compared: scan_out[0], scan_out[1], scan_out[2], scan_out[3], scan_out[4] and 11 more
+   PASS  electrical   13 of 13 items passed, 1938 s
            note: neither Liberty nor the SDC limits fanout
-   PASS  slack        36 of 36 items passed, 1916 s
+   PASS  parasitics   3 of 3 items passed, 1943 s
+   PASS  slack        36 of 36 items passed, 1946 s
            note: paths that touch fakeram7_256x34, fakeram_256x64 are estimates: the timing views are typical only
-   PASS  corners      17 of 17 items passed, 1918 s
+   PASS  corners      17 of 17 items passed, 1948 s
            note: SS takes the project's own build/kit/lib/asap7sc7p5t_AO_LVT_SS_nldm_211120.lib.gz, build/kit/lib/asap7sc7p5t_AO_RVT_SS_nldm_211120.lib.gz and 13 more as given
            note: TT takes the project's own build/kit/lib/asap7sc7p5t_AO_LVT_TT_nldm_211120.lib.gz, build/kit/lib/asap7sc7p5t_AO_RVT_TT_nldm_211120.lib.gz and 13 more as given
            note: FF takes the project's own build/kit/lib/asap7sc7p5t_AO_LVT_FF_nldm_211120.lib.gz, build/kit/lib/asap7sc7p5t_AO_RVT_FF_nldm_211120.lib.gz and 13 more as given
            note: one set of RC rules serves the slow and the fast corner
-   PASS  ir           2 of 2 items passed, 2056 s
-           note: static, with ideal supplies: VDD at the 130 points of power.sources; VSS at the 110 points of power.sources
-   PASS  bench        16 of 16 items passed, 2113 s
-   PASS  routing      6 of 6 items passed, 2529 s
+   PASS  coverage     3 of 3 items passed, 2044 s
+   PASS  power        4 of 4 items passed, 2367 s
+           note: activity comes from a run without cell delays, so glitch power is left out
+           note: the power of fakeram_256x64, fakeram7_256x34 is only what Liberty and power.macro_mw state, if anything, so power and IR drop are estimates
+   PASS  macros       11 of 11 items passed, 2455 s
+   PASS  routing      6 of 6 items passed, 2750 s
            note: nets with a non-default rule were held to the LEF's spacing, not to that rule's
-   PASS  exceptions   3 of 3 items passed, 3236 s
-           note: paths through the arcs disabled at flow/constraints/snoop_filter.sdc:56 are not timed
-   PASS  constrained  19 of 19 items passed, 3237 s
+   PASS  ir           2 of 2 items passed, 2993 s
+           note: static, with ideal supplies: VDD at the 130 points of power.sources; VSS at the 110 points of power.sources
+   PASS  bench        16 of 16 items passed, 3209 s
+   PASS  constrained  19 of 19 items passed, 3418 s
            note: timed by set_max_delay alone, with no port budget: presetn, rst_n
-   PASS  clocks       13 of 13 items passed, 3237 s
-   PASS  sdc          23 of 23 items passed, 3238 s
-   PASS  gatesim      24 of 24 items passed, 3349 s
-   PASS  drc          3 of 3 items passed, 4586 s
+   PASS  clocks       13 of 13 items passed, 3418 s
+   PASS  exceptions   3 of 3 items passed, 3418 s
+           note: paths through the arcs disabled at flow/constraints/snoop_filter.sdc:56 are not timed
+   PASS  sdc          23 of 23 items passed, 3418 s
+   PASS  gatesim      24 of 24 items passed, 3533 s
+   PASS  drc          3 of 3 items passed, 4875 s
            note: black boxes with no layout, taken as their LEF pins: fakeram7_256x34, fakeram_256x64
            note: the deck ran on 89 of the die's 442 windows; --seed draws others
-           note: 42228 markers lie in 13 rules that stock blocks break too, and are not judged
-   PASS  mutants      2 of 2 items passed, 4643 s
+           note: 42244 markers lie in 13 rules that stock blocks break too, and are not judged
+   PASS  mutants      2 of 2 items passed, 4925 s
            note: all: set aside by rule, without proof, and redrawn: 12. Each changes only a RAM's idle pins, unused reads or order of words, or scan mode
            note: survivor 11 (all): rtl/conflict_queue.sv:90: '!hold_id_wait' stuck at 1, in the logic of u_conflict_queue.hold_register
            note: survivor 92 (control): rtl/apb_bridge.sv:67: u_apb_bridge.access_start stuck at 1 as the condition of 'else if (access_start) begin', in the logic of u_apb_bridge.cfg_write_data
@@ -79,22 +76,19 @@ The release run of the 1.0 GHz grade:
    N/A   levels       no macro is a hardened block with a gds and no netlist
    PASS  goals        3 of 3 items passed, 0 s
    N/A   faults       no [[fault]] is listed for this run
-   PASS  record       19 of 19 items passed, 0 s
-   figures: bench_lookups_per_kcycle=2000 bench_mixed_lookups_per_kcycle=1759 bench_snoop_latency_cycles=9 bench_single_bank_lookups_per_kcycle=500 synth_cells=41909 die_area_um2=41016 core_area_um2=40122 cell_area_um2=8435.6 wire_length_um=4.3784e+05 power_mw=46.514 period_ns=1 setup_slack_ns=0.035386 hold_slack_ns=0.016113 timed_endpoints=44910 exceptions=19 excepted_endpoints=416 max_delays_ns=1
-   SIGNOFF PASS snoop_filter_1g: 30 passed; not applicable: frozen, antenna, levels, faults
+   N/A   record       17 figures were written to runs/signoff.csv, not compared
+   figures: bench_lookups_per_kcycle=2000 bench_mixed_lookups_per_kcycle=1759 bench_snoop_latency_cycles=9 bench_single_bank_lookups_per_kcycle=500 synth_cells=41735 die_area_um2=41016 core_area_um2=40122 cell_area_um2=8435.6 wire_length_um=4.3789e+05 power_mw=46.515 period_ns=1 setup_slack_ns=0.035385 hold_slack_ns=0.016113 timed_endpoints=44910 exceptions=19 excepted_endpoints=416 max_delays_ns=1
+   SIGNOFF PASS snoop_filter_1g: 29 passed; not applicable: lock, antenna, levels, faults, record
 
-The release run of the 850 MHz grade ended:
+The frozen check's figures in the run's report are 0 cells added, removed, resized and moved, and
+8 nets rerouted; its eight items are the base layers, pins, pin order, outline and the layers V7 to
+M9, each with 0 changes.
 
-.. code-block:: text
-
-   SIGNOFF PASS snoop_filter: 30 passed; not applicable: frozen, antenna, levels, faults
-
-The whole runs of ``make signoff`` ended:
+The whole run of the 850 MHz grade ended:
 
 .. code-block:: text
 
-   SIGNOFF PASS snoop_filter: 30 passed; not applicable: frozen, antenna, levels, faults
-   SIGNOFF PASS snoop_filter_1g: 30 passed; not applicable: frozen, antenna, levels, faults
+   SIGNOFF PASS snoop_filter: 29 passed; not applicable: lock, antenna, levels, faults, record
 
 The project's checks after them, from the same ``make signoff``:
 
@@ -109,10 +103,9 @@ The project's checks after them, from the same ``make signoff``:
    SIGN-OFF utilization: pass
    SIGN-OFF spare-cells: pass
    SIGN-OFF hold-derate: pass
-   SIGN-OFF base-digest-check: pass
-   10 passed, 0 failed
+   9 passed, 0 failed
 
-The drop reports of the two rails at 1.0 GHz, as the hand-off package holds them:
+The drop reports of the two rails at 1.0 GHz:
 
 .. code-block:: text
 
@@ -134,8 +127,8 @@ The drop reports of the two rails at 1.0 GHz, as the hand-off package holds them
    Total power      : 4.65e-02 W
    Supply voltage   : 0.00e+00 V
    Worstcase voltage: 1.34e-02 V
-   Average voltage  : 5.13e-03 V
-   Average IR drop  : 5.13e-03 V
+   Average voltage  : 5.14e-03 V
+   Average IR drop  : 5.14e-03 V
    Worstcase IR drop: 1.34e-02 V
    Percentage drop  : 1.91 %
    ######################################
@@ -168,12 +161,12 @@ And at 850 MHz:
    Percentage drop  : 1.62 %
    ######################################
 
-The trunk audit of the release layout:
+The trunk audit of the change's layout:
 
 .. code-block:: text
 
    trunk-audit: PASS
-   input build/layout/final.def
+   input build/eco/final.def
    trunk nets: clock nets from clk and pclk that reach only buffers, inverters, clock gates and the test clock mux
    allowed outside M6 and M7: wiring and vias below M6 that lie wholly within 1.0 um of a pin shape of the same net (the via stacks at tree-cell pins and clock ports)
    trunk nets 986 of 2058 clock nets, 986 with the clock_trunk rule
