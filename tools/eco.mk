@@ -16,8 +16,10 @@ base-layout:
 	$(BASE_MAKE) gds spef
 	$(BASE_MAKE) base-digest-check
 
+# LAYOUT_DIR is set on the sub-make so that a LAYOUT_DIR of the change's folder, which the sign-off
+# steps pass down, never joins the full layout's rule for final.def to this one.
 eco-route: base-layout
-	$(MAKE) --no-print-directory $(ECO_DIR)/final.def
+	$(MAKE) --no-print-directory LAYOUT_DIR=$(BUILD)/layout $(ECO_DIR)/final.def
 
 $(ECO_DIR)/final.def: $(BUILD)/stamps/eco_route.sum
 	@mkdir -p $(ECO_DIR)
