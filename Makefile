@@ -127,6 +127,8 @@ SIGNOFF_CONFIG_1G := signoff/snoop_filter_1g.toml
 SIGNOFF_STEPS := signoff-runs scan-shift reset-check clock-check trunk-audit vt-share utilization spare-cells hold-derate
 FINAL_NETLIST := $(ECO_DIR)/final.v
 SIGNOFF_THREADS ?= 4
+# Each run also reads the current RTL's own synthesis (build/synth), which its equivalence, size and
+# gate-level simulation checks name; the layout's netlist is the base's (build/base/synth).
 # SIGNOFF_FLAGS adds flags to the whole runs of make signoff, such as --record, which writes each
 # grade's figures to runs/signoff.csv for the record check of later runs (make signoff
 # SIGNOFF_FLAGS=--record, then commit the file).
@@ -148,11 +150,11 @@ signoff: eco-views
 signoff-runs: eco-views
 	@$(MAKE) --no-print-directory -j 2 signoff-850 signoff-1g
 
-signoff-850: eco-views
+signoff-850: eco-views synth
 	signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/full -j $(SIGNOFF_THREADS) > $(BUILD)/signoff-850.log 2>&1; \
 	  status=$$?; tail -n 3 $(BUILD)/signoff-850.log; exit $$status
 
-signoff-1g: eco-views
+signoff-1g: eco-views synth
 	signoff run $(SIGNOFF_CONFIG_1G) $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/full_1g -j $(SIGNOFF_THREADS) > $(BUILD)/signoff-1g.log 2>&1; \
 	  status=$$?; tail -n 3 $(BUILD)/signoff-1g.log; exit $$status
 
@@ -180,10 +182,10 @@ release: eco-views
 	@$(MAKE) --no-print-directory -j 2 release-850 release-1g
 	$(MAKE) --no-print-directory handoff HANDOFF_RUNS="$(RELEASE_RUNS)"
 
-release-850: eco-views
+release-850: eco-views synth
 	signoff run $(SIGNOFF_CONFIG) --release --out $(BUILD)/signoff/release -j $(SIGNOFF_THREADS) > $(BUILD)/release-850.log 2>&1; \
 	  status=$$?; tail -n 3 $(BUILD)/release-850.log; exit $$status
 
-release-1g: eco-views
+release-1g: eco-views synth
 	signoff run $(SIGNOFF_CONFIG_1G) --release --out $(BUILD)/signoff/release_1g -j $(SIGNOFF_THREADS) > $(BUILD)/release-1g.log 2>&1; \
 	  status=$$?; tail -n 3 $(BUILD)/release-1g.log; exit $$status

@@ -211,6 +211,39 @@ logic cells, 42,244 stock-rule DRC markers in the 89 windows drawn, skew and ins
 280.6 ps at SS. Its final DEF has SHA-256 ``478f50cc...`` and its GDS ``c414d21e...``. The lines
 are in ``runs/signoff_excerpts.rst``.
 
+Release runs from a fresh clone (R16)
+-------------------------------------
+
+On a fresh clone of commit 7b736bc, the first release commit of 1.3.1, ``make release`` rebuilt
+the base (its digest check passed), routed the patch and built the views, and ran the release run
+of each grade side by side. The change's final DEF, GDS and netlist have R15's SHA-256, and its SPEF
+differs from R15's only in its date line. Both release runs failed:
+
+.. code-block:: text
+
+   ERROR size         0 of 1 items passed, 0 s
+           error run: files.synth: there is no file build/synth/snoop_filter.v
+   PASS  lock         1 of 1 items passed, 0 s
+   ERROR equiv        0 of 1 items passed, 140 s
+           error run: files.synth: there is no file build/synth/snoop_filter.v
+   ERROR gatesim      12 of 13 items passed, 2645 s
+           error synth/build: files.synth: there is no file build/synth/snoop_filter.v
+   FAIL  record       17 of 18 items passed, 0 s
+           fail measured: 1 recorded figures were not measured: synth_cells
+   SIGNOFF FAIL snoop_filter_1g (not signed off): 27 passed; failed: gatesim, size, equiv, record; not applicable: antenna, levels, faults
+   SIGNOFF FAIL snoop_filter (not signed off): 27 passed; failed: gatesim, size, equiv, record; not applicable: antenna, levels, faults
+
+Every other check passed, the lock and frozen checks among them, with R15's figures. Since release
+1.3.1 the layout's netlist is the base's (``build/base/synth``), and sign-off's configurations
+name the current RTL's own synthesis (``build/synth``) for these checks. No rule of ``make
+release`` built it. ``make signoff`` had built it by a side path: its steps pass
+``LAYOUT_DIR=build/eco`` down, so in the sub-make of the change's route the full layout's rule for
+``final.def`` joined the change's, and the current RTL was synthesized and laid out in full in
+``build/eco`` before the patch's route wrote the final DEF over it. The next commit makes every
+whole and release run depend on the current RTL's synthesis and runs the change's route with the
+full layout's own folder, and a dry run of each target on R16's build lists the synthesis before
+the runs and no full layout stage in ``build/eco``.
+
 DRC windows of the new metal
 ----------------------------
 
