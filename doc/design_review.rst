@@ -573,10 +573,10 @@ found no functional fault.
        the change's start, and the base is signed off at its own commit.
      - Whole and release runs of both grades at release 1.3.1 on the changed layout, and at 1.3's
        commit on the base.
-     - passes in part: release 1.3's whole and release runs passed at its commit (runs R12, R13),
-       and the change's whole run at 850 MHz passed on the working build (run E1), and ``make signoff``
-       on a fresh clone of 48fd697 passed at both grades on the change's layout (run R14); the
-       release runs of release 1.3.1 have not run
+     - passes: release 1.3's whole and release runs passed at its commit (runs R12, R13); on the
+       change's layout ``make signoff`` passed at both grades on fresh clones of 48fd697 and
+       0554238 (runs R14, R15), and ``make release`` on a fresh clone of the release commit
+       ce0056e (run R17), after R16 on 7b736bc had failed for want of the current RTL's synthesis
    * - R48
      - Spare scan flops with their scan enable tied low break the chains. The flow's scan swap
        skips masters that are scan flops already, and the stitch connects only the scan input, so

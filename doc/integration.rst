@@ -434,7 +434,8 @@ once. By default the package takes the two runs that ``make signoff`` writes, an
 builds it from the release runs of both grades. It refuses a run that did not pass, or that signed
 off another GDS. In run R13, the release 1.3, it was built from the release runs of both grades:
 35 files, built again at the commit that records R12 and R13 so that it holds the limits record
-with R12's figures.
+with R12's figures. In run R17, release 1.3.1, it was built from the release runs of both grades
+at the release commit, whose limits record holds run R15's figures: 35 files.
 
 The Liberty's cell area (17,035.252 um2) is not the outline. Take the outline from the LEF or
 the DEF.

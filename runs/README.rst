@@ -397,6 +397,17 @@ is sign-off's, on the GDS.
      - 8,436
      - 53.2%
      - 56,544 with 507 spares, 2 of them taken
+   * - R17
+     - ce0056e
+     - release 1.3.1: ``make release`` from a clean checkout, both release runs SIGNOFF PASS (31 passed, lock, record and frozen among them, nothing pending), hand-off package of 35 files
+     - +35.4 at 1.0 GHz, +211.4 at 850 MHz
+     - 0
+     - +16.1
+     - 0
+     - 0
+     - 8,436
+     - 53.2%
+     - 56,544 with 507 spares, 2 of them taken
 
 The records of the runs are in this folder, one file each, with excerpts of the last sign-off
 run's reports in signoff_excerpts.rst, its worst paths at 850 MHz in worst_paths.rst and at

@@ -244,6 +244,26 @@ whole and release run depend on the current RTL's synthesis and runs the change'
 full layout's own folder, and a dry run of each target on R16's build lists the synthesis before
 the runs and no full layout stage in ``build/eco``.
 
+Release runs from a fresh clone (R17)
+-------------------------------------
+
+On a fresh clone of commit ce0056e with an empty build folder, ``make release`` rebuilt the base
+(its digest check passed), routed the patch, built the views and the current RTL's synthesis
+(41,735 cells), ran the release run of each grade side by side and built the hand-off package, in
+68 minutes:
+
+.. code-block:: text
+
+   SIGNOFF PASS snoop_filter: 31 passed; not applicable: antenna, levels, faults
+   SIGNOFF PASS snoop_filter_1g: 31 passed; not applicable: antenna, levels, faults
+   handoff: 35 files in build/handoff for grade 1000 and 850, listed in MANIFEST.sha256
+
+The lock check passed (2 of 2 items at 850 MHz; the 1.0 GHz configuration holds its own limits),
+the record check passed 19 of 19 items against run R15's figures, and the frozen check passed with
+0 cells added, removed, resized or moved and 8 nets rerouted. Nothing is pending. No full layout
+stage ran in ``build/eco``. The change's final DEF, GDS and netlist have R15's and R16's SHA-256
+(``478f50cc...``, ``c414d21e...``, ``c34429531d6f...``).
+
 DRC windows of the new metal
 ----------------------------
 
