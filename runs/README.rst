@@ -408,6 +408,17 @@ is sign-off's, on the GDS.
      - 8,436
      - 53.2%
      - 56,544 with 507 spares, 2 of them taken
+   * - R18
+     - ce0056e
+     - release 1.3.1: ``make signoff`` on R17's build (layout and views already built), both grades SIGNOFF PASS (31 passed), 9 of 9 project checks
+     - +35.4 at 1.0 GHz, +211.4 at 850 MHz
+     - 0
+     - +16.1
+     - 0
+     - 0
+     - 8,436
+     - 53.2%
+     - 56,544 with 507 spares, 2 of them taken
 
 The records of the runs are in this folder, one file each, with excerpts of the last sign-off
 run's reports in signoff_excerpts.rst, its worst paths at 850 MHz in worst_paths.rst and at
@@ -420,5 +431,5 @@ layouts with the spare cells that run R12 describes, and E1 is the metal-only ch
 1.3.1 on release 1.3's layout. The R runs' cell areas include the taps, and their cell counts do not.
 ``signoff.csv`` holds the main figures of the last recorded whole sign-off run of each
 configuration (``snoop_filter`` at 850 MHz, ``snoop_filter_1g`` at 1.0 GHz), written by run R15,
-against which sign-off's record check holds later runs of that configuration. E1 and R14 to R17 are
+against which sign-off's record check holds later runs of that configuration. E1 and R14 to R18 are
 recorded in e1.rst.

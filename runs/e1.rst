@@ -264,6 +264,31 @@ the record check passed 19 of 19 items against run R15's figures, and the frozen
 stage ran in ``build/eco``. The change's final DEF, GDS and netlist have R15's and R16's SHA-256
 (``478f50cc...``, ``c414d21e...``, ``c34429531d6f...``).
 
+Sign-off of the release commit (R18)
+------------------------------------
+
+On the build of R17's fresh clone of ce0056e, after its release runs, ``make signoff`` rebuilt
+nothing of the layout (the base digest check passed again), ran the whole sign-off of both grades
+side by side and the project's nine checks, in 57 minutes:
+
+.. code-block:: text
+
+   SIGNOFF PASS snoop_filter: 31 passed; not applicable: antenna, levels, faults
+   SIGNOFF PASS snoop_filter_1g: 31 passed; not applicable: antenna, levels, faults
+   SIGN-OFF signoff-runs: pass
+   SIGN-OFF scan-shift: pass
+   SIGN-OFF reset-check: pass
+   SIGN-OFF clock-check: pass
+   SIGN-OFF trunk-audit: pass
+   SIGN-OFF vt-share: pass
+   SIGN-OFF utilization: pass
+   SIGN-OFF spare-cells: pass
+   SIGN-OFF hold-derate: pass
+   9 passed, 0 failed
+
+Its build folder was not empty, so it does not replace R14 and R15 as the fresh clones' ``make
+signoff`` runs, with the rules of ce0056e.
+
 DRC windows of the new metal
 ----------------------------
 
