@@ -20,7 +20,6 @@ FORCE:
 -include tools/layout.mk
 -include tools/sim.mk
 -include tools/gate.mk
--include tools/eco.mk
 -include model/model.mk
 -include flow/checks.mk
 
@@ -81,25 +80,14 @@ power-sources: $(BUILD)/layout/final.def
 # the DRC windows that the whole run and every further seed's run under build/signoff/drc_seed* drew.
 SIGNOFF_RUN ?= $(BUILD)/signoff/full
 SIGNOFF_RUN_1G ?= $(BUILD)/signoff/full_1g
-# The base's sign-off runs, whose DRC windows the change's are compared with (release 1.3's build).
-BASE_DRC_RUNS ?=
 .PHONY: path-excerpts drc-windows
-path-excerpts: eco-timing
-	python3 scripts/path_excerpts.py $(SIGNOFF_RUN)/timing $(ECO_DIR)/timing_850_SS_func.rpt runs/worst_paths.rst
-	python3 scripts/path_excerpts.py $(SIGNOFF_RUN_1G)/timing $(ECO_DIR)/timing_1000_SS_func.rpt runs/worst_paths_1g.rst
+path-excerpts: $(BUILD)/layout/flow_timing.txt
+	python3 scripts/path_excerpts.py $(SIGNOFF_RUN)/timing $(BUILD)/layout/timing_850_SS_func.rpt runs/worst_paths.rst
+	python3 scripts/path_excerpts.py $(SIGNOFF_RUN_1G)/timing $(BUILD)/layout/timing_1000_SS_func.rpt runs/worst_paths_1g.rst
 
 drc-windows:
-	$(or $(PYTHON_EXE),python3) scripts/drc_windows.py $(ECO_DIR)/final.gds $(SIGNOFF_RUN) \
-	  $(patsubst %/report.json,%,$(wildcard $(BUILD)/signoff/drc_seed*/report.json)) \
-	  --changed-from $(BASE_BUILD)/layout/final.def --base $(BASE_DRC_RUNS)
-
-# PICTURE OF THE CHANGE
-# The nets that the metal-only change rerouted, drawn from the base's and the change's routed DEFs
-# as they stand, so the target runs no stage of the flow. doc/images/eco.png is a copy of eco.png.
-.PHONY: eco-picture
-eco-picture:
-	$(or $(PYTHON_EXE),python3) flow/layout/eco_picture.py $(BASE_BUILD)/layout/final.def $(ECO_DIR)/final.def \
-	  $(ECO_DIR)/eco.png eco/patch.txt
+	$(or $(PYTHON_EXE),python3) scripts/drc_windows.py $(BUILD)/layout/final.gds $(SIGNOFF_RUN) \
+	  $(patsubst %/report.json,%,$(wildcard $(BUILD)/signoff/drc_seed*/report.json))
 
 # BASE DIGEST
 # The base layout of a metal-only change is recorded as the hashes of its final DEF, GDS and
@@ -121,23 +109,18 @@ base-digest-check: $(LAYOUT_DIR)/final.gds tool-versions
 # the routed design, then the project's own checks of what sign-off does not measure. Every step
 # runs, and the target fails if any step fails. The two sign-off runs go side by side.
 SIGNOFF_CONFIG_1G := signoff/snoop_filter_1g.toml
-# From release 1.3.1 the signed-off layout is the metal-only change on the base (tools/eco.mk): the
-# base is rebuilt from its own file list and compared with its digest, the patch is routed on it,
-# and every check below reads the change's folder.
-SIGNOFF_STEPS := signoff-runs scan-shift reset-check clock-check trunk-audit vt-share utilization spare-cells hold-derate
-FINAL_NETLIST := $(ECO_DIR)/final.v
+SIGNOFF_STEPS := signoff-runs scan-shift reset-check clock-check trunk-audit vt-share utilization spare-cells hold-derate base-digest-check
+FINAL_NETLIST := $(BUILD)/layout/final.v
 SIGNOFF_THREADS ?= 4
-# Each run also reads the current RTL's own synthesis (build/synth), which its equivalence, size and
-# gate-level simulation checks name; the layout's netlist is the base's (build/base/synth).
-# SIGNOFF_FLAGS adds flags to the whole runs of make signoff, such as --record, which writes each
-# grade's figures to runs/signoff.csv for the record check of later runs (make signoff
-# SIGNOFF_FLAGS=--record, then commit the file).
+# Each run also reads the RTL's own synthesis (build/synth), which its equivalence, size and
+# gate-level simulation checks name. SIGNOFF_FLAGS adds flags to the whole runs of make signoff,
+# such as --record, which writes each grade's figures to runs/signoff.csv for the record check of
+# later runs (make signoff SIGNOFF_FLAGS=--record, then commit the file).
 SIGNOFF_FLAGS ?=
-SIGNED_CHECKS := LAYOUT_DIR=$(ECO_DIR) SCAN_NETLIST=$(FINAL_NETLIST) RESET_NETLIST=$(FINAL_NETLIST) \
-  SCAN_CHAINS=$(BASE_BUILD)/layout/scan_chains.txt CHECKS_PLACED_DEF=$(BASE_BUILD)/layout/3_place.def
+SIGNED_CHECKS := SCAN_NETLIST=$(FINAL_NETLIST) RESET_NETLIST=$(FINAL_NETLIST)
 
 .PHONY: signoff signoff-runs signoff-850 signoff-1g
-signoff: eco-views
+signoff: views
 	@passed=0; failed=0; \
 	for step in $(SIGNOFF_STEPS); do \
 	  if $(MAKE) --no-print-directory $$step $(SIGNED_CHECKS); then \
@@ -147,14 +130,14 @@ signoff: eco-views
 	echo "$$passed passed, $$failed failed"; \
 	test $$failed -eq 0
 
-signoff-runs: eco-views
+signoff-runs: views
 	@$(MAKE) --no-print-directory -j 2 signoff-850 signoff-1g
 
-signoff-850: eco-views synth
+signoff-850: views synth
 	signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/full -j $(SIGNOFF_THREADS) > $(BUILD)/signoff-850.log 2>&1; \
 	  status=$$?; tail -n 3 $(BUILD)/signoff-850.log; exit $$status
 
-signoff-1g: eco-views synth
+signoff-1g: views synth
 	signoff run $(SIGNOFF_CONFIG_1G) $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/full_1g -j $(SIGNOFF_THREADS) > $(BUILD)/signoff-1g.log 2>&1; \
 	  status=$$?; tail -n 3 $(BUILD)/signoff-1g.log; exit $$status
 
@@ -168,9 +151,8 @@ HANDOFF_RECORD := signoff/grade_record.txt doc/limits.rst
 HANDOFF_RUNS ?= 850=$(BUILD)/signoff/full 1000=$(BUILD)/signoff/full_1g
 
 .PHONY: handoff
-handoff: eco-views
-	$(ECO_MAKE) trunk-audit
-	$(CHECKS_PYTHON) scripts/handoff.py --views $(ECO_DIR)/views --signoff $(HANDOFF_RUNS) \
+handoff: views trunk-audit
+	$(CHECKS_PYTHON) scripts/handoff.py --views $(LAYOUT_DIR)/views --signoff $(HANDOFF_RUNS) \
 	  --checks $(CHECKS_DIR) --record $(HANDOFF_RECORD) --out $(HANDOFF_DIR)
 
 # RELEASE
@@ -178,14 +160,14 @@ handoff: eco-views
 # by side, and the hand-off package with those runs' reports.
 RELEASE_RUNS := 850=$(BUILD)/signoff/release 1000=$(BUILD)/signoff/release_1g
 .PHONY: release release-850 release-1g
-release: eco-views
+release: views
 	@$(MAKE) --no-print-directory -j 2 release-850 release-1g
 	$(MAKE) --no-print-directory handoff HANDOFF_RUNS="$(RELEASE_RUNS)"
 
-release-850: eco-views synth
+release-850: views synth
 	signoff run $(SIGNOFF_CONFIG) --release --out $(BUILD)/signoff/release -j $(SIGNOFF_THREADS) > $(BUILD)/release-850.log 2>&1; \
 	  status=$$?; tail -n 3 $(BUILD)/release-850.log; exit $$status
 
-release-1g: eco-views synth
+release-1g: views synth
 	signoff run $(SIGNOFF_CONFIG_1G) --release --out $(BUILD)/signoff/release_1g -j $(SIGNOFF_THREADS) > $(BUILD)/release-1g.log 2>&1; \
 	  status=$$?; tail -n 3 $(BUILD)/release-1g.log; exit $$status

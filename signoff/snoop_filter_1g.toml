@@ -4,25 +4,14 @@ include = ["signoff/snoop_filter_1g.limits.toml", "signoff/power_sources.toml"]
 design = "design_1g.json"
 patience = 3
 
-# The layout judged is the metal-only change on the base (release 1.3.1). The continuous
-# integration run reads the placed DEF, for the die area that a goal bounds.
+# The continuous integration run reads the placed DEF, for the die area that a goal bounds.
 [vars]
-layout_def = "build/eco/final.def"
+layout_def = "build/layout/final.def"
 
 [files]
 synth = "build/synth/snoop_filter.v"
 def = "$layout_def"
-gds = "build/eco/final.gds"
-
-# METAL-ONLY CHANGE
-# The change keeps the base's cells and fill where they stand, its pins and their order, its
-# outline, and the power grid's layers above the signal layers, so only the masks of M1 to M7 and
-# their vias differ from release 1.3.
-[frozen]
-start = "build/base/layout/final.def"
-keep = ["base_layers", "pins", "pin_order", "outline"]
-layers = ["V7", "M8", "V8", "M9"]
-reason = "release 1.3.1 changes the base layout of release 1.3 in metal only, on spare cells"
+gds = "build/layout/final.gds"
 
 # MODES
 [[mode]]
@@ -110,10 +99,10 @@ reason = "only CONTROL bits 0 and 1 are writable, so write-data bits 2 to 31 are
 # equal the ones built from this layout.
 [[rebuilt]]
 committed = "views/*.lef"
-built = "build/eco/views/*.lef"
+built = "build/layout/views/*.lef"
 [[rebuilt]]
 committed = "views/snoop_filter_1000_*.lib"
-built = "build/eco/views/snoop_filter_1000_*.lib"
+built = "build/layout/views/snoop_filter_1000_*.lib"
 [[rebuilt]]
 committed = "views/snoop_filter_1000_*.sdc"
-built = "build/eco/views/snoop_filter_1000_*.sdc"
+built = "build/layout/views/snoop_filter_1000_*.sdc"
