@@ -242,10 +242,13 @@ Clocks
 Clock   Pin                          ``func``                                ``shift``
 ======  ===========================  ======================================  =================
 clk     south, x = 128.076, M5       1.0 ns (1.0 GHz) or 1.176 ns (850 MHz)  10 ns (100 MHz)
-pclk    north, x = 139.308, M5       10 ns, asynchronous                     idle
+pclk    north, x = 139.308, M5       10 ns, asynchronous, or stopped with    idle
+                                     ``presetn`` low
 ======  ===========================  ======================================  =================
 
-The test clock mux (``u_clock_mux``) puts the ``pclk`` registers on ``clk`` when ``scan_mode`` is
+``pclk`` may stay stopped in ``func``, from power-up on too, while ``presetn`` is held low. The
+coherent ports do not need it ("Snoop filter interface", section Clocks and resets). The test clock
+mux (``u_clock_mux``) puts the ``pclk`` registers on ``clk`` when ``scan_mode`` is
 1. In ``func`` the parent holds ``scan_mode`` and ``scan_en`` at 0, and in ``shift`` both at 1.
 The crossings between ``clk`` and ``pclk`` are bounded by ``set_max_delay -ignore_clock_latency``
 of one core period (1.000 ns at 1.0 GHz, 1.176 ns at 850 MHz) with the hold check cut, and the
@@ -293,8 +296,7 @@ hold check.
   It takes effect at the third rising edge, and from power-up a domain's outputs are defined only
   from that edge ("Snoop filter interface", section Clocks and resets).
 - After ``rst_n`` rises the core clears the directory for 256 cycles, and the request ports open
-  in the cycle after the clear, about 258 cycles after ``rst_n`` rises (0.26 us at 1.0 GHz, 0.30 us
-  at 850 MHz, "Snoop filter plan", section Reset and initialization).
+  after it, at the edge that "Snoop filter interface", section Clocks and resets, gives.
 - The specification sets no order between the two releases. It defines each reset alone. An APB
   reset alone resets only the bridge and leaves the configuration, the counters and the coherent
   ports working. A core reset alone drops every tracked line, queued snoop, DMA registration,

@@ -63,14 +63,19 @@ them alone. Acknowledgements that arrive for back-invalidates issued before the 
 counted as errors. The configuration register and the error counters are in the core domain,
 so a core reset clears them.
 
-The first request ports open in the cycle after the clear ends, and a request accepted then
-is handled normally. Status bit ``STATUS.ready`` reads 1 from that cycle on.
+Counting the first edge of ``clk`` at which the core sees ``rst_n`` high as edge 0, the readys of
+the five request ports rise together after edge 259, so a request is first accepted at edge 260, at
+both grades, and is handled normally. Status bit ``STATUS.ready`` rises with them.
 
 An APB reset alone (``presetn`` low, ``rst_n`` high) resets only the APB bridge. It leaves the
 configuration and the counters as they are, and the coherent ports keep working. An APB
 access cut by ``presetn`` is abandoned without changing any register beyond what the core had
 already done, because the handshake between the bridge and the core is four-phase. The
 first access after ``presetn`` rises completes normally.
+
+``pclk`` may stay stopped in functional mode, with ``presetn`` low, from power-up on too. The
+coherent ports do not need it. The core takes a configuration request only after it has seen the
+request low, so a bridge that was never reset starts nothing.
 
 Ports
 -----
@@ -425,9 +430,9 @@ snoop of that line is open.
      - none
 
 A response of kind RspI (RspIHitI or RspIHitSE) is sent only when no back-invalidate of its line
-is waiting to be accepted by the device cache. A SnpInv that hits a line whose back-invalidate
-is already outstanding (issued by a victim choice or a walk) waits until that back-invalidate
-is acknowledged, then misses and answers RspIHitI.
+is waiting to be accepted by the device cache. A SnpInv of a line whose back-invalidate has
+been decided (by a victim choice or a walk) misses and answers RspIHitI no earlier than the device
+cache's acceptance of that back-invalidate. Whether it also waits for the acknowledgement is free.
 
 Allocation and eviction
 ~~~~~~~~~~~~~~~~~~~~~~~
@@ -448,7 +453,9 @@ the bits.
 An eviction of a tracked line makes it invalid. An eviction that misses changes nothing and is
 not an error, because it can legally cross its line's back-invalidate.
 
-The device cache allocates only a line that it does not hold. It sends an eviction of every line
+The device cache allocates only a line that it does not hold. The block finds a breach of this
+rule only when the line is tracked, so the outcome of an allocation of a line that the device cache
+still holds is free unless the block finds the line tracked. It sends an eviction of every line
 that it drops, also of a line dropped on a back-invalidate and of a fill that a back-invalidate
 cancelled (see Back-invalidates), before it allocates that line again. A device cache cannot tell
 a stale back-invalidate from a current one, and without that eviction the line's next allocation
@@ -463,7 +470,7 @@ nothing.
    * - Allocation of a line that is already tracked
      - ``ERR_ALLOC_TRACKED``
    * - Allocation with state I or the reserved code, whether or not the line is tracked
-     - ``ERR_STATE``
+     - ``ERR_STATE`` alone
 
 Back-invalidates
 ~~~~~~~~~~~~~~~~
@@ -472,8 +479,9 @@ A back-invalidate carries the line and an id from 0 to 15, the entry that it hol
 outstanding table. The device cache stops hitting on the line in the cycle in which it accepts
 the back-invalidate, and must acknowledge it (``dc_ack_valid`` with the same id) within a bounded
 time, without waiting on the block. The id is free again after the acknowledgement. At most 16
-back-invalidates are outstanding. An acknowledgement whose id is not outstanding is counted in
-``ERR_ACK`` and changes nothing.
+back-invalidates are outstanding. An acknowledgement of an id that is free, or whose
+back-invalidate the device cache has not yet accepted, is counted in ``ERR_ACK`` and changes
+nothing.
 
 A line counts as held by the device cache from the acceptance of its allocation, while its fill
 is still pending too. A back-invalidate of the line that it accepts before the data has arrived
@@ -492,7 +500,8 @@ DMA registration
 ~~~~~~~~~~~~~~~~
 
 The DMA engine registers each line before it reads or writes it in the device cache, and only for
-a line that the device cache holds. The id must be below ``CQ_DEPTH`` and free. ``dma_done`` frees
+a line that the device cache holds. The id must be below ``CQ_DEPTH`` and free. ``dma_req`` and ``dma_done`` each take at most one
+transfer every two cycles. ``dma_done`` frees
 the id, and never waits on a later ``dma_req``. A ``dma_done`` and a ``dma_req`` of one id accepted
 at the same edge act in that order, so the id is registered again for the new line. A DMA finishes without waiting on the host link.
 If the device cache accepts a back-invalidate of the line while the DMA's ``dma_req`` waits or
@@ -575,8 +584,14 @@ its ``dma_req`` to the acceptance of its ``dma_done``.
        allocates L again.
    * - Two device requests of one set
      - In acceptance order. Each sees the other's update.
+   * - Snoop of L, eviction of L accepted earlier
+     - Free while the eviction waits in the device queue or at the issue stage. The snoop may hit,
+       and a SnpInv hit then sends a back-invalidate that the device cache acknowledges like any
+       other.
    * - Snoop and device request of one set, different lines
-     - Each sees every update of the set made by requests accepted before it. Between them the order is free.
+     - Free, with the outcome of one order of the two. A snoop can pass device requests of other
+       lines of its set that wait in the device queue or at the issue stage. In an idle block,
+       requests accepted three or more edges apart act in acceptance order.
    * - Page walk and device requests
      - The walk sees every device request accepted before its ``ats_inv``. Device requests accepted
        during the walk are ordered freely against the walk's lookups of their set.
@@ -585,14 +600,17 @@ its ``dma_req`` to the acceptance of its ``dma_done``.
    * - ``dma_done`` and device requests
      - Free. A ``dma_done`` frees its id at once and waits on no device request.
    * - Back-invalidates of one line
-     - A line has at most one back-invalidate waiting or outstanding at a time.
+     - A line has at most one back-invalidate waiting or outstanding at a time, while the device
+       cache allocates only lines that it does not hold.
 
 Throughput and latency
 ----------------------
 
 The block takes one serialized lookup (a snoop or a walk lookup) and one device lookup in each
 cycle when they use different banks. On the same bank the serialized lookup goes first, except
-that a device lookup that has waited four cycles for its bank takes it.
+that a device lookup that has waited four cycles for its bank takes it. A serialized lookup that
+loses its bank reads two cycles later at the earliest. Against a stream of SnpCur of one bank,
+eviction misses of that bank therefore take 334 lookups per 1,000 cycles and the snoops 666.
 
 A SnpInv, a walk lookup and an allocation each take an entry of the outstanding back-invalidate
 table before they read their bank. An entry frees on an acknowledgement, or when a lookup that took
@@ -701,8 +719,10 @@ changes nothing. ``apb_rdata`` is zero on the completion of a write.
    * - 0x004
      - ``STATUS``
      - RO
-     - [0] ``ready`` (clear done), [1] ``walk_busy``, [8:4] outstanding back-invalidates (0 to 16),
-       [21:16] registered DMA ids (0 to 48).
+     - [0] ``ready`` (clear done). [1] ``walk_busy``, 1 from the acceptance of ``ats_inv`` until
+       its ``ats_cpl`` is taken. [8:4] back-invalidates decided and not yet acknowledged, those
+       held back by a DMA included (0 to 16). [21:16] DMA ids in the conflict queue (0 to 48), where
+       a ``dma_req`` that waits in the port register counts once it enters.
    * - 0x008
      - ``CONTROL``
      - RW
@@ -745,8 +765,10 @@ Writes to RO registers are ignored and complete with OKAY. Each error is counted
 cycle in which the block acts on the request, and the counter stops at 0xFFFF. An error in the
 cycle in which ``count_clear`` takes effect is not counted.
 
-An APB access takes at least four ``pclk`` cycles, because the request and the acknowledge each
-cross between the clocks through two flops. The bridge starts an access on ``apb_sel`` in the setup
+An APB access that reaches the core takes at least four ``pclk`` cycles, because the request
+and the acknowledge each cross between the clocks through two flops. An access that the bridge
+refuses, because the core is in reset, clearing or not yet ready, completes with PSLVERR in the
+access phase right after its setup, two cycles in all. The bridge starts an access on ``apb_sel`` in the setup
 phase and raises ``apb_ready`` only in a later cycle, which is always an access phase, so it does
 not read ``apb_enable``. A read returns the value that the core held when it
 acknowledged. If the core is reset during an access, the access ends either with the true value

@@ -23,7 +23,8 @@ one. Release 1.3's figures (run R12) differ from these only where a row says so.
 the layout, so a row with one figure gives it for both. Where the grade changes a figure, the
 850 MHz figure comes first and the 1.0 GHz one second. Figures of paths through an SRAM, and the
 power and drop figures, rest on the
-SRAMs' typical-only views and specified power, so they are estimates.
+SRAMs' typical-only views and specified power, so they are estimates. The kit has one RC deck, so every corner
+is timed on one nominal extraction, and RC spread is covered only by the 5% net derate.
 
 .. list-table:: Limits, where they are applied and what run R15 measured at 850 MHz and 1.0 GHz
    :header-rows: 1

@@ -239,8 +239,9 @@ and a pipeline model.
   path.
 - The device cache stops hitting on a line in the cycle it accepts that line's back-invalidate. An
   RspI response, to a hit or a miss, leaves only when no back-invalidate of its line waits to be
-  accepted. A SnpInv that finds its line's back-invalidate already outstanding waits for the
-  acknowledgement, then misses.
+  accepted. A SnpInv of a line whose back-invalidate has been decided misses and answers RspIHitI no
+  earlier than that back-invalidate's acceptance. Whether it also waits for the acknowledgement is
+  free.
 - The start of a page walk waits until every device request accepted before its ``ats_inv`` has
   reached its bank's write buffer. It counts the device requests ahead of it when it arrives, and
   later device traffic cannot hold it back.
@@ -258,7 +259,9 @@ and a pipeline model.
   next allocation of the line then finds it tracked, is counted as an error and leaves a stale
   back-pointer, which a later page walk would miss.
 - A device allocation waits while its line has any entry in the back-invalidate table, so a line
-  has at most one back-invalidate waiting or outstanding.
+  has at most one back-invalidate waiting or outstanding, as long as the device cache allocates
+  only lines that it does not hold. The block finds an allocation of a held line only when the line
+  is tracked.
 - A snoop hit answers from the directory and a miss answers RspIHitI, as "Snoop filter interface",
   section Host snoop, gives. SnpInv leaves the line untracked, SnpData turns E into S and SnpCur
   changes nothing.
@@ -288,9 +291,9 @@ in the core domain.
 The macros are not reset. When the core reset ends, the core writes state I into every way of every
 set, all banks and ways in parallel, one set a cycle for 256 cycles. During the reset and the clear
 every ``ready`` of a request port and every ``valid`` that the block drives stays low, and the bridge
-completes every APB access with PSLVERR and zero data. The request ports open in the cycle after the
-clear, about 258 cycles (0.30 us) after ``rst_n`` rises, and a request accepted in that first cycle
-is handled normally.
+completes every APB access with PSLVERR and zero data. The request ports open after the clear, at the
+edge that "Snoop filter interface", section Clocks and resets, gives, and a request accepted at that
+first edge is handled normally.
 
 An APB reset alone resets only the bridge. The configuration and the counters keep their values, and
 the coherent ports keep working. An access cut by ``presetn`` is abandoned cleanly, because the
@@ -387,8 +390,11 @@ Into ``pclk`` the period is 10 ns, far above the bound.
 Timing
 ------
 
-The slow corner is SS, 0.63 V, 100 C, with maximum RC. Setup is checked there with OCV and the aging
-derate. Hold is checked at SS with maximum RC and at FF with minimum RC, with 5% OCV. The typical
+The slow corner is SS, 0.63 V, 100 C. Setup is checked there with OCV and the aging derate. Hold is
+checked at SS and at FF, with 5% OCV. The kit has one RC deck, so the flow's repair extraction and the
+final extraction define one nominal RC corner, and sign-off uses one set of RC rules for the slow
+and the fast corner. Every corner is therefore timed on that one extraction, and RC spread is covered
+only by the 5% net derate. The typical
 corner, TT, serves power and the static drop.
 
 ====================================  =============================  ============
@@ -769,10 +775,11 @@ The tree is built in these steps, each in ``flow/layout/cts.tcl``:
   and the SRAM's clock pin.
 - The SRAM buffers then move to the feed that brings each SRAM's clock nearest the registers'
   mean arrival less 5 ps. Any load of the free tree (a buffer's input or a clock gate's clock pin)
-  within 90 um may serve, and the SRAM's arrival is predicted as the arrival at that load plus a
-  buffer delay and a delay per micron to the SRAM, both fitted to the first feeds. The choice
-  weighs the distance at 0.1 ps a micron, and the buffer stands halfway between the load and the
-  pin. Fed by distance alone, bank 0's SRAMs were the tree's latest sinks, 45 ps after the
+  within 65 um may serve, with at most two SRAM buffers on one feed net, and the SRAM's arrival is
+  predicted as the arrival at that load plus a buffer delay and a delay per micron to the SRAM, both
+  fitted to the first feeds. The choice weighs the distance at 0.2 ps a micron, and the buffer stands
+  0.6 of the way from the load to the pin. A reach of 90 um, three buffers on one net and the buffer
+  halfway gave 65 ps of clock slew at SS on a feed net. Fed by distance alone, bank 0's SRAMs were the tree's latest sinks, 45 ps after the
   registers at SS, which left their data pins the least hold at FF (14.3 ps in release 1.2), and
   bank 3's way 3 came 12 ps before the earliest register, so the skew at SS rose from 53 ps in
   release 1.1 to 70 ps. Left on the clock net, the SRAMs would get a tree of their own, clocked well

@@ -17,7 +17,7 @@ fakeram7_256x34 = 1.2
 fakeram_256x64 = 2.0
 
 [[corner]]
-name = "SS"                        # 0.63 V, 100 C, maximum RC
+name = "SS"                        # 0.63 V, 100 C, with the kit's one RC deck
 [[corner]]
 name = "TT"
 [[corner]]

@@ -19,7 +19,7 @@ fakeram7_256x34 = 1.412             # 1.2 mW at 850 MHz, scaled with the clock (
 fakeram_256x64 = 2.353              # 2.0 mW at 850 MHz, scaled with the clock (x 1000/850)
 
 [[corner]]
-name = "SS"                        # 0.63 V, 100 C, maximum RC
+name = "SS"                        # 0.63 V, 100 C, with the kit's one RC deck
 [[corner]]
 name = "TT"
 [[corner]]
