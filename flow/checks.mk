@@ -25,15 +25,16 @@ define run_check
 	fi
 endef
 
-# check_verdict: result name
+# check_verdict: result name, command that prints the result (cat if empty)
 define check_verdict
-	@cat $(CHECKS_DIR)/$(1).txt
+	@$(or $(2),cat) $(CHECKS_DIR)/$(1).txt
 	@head -1 $(CHECKS_DIR)/$(1).txt | grep -qx '$(1): PASS'
 endef
 
-# expect_failure: result name, pattern that the damage must bring into the result
+# expect_failure: result name, pattern that the damage must bring into the result, command that
+# prints the result (cat if empty)
 define expect_failure
-	@cat $(CHECKS_DIR)/$(1).txt
+	@$(or $(3),cat) $(CHECKS_DIR)/$(1).txt
 	@head -1 $(CHECKS_DIR)/$(1).txt | grep -qx '$(1): FAIL' || { echo '$(1): the check passed a damaged input'; exit 1; }
 	@grep -qE -- '$(2)' $(CHECKS_DIR)/$(1).txt || { echo '$(1): the check failed, but not on the damage'; exit 1; }
 endef
@@ -74,18 +75,37 @@ clock-check-test:
 	  || { echo "clock-check-bad: the moved register $$moved is not the latest sink"; exit 1; }
 
 # TRUNK AUDIT
+# Below M6 a trunk net may carry only the via stack at each of its pins: the vias that climb from
+# the pin, each overlapping the pin or the via below it, the wires and patches that lie within the
+# pin and that via metal, and patches smaller than the layer's minimum area on the via metal. Every
+# other piece below M6 or above M7 fails the audit, and the report gives the wire below M6 by layer.
+# The console shows the report without its indented list of offending pieces.
+TRUNK_SUMMARY := sed '/^  /d'
+
 trunk-audit:
 	$(call run_check,trunk-audit,$(CHECKS_PYTHON) scripts/trunk_audit.py $(CHECKS_DEF) $(CHECKS_DIR)/trunk-audit.txt)
-	$(call check_verdict,trunk-audit)
+	$(call check_verdict,trunk-audit,$(TRUNK_SUMMARY))
 
-# The first M7 segment of the clock port's net is moved to M3.
+# The first M7 segment of the clock port's net is moved to M3. The small case must pass as it is,
+# and fail with an M4 wire and an M5 wire 0.9 um long added at the root buffer's output stack.
+TRUNK_CASE := tests/cases/trunk_small.def
+
 trunk-audit-test:
 	@mkdir -p $(CHECKS_DIR)
 	awk '/^    - clk \( PIN clk \)/ { inside = 1 } inside && !done && /NEW M7 / { sub(/NEW M7 /, "NEW M3 "); done = 1 } \
 	  /;$$/ { inside = 0 } { print }' $(CHECKS_DEF) > $(CHECKS_DIR)/trunk-audit-bad.def
 	@! cmp -s $(CHECKS_DEF) $(CHECKS_DIR)/trunk-audit-bad.def || { echo "trunk-audit-test: no M7 segment on the clk net"; exit 1; }
 	$(call run_check,trunk-audit-bad,$(CHECKS_PYTHON) scripts/trunk_audit.py $(CHECKS_DIR)/trunk-audit-bad.def $(CHECKS_DIR)/trunk-audit-bad.txt)
-	$(call expect_failure,trunk-audit-bad,^  clk wire M3 )
+	$(call expect_failure,trunk-audit-bad,^  clk wire M3 ,$(TRUNK_SUMMARY))
+	$(call run_check,trunk-audit-case,$(CHECKS_PYTHON) scripts/trunk_audit.py $(TRUNK_CASE) $(CHECKS_DIR)/trunk-audit-case.txt)
+	$(call check_verdict,trunk-audit-case)
+	awk '{ print } /^    - clknet_0_clk / { inside = 1 } inside && /ROUTED M1 \( 10068 5535 \) VIA12$$/ { \
+	  print "      NEW M4 ( 10068 5535 ) ( 10968 5535 )"; print "      NEW M5 ( 10068 5535 ) ( 10068 6435 )"; inside = 0 }' \
+	  $(TRUNK_CASE) > $(CHECKS_DIR)/trunk-audit-jog.def
+	@! cmp -s $(TRUNK_CASE) $(CHECKS_DIR)/trunk-audit-jog.def || { echo "trunk-audit-test: no root buffer stack in $(TRUNK_CASE)"; exit 1; }
+	$(call run_check,trunk-audit-jog,$(CHECKS_PYTHON) scripts/trunk_audit.py $(CHECKS_DIR)/trunk-audit-jog.def $(CHECKS_DIR)/trunk-audit-jog.txt)
+	$(call expect_failure,trunk-audit-jog,^  clknet_0_clk wire M4 )
+	@grep -q '^  clknet_0_clk wire M5 ' $(CHECKS_DIR)/trunk-audit-jog.txt || { echo 'trunk-audit-jog: the M5 wire passed'; exit 1; }
 
 # THRESHOLD MIX
 vt-share:

@@ -52,13 +52,13 @@ NETS 7 ;
       NEW M4 ( 9746 10935 ) VIA34
       NEW M3 ( 9746 10935 ) VIA23
       NEW M2 ( 9746 10935 ) VIA12
-      NEW M2 ( 9746 10935 ) RECT ( -20 -9 20 9 )
+      NEW M2 ( 9746 10935 ) RECT ( -20 -9 16 9 )
       NEW M6 ( 13580 10935 ) VIA56
       NEW M5 ( 13580 10935 ) VIA45
       NEW M4 ( 13580 10935 ) VIA34
       NEW M3 ( 13580 10935 ) VIA23
-      NEW M2 ( 13580 10935 ) ( 13580 10960 )
-      NEW M2 ( 13580 10960 ) VIA12 ;
+      NEW M2 ( 13580 10935 ) ( 13580 10945 )
+      NEW M2 ( 13580 10945 ) VIA12 ;
     - clknet_leaf_0_clk ( clkbuf_leaf_0_clk Y ) ( u_first\[0\]$_DFF_P_ CLK ) + USE CLOCK ;
     - gated_clk ( u_gate.u_cell GCLK ) ( u_gated\[0\]$_DFF_P_ CLK ) + USE CLOCK ;
     - enable ( u_first\[0\]$_DFF_P_ QN ) ( u_gate.u_cell ENA ) + USE SIGNAL ;
