@@ -107,9 +107,9 @@ is timed on one nominal extraction, and RC spread is covered only by the 5% net 
      - Kit copy (grade script), the ``clock_trunk`` rule (0.032 um wide, 0.064 um spacing) and the
        clock layer range M6 to M7. The layout scripts give every trunk net both. Project check
        ``make trunk-audit``.
-     - ``make trunk-audit`` reads zero. 986 trunk nets of 2,058 clock nets, all with the rule,
-       5,499.6 um on M6 and 5,006.0 um on M7, 32,749 pieces below M6 within the pin boxes and no
-       offending piece.
+     - 986 trunk nets of 2,058 clock nets, all with the rule, 5,499.6 um on M6 and 5,006.0 um on
+       M7. The audit, which passes below M6 only the via stack at each pin, has not yet read this
+       layout.
      - R15
    * - Signals may use M1 to M7, and M8 and M9 carry power
      - Limits file, ``top_layer = "M7"`` and ``top_supply_layer = "M9"``. Flow settings, signal
