@@ -306,6 +306,7 @@ foreach pin $sram_clock_pins before $first_arrivals after [sram_arrivals $sram_c
 }
 
 source $layout_dir/clock_trunk.tcl
+source $layout_dir/trunk_pins.tcl
 
 # SPARE FLOPS
 # The spare flops join the tree as free sinks, so they are kept from the repairs only now.

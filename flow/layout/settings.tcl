@@ -103,6 +103,13 @@ set sram_feed_distance_weight 0.2
 set sram_feed_buffers 2
 set sram_buffer_share 0.6
 
+# TRUNK PINS
+# Distance in um that a pin of a trunk net keeps from an M5 strap, so that its via stack finds a
+# free M5 track above it, and the shortest span in um between the two pins of a trunk net from a
+# cell to one load, so that the router takes it up to the trunk layers.
+set trunk_pin_strap_reach 0.10
+set trunk_min_span 1.0
+
 # TIMING REPAIR
 # Slack to aim for, in ps. Sign-off must see 10 ps of hold in every mode and corner, and a parent's
 # flat timing reads hold a few picoseconds worse than the block alone, so the routed block keeps
