@@ -17,7 +17,7 @@ STAMP_layout_place := $(LAYOUT_COMMON) $(LAYOUT_SDC) flow/layout/3_place.tcl \
   flow/layout/place.tcl flow/layout/scan_stitch.tcl flow/layout/checks.tcl flow/layout/report.tcl
 LAYOUT_ROUTED := flow/layout/settings.tcl flow/layout/corners.tcl flow/layout/constraints.tcl \
   flow/layout/checks.tcl flow/layout/stage_report.tcl flow/layout/clock_trunk.tcl $(LAYOUT_HOOKS)
-STAMP_layout_cts := $(LAYOUT_ROUTED) $(LAYOUT_SDC) flow/layout/4_cts.tcl flow/layout/cts.tcl flow/layout/clock_gates.tcl
+STAMP_layout_cts := $(LAYOUT_ROUTED) $(LAYOUT_SDC) flow/layout/4_cts.tcl flow/layout/cts.tcl flow/layout/clock_gates.tcl flow/layout/trunk_pins.tcl
 STAMP_layout_repair := $(LAYOUT_ROUTED) $(LAYOUT_SDC) flow/layout/4_1_repair.tcl flow/layout/repair.tcl flow/layout/fast_slew.tcl
 STAMP_layout_grt := $(LAYOUT_ROUTED) $(LAYOUT_SDC) flow/layout/5_1_grt.tcl flow/layout/global_route.tcl
 STAMP_layout_route := $(LAYOUT_ROUTED) $(LAYOUT_SDC) flow/layout/5_2_route.tcl flow/layout/detailed_route.tcl
