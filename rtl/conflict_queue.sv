@@ -53,22 +53,25 @@ module conflict_queue #(
   logic [5:0]  hold_id;
   logic        hold_in_range;
   logic        hold_live;
-  logic        hold_id_wait;
+  logic        hold_id_done;
   logic        hold_line_wait;
   logic        hold_register;
   logic        hold_drop;
+  logic        hold_cancel;
   logic        hold_leave;
   logic        hold_line_clk;
 
   // HELD COMPLETION
-  // Of a held dma_req and a held dma_done of the same id, the one accepted first acts first,
-  // and the dma_done on a tie.
+  // A dma_done acts in the cycle after its acceptance. One of the held id that was accepted
+  // before the dma_req, or at the same edge, acts first and the registration follows. One
+  // accepted after the dma_req ends the held registration, which leaves without an entry and
+  // without an error, because the registration may itself wait for a back-invalidate that
+  // waits for another dma_done.
   logic       done_valid;
   logic [5:0] done_id;
   logic       done_after_hold;
   logic       done_in_range;
   logic       done_frees;
-  logic       done_act;
 
   logic       req_accept;
   logic       done_accept;
@@ -80,18 +83,19 @@ module conflict_queue #(
 
   assign hold_in_range = hold_id < 6'(CQ_DEPTH);
   assign hold_live = valid_by_id[hold_id];
-  assign hold_id_wait = done_valid & !done_after_hold & (done_id == hold_id);
+  assign hold_id_done = done_valid & (done_id == hold_id);
   assign hold_line_wait = (s1_pending & (s1_line == hold_line))
                         | (s2_valid & (s2_line == hold_line))
                         | (s3_valid & (s3_line == hold_line))
                         | (s4_valid & (s4_line == hold_line))
                         | table_match;
-  assign hold_drop = hold_valid & (!hold_in_range | (!hold_id_wait & hold_live));
-  assign hold_register = hold_valid & hold_in_range & !hold_id_wait & !hold_live & !hold_line_wait;
-  assign hold_leave = hold_drop | hold_register;
+  assign hold_drop = hold_valid & (!hold_in_range | (!hold_id_done & hold_live));
+  assign hold_register = hold_valid & hold_in_range & !hold_id_done & !hold_live & !hold_line_wait;
+  assign hold_cancel = hold_valid & hold_id_done & done_after_hold;
+  assign hold_leave = hold_drop | hold_register | hold_cancel;
 
   assign error_req_range = hold_valid & !hold_in_range;
-  assign error_req_live = hold_valid & hold_in_range & !hold_id_wait & hold_live;
+  assign error_req_live = hold_valid & hold_in_range & !hold_id_done & hold_live;
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -117,15 +121,14 @@ module conflict_queue #(
   end
 
   // COMPLETION
-  // A dma_done acts in the cycle after its acceptance and never waits on device requests,
-  // because a device allocation may itself wait for a table entry held by a back-invalidate
-  // that waits for this dma_done.
+  // A dma_done never waits on device requests or on a held dma_req, because a device
+  // allocation or the held registration may itself wait for a back-invalidate that waits for
+  // this dma_done.
   assign done_in_range = done_id < 6'(CQ_DEPTH);
-  assign done_act = done_valid & !(hold_valid & done_after_hold & (hold_id == done_id));
-  assign done_frees = done_act & valid_by_id[done_id];
+  assign done_frees = done_valid & valid_by_id[done_id];
 
-  assign error_done_range = done_act & !done_in_range;
-  assign error_done_free = done_act & done_in_range & !valid_by_id[done_id];
+  assign error_done_range = done_valid & !done_in_range;
+  assign error_done_free = done_valid & done_in_range & !valid_by_id[done_id] & !hold_cancel;
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -135,20 +138,12 @@ module conflict_queue #(
       dma_done_ready <= 1'b0;
     end
     else begin
+      done_valid <= done_accept;
       if (done_accept) begin
-        done_valid <= 1'b1;
         done_id <= dma_done_id;
         done_after_hold <= hold_valid & !hold_leave;
       end
-      else begin
-        if (done_act) begin
-          done_valid <= 1'b0;
-        end
-        if (hold_leave) begin
-          done_after_hold <= 1'b0;
-        end
-      end
-      dma_done_ready <= clear_done & !done_accept & !(done_valid & !done_act);
+      dma_done_ready <= clear_done & !done_accept;
     end
   end
 
@@ -157,7 +152,7 @@ module conflict_queue #(
     logic [41:0] line;
 
     assign entry_write[entry] = hold_register & (hold_id == 6'(entry));
-    assign entry_free[entry] = done_act & (done_id == 6'(entry));
+    assign entry_free[entry] = done_valid & (done_id == 6'(entry));
 
     always_ff @(posedge clk) begin
       if (rst) begin
