@@ -14,11 +14,12 @@ module conflict_queue #(
   output logic        dma_done_ready,
   input  logic [5:0]  dma_done_id,
   input  logic [41:0] probe_line,                    // serialized lookup entering S1
+  input  logic        probe_before_hold,             // S1 checks again a lookup older than the held registration
   output logic        probe_match,
   input  logic [41:0] issue_line,                    // back-invalidate next to issue
   input  logic        issue_after_hold,              // decided after the held registration
   output logic        issue_blocked,
-  input  logic        s1_pending,
+  input  logic        s1_before_hold,                // S1 holds a lookup older than the held registration
   input  logic [41:0] s1_line,
   input  logic        s2_valid,
   input  logic [41:0] s2_line,
@@ -28,6 +29,7 @@ module conflict_queue #(
   input  logic [41:0] s4_line,
   output logic        hold_valid,                    // a registration waits in its port register
   output logic        hold_accept,
+  output logic        hold_new,                      // first cycle of the held registration
   output logic [41:0] hold_line,
   input  logic        table_match,                   // back-invalidate of the held line decided before it
   output logic        error_req_range,
@@ -46,9 +48,10 @@ module conflict_queue #(
   logic [CQ_DEPTH-1:0] issue_hit;
 
   // HELD REGISTRATION
-  // A dma_req waits here while its line is past the hazard check in the serialized pipe or has
-  // a back-invalidate decided before it. It already counts in the hazard check, and a
-  // back-invalidate decided after it waits for it.
+  // A dma_req waits here while an older serialized lookup of its line is at S1 to S4, or while
+  // its line has a back-invalidate decided before it. A lookup that enters S1 after the dma_req
+  // sees it in the hazard check, and a back-invalidate decided after it waits for it. The older
+  // lookup at S1 does not see it, or the two would wait on each other.
   logic [63:0] valid_by_id;                          // ids at or above CQ_DEPTH read as free
   logic [5:0]  hold_id;
   logic        hold_in_range;
@@ -84,7 +87,7 @@ module conflict_queue #(
   assign hold_in_range = hold_id < 6'(CQ_DEPTH);
   assign hold_live = valid_by_id[hold_id];
   assign hold_id_done = done_valid & (done_id == hold_id);
-  assign hold_line_wait = (s1_pending & (s1_line == hold_line))
+  assign hold_line_wait = (s1_before_hold & (s1_line == hold_line))
                         | (s2_valid & (s2_line == hold_line))
                         | (s3_valid & (s3_line == hold_line))
                         | (s4_valid & (s4_line == hold_line))
@@ -100,10 +103,12 @@ module conflict_queue #(
   always_ff @(posedge clk) begin
     if (rst) begin
       hold_valid <= 1'b0;
+      hold_new <= 1'b0;
       dma_req_ready <= 1'b0;
     end
     else begin
       hold_valid <= req_accept | (hold_valid & !hold_leave);
+      hold_new <= req_accept;
       dma_req_ready <= clear_done & !req_accept & !(hold_valid & !hold_leave);
     end
   end
@@ -184,7 +189,7 @@ module conflict_queue #(
   end
 
   // COMPARE PORTS
-  assign probe_match = (|probe_hit) | (hold_valid & (hold_line == probe_line));
+  assign probe_match = (|probe_hit) | (hold_valid & !probe_before_hold & (hold_line == probe_line));
   assign issue_blocked = (|issue_hit) | (hold_valid & issue_after_hold & (hold_line == issue_line));
 
   // REGISTERED DMA IDS

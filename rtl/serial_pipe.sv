@@ -10,6 +10,8 @@ module serial_pipe (
   input  logic [11:0]     s0_tag,
   output logic            s0_advance,
   output logic [41:0]     probe_line,                // line of the lookup entering S1
+  output logic            probe_before_hold,         // that is S1's own lookup, older than the held registration
+  input  logic            hold_new,                  // first cycle of the held registration
   input  logic            cq_match,
   input  logic            table_match,
   input  logic            ingress_match,
@@ -24,6 +26,7 @@ module serial_pipe (
   input  logic [3:0]      response_credits,
   output logic            s1_pending,                // S1 holds a lookup whose stall bit is clear
   output logic [41:0]     s1_line,
+  output logic            s1_before_hold,            // S1 holds a lookup older than the held registration
   output logic            s1_needs_wb,
   output logic            s1_needs_table,
   output logic            s1_snoop,
@@ -148,6 +151,8 @@ module serial_pipe (
   // STAGE S1
   logic s1_payload_clk;
   logic stall_next;
+  logic s1_older;                                    // kept from the first cycle of the held registration
+  logic older;
 
   assign stall_next = line_conflict | set_conflict | wb_short | table_short | response_short;
 
@@ -162,6 +167,23 @@ module serial_pipe (
     end
     else begin
       s1_stall <= lost | stall_next;
+    end
+  end
+
+  // AGE AGAINST THE HELD REGISTRATION
+  // The lookup at S1 in the first cycle of a held registration entered S1 no later than the edge
+  // that took the dma_req, so it was checked without it and counts as older. A lookup that enters
+  // S1 later is newer. The age comes from registers only.
+  assign older = hold_new | s1_older;
+  assign s1_before_hold = s1_valid & older;
+  assign probe_before_hold = hold & older;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      s1_older <= 1'b0;
+    end
+    else begin
+      s1_older <= older & !take;
     end
   end
 

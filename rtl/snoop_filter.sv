@@ -112,12 +112,14 @@ module snoop_filter #(
   logic [11:0]      s0_tag;
   logic             s0_advance;
   logic [41:0]      serial_probe_line;
+  logic             serial_probe_before_hold;
   logic             serial_cq_match;
   logic             serial_table_match;
   logic             serial_ingress_match;
   logic             serial_device_match;
   logic             s1_pending;
   logic [41:0]      s1_line;
+  logic             s1_before_hold;
   logic             s1_needs_wb;
   logic             s1_needs_table;
   logic             s1_snoop;
@@ -196,6 +198,7 @@ module snoop_filter #(
   logic             issue_blocked;
   logic             hold_valid;
   logic             hold_accept;
+  logic             hold_new;
   logic [41:0]      hold_line;
   logic             hold_table_match;
   logic             binv_walk_pending;
@@ -304,6 +307,8 @@ module snoop_filter #(
     .s0_tag(s0_tag),
     .s0_advance(s0_advance),
     .probe_line(serial_probe_line),
+    .probe_before_hold(serial_probe_before_hold),
+    .hold_new(hold_new),
     .cq_match(serial_cq_match),
     .table_match(serial_table_match),
     .ingress_match(serial_ingress_match),
@@ -318,6 +323,7 @@ module snoop_filter #(
     .response_credits(response_credits),
     .s1_pending(s1_pending),
     .s1_line(s1_line),
+    .s1_before_hold(s1_before_hold),
     .s1_needs_wb(s1_needs_wb),
     .s1_needs_table(s1_needs_table),
     .s1_snoop(s1_snoop),
@@ -445,11 +451,12 @@ module snoop_filter #(
     .dma_done_ready(dma_done_ready),
     .dma_done_id(dma_done_id),
     .probe_line(serial_probe_line),
+    .probe_before_hold(serial_probe_before_hold),
     .probe_match(serial_cq_match),
     .issue_line(issue_line),
     .issue_after_hold(issue_after_hold),
     .issue_blocked(issue_blocked),
-    .s1_pending(s1_pending),
+    .s1_before_hold(s1_before_hold),
     .s1_line(s1_line),
     .s2_valid(s2_valid),
     .s2_line(s2_line),
@@ -459,6 +466,7 @@ module snoop_filter #(
     .s4_line(s4_line),
     .hold_valid(hold_valid),
     .hold_accept(hold_accept),
+    .hold_new(hold_new),
     .hold_line(hold_line),
     .table_match(hold_table_match),
     .error_req_range(error_req_range),
