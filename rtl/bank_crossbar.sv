@@ -38,11 +38,13 @@ module bank_crossbar (
   output logic [3:0][63:0] bank_update_backptr_word,
   output logic [3:0][2:0]  bank_update_lru,
   input  logic [1:0]       s3_bank,
+  input  logic             s3_wb_return,
   output logic             s3_hit,
   output logic [1:0]       s3_way,
   output logic [1:0]       s3_state,
   output logic [63:0]      s3_backptr,
   input  logic [1:0]       d3_bank,
+  input  logic             d3_wb_return,
   output logic             d3_hit,
   output logic [1:0]       d3_way,
   output logic [1:0]       d3_fill_way,
@@ -54,15 +56,13 @@ module bank_crossbar (
   input  logic [41:0]      s4_line,
   input  logic [1:0]       s4_update_way,
   input  logic [33:0]      s4_update_word,
-  input  logic             s4_wb_return,
   input  logic             d4_update,
   input  logic [41:0]      d4_line,
   input  logic [1:0]       d4_update_way,
   input  logic [33:0]      d4_update_word,
   input  logic             d4_backptr_write,
   input  logic [63:0]      d4_backptr_word,
-  input  logic [2:0]       d4_lru,
-  input  logic             d4_wb_return
+  input  logic [2:0]       d4_lru
 );
 
   // BANK GRANT
@@ -136,7 +136,17 @@ module bank_crossbar (
       bank_update_backptr_write[bank] = d4_backptr_write & (d4_line[1:0] == 2'(bank));
       bank_update_backptr_word[bank] = d4_backptr_word;
       bank_update_lru[bank] = d4_lru;
-      bank_credit_return[bank] = (s4_wb_return & (s4_line[1:0] == 2'(bank))) | (d4_wb_return & (d4_line[1:0] == 2'(bank)));
+    end
+  end
+
+  // CREDIT RETURNS
+  // A lookup that updates nothing returns its write-buffer credit in its decision cycle, S3 or
+  // D3, one cycle before S4. The credit is then out for four cycles from the check at S1, and the
+  // four entries of a bank keep up with a lookup every cycle. Only one lookup reads a bank in a
+  // cycle, so a bank gets at most one return.
+  always_comb begin
+    for (int bank = 0; bank < 4; bank++) begin
+      bank_credit_return[bank] = (s3_wb_return & (s3_bank == 2'(bank))) | (d3_wb_return & (d3_bank == 2'(bank)));
     end
   end
 

@@ -32,6 +32,7 @@ module device_pipe (
   output logic            d2_valid,
   output logic [41:0]     d2_line,
   output logic [41:0]     d3_line,
+  output logic            d3_wb_return,              // write-buffer credit back in the decision cycle
   input  logic            result_hit,
   input  logic [1:0]      result_way,
   input  logic [1:0]      result_fill_way,
@@ -49,7 +50,6 @@ module device_pipe (
   output logic [2:0]      d4_lru,
   output logic            d4_binv,
   output logic [41:0]     d4_binv_line,
-  output logic            d4_wb_return,
   output logic            d4_table_return,
   output logic            d4_error_tracked,
   output logic            d4_error_state
@@ -240,6 +240,7 @@ module device_pipe (
   assign state_error = !d3_op & ((d3_state == STATE_I) | (d3_state == STATE_RESERVED));
   assign allocate = !d3_op & !state_error & !result_hit;
   assign evict = d3_op & result_hit;
+  assign d3_wb_return = d3_valid & !(allocate | evict);
 
   // Even parity, so each half of the index holds an even count of ones together with its bit.
   assign parity = {^d3_index[13:7], ^d3_index[6:0]};
@@ -312,7 +313,6 @@ module device_pipe (
   assign d4_update = d4_valid & d4_update_flag;
   assign d4_backptr_write = d4_valid & d4_backptr_flag;
   assign d4_binv = d4_valid & d4_binv_flag;
-  assign d4_wb_return = d4_valid & !d4_update_flag;
   assign d4_table_return = d4_valid & d4_table_flag;
   assign d4_error_tracked = d4_valid & d4_error_tracked_flag;
   assign d4_error_state = d4_valid & d4_error_state_flag;

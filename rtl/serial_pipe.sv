@@ -35,6 +35,7 @@ module serial_pipe (
   output logic [41:0]     s2_line,
   output logic            s3_valid,
   output logic [41:0]     s3_line,
+  output logic            s3_wb_return,              // write-buffer credit back in the decision cycle
   input  logic            result_hit,
   input  logic [1:0]      result_way,
   input  logic [1:0]      result_state,
@@ -50,7 +51,6 @@ module serial_pipe (
   output logic [1:0]      s4_update_way,
   output logic [33:0]     s4_update_word,
   output logic            s4_binv,
-  output logic            s4_wb_return,
   output logic            s4_table_return,
   output logic            s4_error_opcode,
   output logic            s4_error_parity
@@ -282,6 +282,7 @@ module serial_pipe (
 
   assign update = result_hit & (snp_inv | (snp_data & (result_state == STATE_E)) | walk_invalidate);
   assign binv = result_hit & (snp_inv | walk_invalidate);
+  assign s3_wb_return = s3_valid & s3_took_wb & !update;
 
   always_comb begin
     if (!result_hit) begin
@@ -302,7 +303,6 @@ module serial_pipe (
   logic s4_payload_clk;
   logic s4_update_flag;
   logic s4_binv_flag;
-  logic s4_wb_return_flag;
   logic s4_table_return_flag;
   logic s4_error_opcode_flag;
   logic s4_error_parity_flag;
@@ -333,7 +333,6 @@ module serial_pipe (
     s4_update_way <= result_way;
     s4_update_word <= snp_data ? {STATE_S, s3_line[41:10]} : 34'b0;
     s4_binv_flag <= binv;
-    s4_wb_return_flag <= s3_took_wb & !update;
     s4_table_return_flag <= s3_took_table & !binv;
     s4_error_opcode_flag <= snp_reserved;
     s4_error_parity_flag <= s3_walk & result_hit & parity_fail;
@@ -341,7 +340,6 @@ module serial_pipe (
 
   assign s4_update = s4_valid & s4_update_flag;
   assign s4_binv = s4_valid & s4_binv_flag;
-  assign s4_wb_return = s4_valid & s4_wb_return_flag;
   assign s4_table_return = s4_valid & s4_table_return_flag;
   assign s4_error_opcode = s4_valid & s4_error_opcode_flag;
   assign s4_error_parity = s4_valid & s4_error_parity_flag;

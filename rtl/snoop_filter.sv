@@ -142,7 +142,7 @@ module snoop_filter #(
   logic [1:0]       s4_update_way;
   logic [33:0]      s4_update_word;
   logic             s4_binv;
-  logic             s4_wb_return;
+  logic             s3_wb_return;
   logic             s4_table_return;
   logic             s4_error_opcode;
   logic             s4_error_parity;
@@ -184,7 +184,7 @@ module snoop_filter #(
   logic [2:0]       d4_lru;
   logic             d4_binv;
   logic [41:0]      d4_binv_line;
-  logic             d4_wb_return;
+  logic             d3_wb_return;
   logic             d4_table_return;
   logic             d4_error_tracked;
   logic             d4_error_state;
@@ -332,6 +332,7 @@ module snoop_filter #(
     .s2_line(s2_line),
     .s3_valid(s3_valid),
     .s3_line(s3_line),
+    .s3_wb_return(s3_wb_return),
     .result_hit(s3_hit),
     .result_way(s3_way),
     .result_state(s3_state),
@@ -347,7 +348,6 @@ module snoop_filter #(
     .s4_update_way(s4_update_way),
     .s4_update_word(s4_update_word),
     .s4_binv(s4_binv),
-    .s4_wb_return(s4_wb_return),
     .s4_table_return(s4_table_return),
     .s4_error_opcode(s4_error_opcode),
     .s4_error_parity(s4_error_parity)
@@ -410,6 +410,7 @@ module snoop_filter #(
     .d2_valid(d2_valid),
     .d2_line(d2_line),
     .d3_line(d3_line),
+    .d3_wb_return(d3_wb_return),
     .result_hit(d3_hit),
     .result_way(d3_way),
     .result_fill_way(d3_fill_way),
@@ -427,7 +428,6 @@ module snoop_filter #(
     .d4_lru(d4_lru),
     .d4_binv(d4_binv),
     .d4_binv_line(d4_binv_line),
-    .d4_wb_return(d4_wb_return),
     .d4_table_return(d4_table_return),
     .d4_error_tracked(d4_error_tracked),
     .d4_error_state(d4_error_state)
@@ -576,11 +576,13 @@ module snoop_filter #(
     .bank_update_backptr_word(bank_update_backptr_word),
     .bank_update_lru(bank_update_lru),
     .s3_bank(s3_line[1:0]),
+    .s3_wb_return(s3_wb_return),
     .s3_hit(s3_hit),
     .s3_way(s3_way),
     .s3_state(s3_state),
     .s3_backptr(s3_backptr),
     .d3_bank(d3_line[1:0]),
+    .d3_wb_return(d3_wb_return),
     .d3_hit(d3_hit),
     .d3_way(d3_way),
     .d3_fill_way(d3_fill_way),
@@ -592,15 +594,13 @@ module snoop_filter #(
     .s4_line(s4_line),
     .s4_update_way(s4_update_way),
     .s4_update_word(s4_update_word),
-    .s4_wb_return(s4_wb_return),
     .d4_update(d4_update),
     .d4_line(d4_line),
     .d4_update_way(d4_update_way),
     .d4_update_word(d4_update_word),
     .d4_backptr_write(d4_backptr_write),
     .d4_backptr_word(d4_backptr_word),
-    .d4_lru(d4_lru),
-    .d4_wb_return(d4_wb_return)
+    .d4_lru(d4_lru)
   );
 
   tag_bank u_bank0 (
