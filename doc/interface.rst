@@ -503,7 +503,13 @@ The DMA engine registers each line before it reads or writes it in the device ca
 a line that the device cache holds. The id must be below ``CQ_DEPTH`` and free. ``dma_req`` and ``dma_done`` each take at most one
 transfer every two cycles. ``dma_done`` frees
 the id, and never waits on a later ``dma_req``. A ``dma_done`` and a ``dma_req`` of one id accepted
-at the same edge act in that order, so the id is registered again for the new line. A DMA finishes without waiting on the host link.
+at the same edge act in that order, so the id is registered again for the new line.
+
+An accepted ``dma_req`` is registered at once unless an older lookup of its line holds it back. It
+then waits, with ``dma_req_ready`` low, while a snoop or walk lookup of its line that the block took
+before it is still being looked up, and while a back-invalidate of its line decided before it is
+waiting or outstanding. A ``dma_done`` of its id accepted while it waits ends it without registering
+it and without counting an error, and both DMA ports open again. A DMA finishes without waiting on the host link.
 If the device cache accepts a back-invalidate of the line while the DMA's ``dma_req`` waits or
 its id is registered, which a back-invalidate decided before the ``dma_req`` can do, the DMA engine
 sends ``dma_done`` as soon as that ``dma_req`` has been accepted, moves no data under the id, and
@@ -569,6 +575,9 @@ its ``dma_req`` to the acceptance of its ``dma_done``.
        on it. The directory ends consistent with the order that the block chose.
    * - Snoop of L, DMA of L registered before the snoop is accepted
      - The snoop is answered only after the DMA's ``dma_done`` is accepted. Later snoops wait behind it.
+       A ``dma_req`` of L accepted while the snoop waits is held until the snoop has been looked up,
+       so the snoop waits only for the DMAs of L registered before it. A walk lookup of L acts
+       the same.
    * - Snoop of L accepted before a ``dma_req`` of L
      - Free. The snoop may be answered before or after the DMA completes.
    * - ``dma_req`` of L while a back-invalidate of L is waiting or outstanding
@@ -599,6 +608,8 @@ its ``dma_req`` to the acceptance of its ``dma_done``.
      - Snoops and walk lookups share the serialized pipe, taken in turn. Each sees the other's earlier updates.
    * - ``dma_done`` and device requests
      - Free. A ``dma_done`` frees its id at once and waits on no device request.
+   * - ``dma_done`` of an id whose ``dma_req`` waits to be registered
+     - Taken at once. The registration ends without an entry and without an error.
    * - Back-invalidates of one line
      - A line has at most one back-invalidate waiting or outstanding at a time, while the device
        cache allocates only lines that it does not hold.

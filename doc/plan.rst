@@ -126,9 +126,11 @@ therefore takes the resources it may need before S1, as credits:
 - an entry in the outstanding back-invalidate table (SnpInv, walker lookups and allocations),
 - an entry in the response queue (snoops).
 
-A lookup without its credits waits at S1, or at the device issue stage, and credits that it did not
-use come back at S4. The credit counters feed the registered stall bit and add no logic to the
-hazard compare.
+A lookup without its credits waits at S1, or at the device issue stage. A write-buffer credit that
+the lookup does not use comes back in its decision cycle (S3, or D3 in the device pipe), and the
+other credits that it does not use come back at S4. A write-buffer credit is then out for four
+cycles from the check, so a bank's four entries serve a lookup every cycle. The credit counters
+feed the registered stall bit and add no logic to the hazard compare.
 
 Write buffer and the same-set rule
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -232,8 +234,16 @@ and a pipeline model.
   snoop stalled behind a DMA always resumes.
 - A serialized lookup waits while its line is in the conflict queue or in the back-invalidate table
   (which holds the issue queue's entries too). A DMA registration waits in its port register while
-  its line is in the serialized pipe or in that table, and the register counts in the snoop's
-  hazard check. When both arrive together, the serialized lookup goes first.
+  an older serialized lookup of its line is at S1 to S4, stalled or not, or while its line has a
+  back-invalidate in that table decided before it. The register counts in the hazard check of every
+  lookup that enters S1 after the ``dma_req``, while the older lookup at S1 does not see it, or the
+  two would wait on each other. A lookup stalled behind a DMA of its line therefore waits for that
+  DMA alone, however many DMAs of the line follow. When both arrive together, the serialized lookup
+  goes first.
+- A ``dma_done`` acts in the cycle after its acceptance. One whose id is that of a registration
+  waiting in the port register, accepted after that ``dma_req``, ends the registration without an
+  entry and without an error, because the registration may wait for a back-invalidate that waits
+  for another ``dma_done``.
 - Every back-invalidate, whether of a victim or of a walker hit, waits in the issue queue while its
   line matches a conflict-queue entry. This is the conflict queue's second compare port, off the S0
   path.
