@@ -382,6 +382,10 @@ module snoop_filter_tb;
   longint last_dma_done_edge;
   longint last_binv_present_edge;
   longint last_ack_edge;
+  longint rsp_present_at[bit [11:0]];    // first offer of each response tag
+  longint cpl_present_edge;
+  longint dma_req_edge_of[64];
+  longint dma_done_edge_of[64];
   line_t binv_log[$];                    // lines in the order presented, while a test keeps it
   bit binv_logging;
   int loose_snoops;
@@ -396,6 +400,8 @@ module snoop_filter_tb;
   int hist_out_high[HISTORY];
   int hist_dma[HISTORY];
   bit hist_walk[HISTORY];
+  bit hist_dma_req_ready[HISTORY];
+  bit hist_dma_done_ready[HISTORY];
 
   function automatic void reset_bench_state();
     model.reset();
@@ -589,6 +595,7 @@ module snoop_filter_tb;
         rsp_shown = 1;
         rsp_hold_opcode = d2h_rsp_opcode;
         rsp_hold_tag = d2h_rsp_tag;
+        rsp_present_at[d2h_rsp_tag] = cycle;
         line = model.rsp_present(d2h_rsp_opcode, d2h_rsp_tag, accepted);
         if (model.rsp_q.size() != 0 && model.rsp_q[0].kind == SNP_INV && d2h_rsp_opcode == RSP_IHITI) begin
           miss_return = 1;
@@ -613,6 +620,7 @@ module snoop_filter_tb;
     if (ats_cpl_valid) begin
       if (!cpl_shown) begin
         cpl_shown = 1;
+        cpl_present_edge = cycle;
         model.cpl_present();
       end
     end else if (cpl_shown) begin
@@ -703,6 +711,7 @@ module snoop_filter_tb;
         if (!line_has_dma(dma_open_line[m.id])) dma_line_open.delete(dma_open_line[m.id]);
       end
       note($sformatf("dma_done %0d", m.id));
+      dma_done_edge_of[m.id] = cycle;
       last_dma_done_edge = cycle;
       model.dma_done_accept(m.id);
       last_progress = cycle;
@@ -716,6 +725,7 @@ module snoop_filter_tb;
         dma_line_open[m.addr] = 1;
       end
       note($sformatf("dma_req %0d %h", m.id, m.addr));
+      dma_req_edge_of[m.id] = cycle;
       model.dma_req_accept(m.id, m.addr);
       last_dma_req_edge = cycle;
       last_progress = cycle;
@@ -770,6 +780,8 @@ module snoop_filter_tb;
     hist_out_high[h] = model.outstanding_any();
     hist_dma[h] = model.dma_count();
     hist_walk[h] = walk_open || cpl_shown;
+    hist_dma_req_ready[h] = dma_req_ready === 1'b1;
+    hist_dma_done_ready[h] = dma_done_ready === 1'b1;
   endfunction
 
   // TABLE TURN WATCH
@@ -3420,8 +3432,9 @@ module snoop_filter_tb;
     check_status();
   endtask
 
-  // The bench allows twelve runs, so the credits run also carries the table turn, from a fresh
-  // core reset.
+  // The bench allows twelve runs, so the credits run also carries the table turn, the dma run the
+  // DMA chains and the dma_done of a waiting registration, and the single_bank run the one-bank
+  // streams, each from a fresh core reset.
   task automatic restart_core();
     longint first = cycle;
     core_reset(20.0);
@@ -4136,16 +4149,307 @@ module snoop_filter_tb;
     check_status();
   endtask
 
+  // 20. DMA CHAINS
+  // The DMA engine keeps one line busy with a chain of DMAs under new ids, each opened while the one
+  // before is still open. A lookup stalled behind the first DMA must resume after that DMA's
+  // dma_done, and the next registration of the line waits in the port register meanwhile. The held
+  // lookup leaves S1 no later than a lookup of the line accepted at the dma_done's edge would. A
+  // snoop's response is then sampled within the seven edges of a snoop without contention, and a
+  // walk whose first lookup was held completes no later than the same walk alone, measured first.
+  localparam int CHAIN_LINKS = 10;
+  localparam int CHAIN_SPACING = 40;     // edges between the dma_req of two links
+  localparam int CHAIN_DONE = 20;        // a link's dma_req to the dma_done of the link before
+  localparam int SNOOP_RESUME = 7;       // dma_done to the host's sample of the snoop it releases
+  localparam int REGISTER_SETTLE = 3;    // dma_req to the first edge that must show the register taken
+
+  function automatic void clear_dma_edges();
+    for (int id = 0; id < 64; id++) begin
+      dma_req_edge_of[id] = -1;
+      dma_done_edge_of[id] = -1;
+    end
+  endfunction
+
+  // The registration of id, taken while a lookup of its line is stalled in the serialized pipe,
+  // holds the port register until that lookup is released.
+  function automatic void expect_registration_waits(int id, longint freed, string lookup);
+    longint first = dma_req_edge_of[id] + REGISTER_SETTLE;
+    int open = 0;
+    if (dma_req_edge_of[id] < 0 || dma_req_edge_of[id] >= freed) begin
+      fail($sformatf("dma_req of id %0d not taken before the stalled %s was released at edge %0d", id, lookup, freed));
+      return;
+    end
+    for (longint e = first; e <= freed; e++) if (hist_dma_req_ready[int'(e % HISTORY)]) open++;
+    if (open != 0)
+      fail($sformatf("dma_req_ready high at %0d of edges %0d to %0d, while the registration of id %0d should wait behind the stalled %s of its line",
+                     open, first, freed, id, lookup));
+  endfunction
+
+  function automatic longint planned_done(int id, longint planned);
+    if (dma_done_edge_of[id] < 0)
+      fail($sformatf("dma_done of id %0d offered from edge %0d, not taken by edge %0d", id, planned, cycle));
+    else if (dma_done_edge_of[id] != planned)
+      fail($sformatf("dma_done of id %0d offered from edge %0d, taken at edge %0d", id, planned, dma_done_edge_of[id]));
+    return dma_done_edge_of[id] < 0 ? planned : dma_done_edge_of[id];
+  endfunction
+
+  function automatic void expect_answer(bit [11:0] tag, string what, longint freed, int bound);
+    if (!rsp_present_at.exists(tag))
+      fail($sformatf("%s not answered by edge %0d, %0d edges after the dma_done of id 0", what, cycle, cycle - freed));
+    else if (rsp_present_at[tag] > freed + bound)
+      fail($sformatf("%s answered at edge %0d, %0d edges after the dma_done of id 0, the bound is %0d", what,
+                     rsp_present_at[tag], rsp_present_at[tag] - freed, bound));
+  endfunction
+
+  task automatic dma_chain();
+    line_t line = some_line(1, 33, 7);
+    line_t other = some_line(3, 34, 7);
+    bit [35:0] page = {32'h0A2A_0000, 4'h3};
+    bit [35:0] alone_page = {32'h0A2B_0000, 4'h3};
+    line_t walked = line_in(page, 0);
+    bit [13:0] index = 14'h0A2A;
+    bit [11:0] line_tag;
+    bit [11:0] other_tag;
+    longint base;
+    longint freed;
+    longint last_done;
+    int alone;
+    allocate('{line, other, walked, line_in(alone_page, 0)}, index);
+    clear_dma_edges();
+    rsp_present_at.delete();
+
+    // SnpCur of the line behind its first DMA, and a SnpCur of another line behind that
+    exact_edges = 1;
+    base = cycle + 4;
+    last_done = base + CHAIN_SPACING * (CHAIN_LINKS + 1);
+    push_dma_req(6'd0, line, base);
+    dma_due[0] = 0;
+    line_tag = push_snoop(SNP_CUR, line, base + 5);
+    other_tag = push_snoop(SNP_CUR, other, base + 6);
+    for (int k = 1; k <= CHAIN_LINKS; k++) begin
+      push_dma_req(6'(k), line, base + CHAIN_SPACING * k);
+      dma_due[k] = 0;
+      push_dma_done(6'(k - 1), base + CHAIN_SPACING * k + CHAIN_DONE);
+    end
+    push_dma_done(6'(CHAIN_LINKS), last_done);
+    while (cycle < last_done + 20) tick();
+    exact_edges = 0;
+    freed = planned_done(0, base + CHAIN_SPACING + CHAIN_DONE);
+    expect_answer(line_tag, $sformatf("SnpCur of %h", line), freed, SNOOP_RESUME);
+    expect_answer(other_tag, $sformatf("SnpCur of %h behind it", other), freed, SNOOP_RESUME + 1);
+    if (rsp_present_at.exists(line_tag))
+      $display("dma_chain: SnpCur of the line answered %0d edges after the dma_done of id 0, the bound is %0d",
+               rsp_present_at[line_tag] - freed, SNOOP_RESUME);
+    expect_registration_waits(1, freed, "SnpCur");
+    wait_quiet();
+
+    // The same walk alone, on a page of its own
+    ack_delay_min = 4;
+    ack_delay_max = 4;
+    cpl_present_edge = -1;
+    push_walk(alone_page, index);
+    wait_quiet();
+    alone = int'(cpl_present_edge - walk_accept_edge);
+    $display("dma_chain: walk alone complete %0d edges after its ats_inv", alone);
+
+    // Walk whose first lookup meets the chain. The engine sends a dma_req of the line only while
+    // the device cache holds it, and ends a DMA whose line it lost as the DMA rule asks.
+    clear_dma_edges();
+    cpl_present_edge = -1;
+    base = cycle + 4;
+    last_done = base + CHAIN_SPACING * (CHAIN_LINKS + 1);
+    push_dma_req(6'd11, walked, base);
+    dma_due[11] = 0;
+    push_walk(page, index, base + 5);
+    for (int k = 1; k <= CHAIN_LINKS; k++) begin
+      int id = 11 + k;
+      while (cycle < base + CHAIN_SPACING * k - 2) tick();
+      if (dev_held.exists(walked)) begin
+        push_dma_req(6'(id), walked, base + CHAIN_SPACING * k);
+        dma_due[id] = 0;
+      end
+      while (cycle < base + CHAIN_SPACING * k + CHAIN_DONE - 2) tick();
+      if (dma_open[id - 1] && !dma_lost[id - 1] && !pending_done(id - 1))
+        push_dma_done(6'(id - 1), base + CHAIN_SPACING * k + CHAIN_DONE);
+    end
+    while (cycle < last_done - 2) tick();
+    if (dma_open[21] && !dma_lost[21] && !pending_done(21)) push_dma_done(6'd21, last_done);
+    while (cycle < last_done + 80 && cpl_present_edge < 0) tick();
+    freed = planned_done(11, base + CHAIN_SPACING + CHAIN_DONE);
+    if (cpl_present_edge < 0)
+      fail($sformatf("walk behind a DMA chain not complete %0d edges after the dma_done of id 11", cycle - freed));
+    else begin
+      $display("dma_chain: walk complete %0d edges after the dma_done of id 11, the bound is %0d", cpl_present_edge - freed,
+               alone);
+      if (cpl_present_edge > freed + alone)
+        fail($sformatf("walk completed at edge %0d, %0d edges after the dma_done of id 11, the bound is %0d", cpl_present_edge,
+                       cpl_present_edge - freed, alone));
+    end
+    expect_registration_waits(12, freed, "walk lookup");
+    wait_quiet();
+    ack_delay_min = 1;
+    ack_delay_max = 4;
+    readback('{line, other, walked});
+    check_counters();
+    check_status();
+  endtask
+
+  // 21. DMA_DONE OF A WAITING REGISTRATION
+  // A full set's victim A has DMA id 1 registered, so its back-invalidate waits for that dma_done. A
+  // second registration of A, id 2, waits in the port register behind the back-invalidate, and its
+  // DMA ends before id 1's. Both dma_done are taken at once and count nothing, A's back-invalidate
+  // follows id 1's dma_done, and both DMA ports open again.
+  localparam int HOLD_WINDOW = 60;       // edges after id 1's dma_done until the ports must be open
+
+  task automatic dma_done_hold();
+    line_t lines[$];
+    line_t victim;
+    line_t newcomer = line_at(2, 44, 32'h7B00_0000);
+    line_t spare = some_line(1, 45, 3);
+    int set;
+    int failures_at_start = failures;
+    longint base;
+    longint freed;
+    longint offered = -1;
+    longint reopen;
+    fill_set(2, 44, 32'h7A00_0000, lines);
+    allocate('{spare}, 14'h0B0C);
+    set = set_of(lines[0]);
+    // Ways filled from 0 to 3 in turn leave the pseudo-LRU bits pointing at way 0.
+    victim = lines[0];
+    clear_dma_edges();
+    exact_edges = 1;
+    base = cycle + 4;
+    push_dma_req(6'd1, victim, base);
+    push_dev(0, newcomer, 14'h0B0D, STATE_E, 0, base + 4);
+    push_dma_req(6'd2, victim, base + 20);
+    push_dma_done(6'd2, base + 30);
+    push_dma_done(6'd1, base + 40);
+    dma_due[1] = 0;
+    dma_due[2] = 0;
+    while (cycle < base + 40 + HOLD_WINDOW) begin
+      tick();
+      if (cycle == base + 6 && !(model.victims[set].size() == 1 && model.victims[set][0].candidates.size() == 1 &&
+                                 model.victims[set][0].candidates[0] == victim))
+        fail($sformatf("bench fault: the model does not name %h as the victim of set %0d", victim, set));
+      if (offered < 0 && last_binv_present_edge == cycle && binv_hold_addr == victim) offered = cycle;
+    end
+    exact_edges = 0;
+    void'(planned_done(2, base + 30));
+    freed = planned_done(1, base + 40);
+    if (offered < 0)
+      fail($sformatf("back-invalidate of victim %h not offered in the %0d edges after the dma_done of id 1 was offered",
+                     victim, HOLD_WINDOW));
+    else if (offered <= freed)
+      fail($sformatf("back-invalidate of victim %h offered at edge %0d, before the dma_done of id 1 at edge %0d", victim,
+                     offered, freed));
+    else
+      $display("dma_done_hold: victim offered %0d edges after the dma_done of id 1", offered - freed);
+    if (!hist_dma_req_ready[int'(cycle % HISTORY)] || !hist_dma_done_ready[int'(cycle % HISTORY)])
+      fail($sformatf("DMA ports still closed %0d edges after the dma_done of id 1 was offered (dma_req_ready %b, dma_done_ready %b)",
+                     cycle - (base + 40), dma_req_ready, dma_done_ready));
+    check_counters();
+    if (failures != failures_at_start) begin
+      // A DMA port that stays closed leaves requests that nothing completes, so the core is reset to
+      // let the run end with its verdict.
+      restart_core();
+      return;
+    end
+
+    // A fresh registration and its completion on the reopened ports
+    tick();
+    reopen = cycle + 4;
+    push_dma_req(6'd3, spare, reopen);
+    push_dma_done(6'd3, reopen + 10);
+    dma_due[3] = 0;
+    while (cycle < reopen + 12) tick();
+    if (dma_req_edge_of[3] != reopen) fail($sformatf("dma_req offered at edge %0d taken at %0d", reopen, dma_req_edge_of[3]));
+    void'(planned_done(3, reopen + 10));
+    wait_quiet();
+    readback_set(set, lines);
+    check_counters();
+    check_status();
+  endtask
+
+  // 22. ONE-BANK STREAMS
+  // Lookups that update nothing hold no write-buffer entry, so a stream that reads one bank in
+  // every cycle meets the condition for two lookups a cycle: SnpData misses in bank 0 beside
+  // eviction misses in bank 2, and then SnpInv misses alone in bank 1.
+  localparam int RATE_WARMUP = 300;
+  localparam int RATE_WINDOW = 2000;
+
+  task automatic one_bank_rate();
+    longint snoops;
+    longint devices;
+    longint start;
+    longint first = cycle;
+    int snoop_rate;
+    int device_rate;
+    int next_snoop = 0;
+    int next_eviction = 0;
+    rsp_ready_pct = 100;
+    binv_ready_pct = 100;
+    while (cycle - first < RATE_WARMUP + RATE_WINDOW) begin
+      while (host_q.size() < 4) begin
+        void'(push_snoop(SNP_DATA, line_at(0, next_snoop % 128, 32'h6A00_0000 + 32'(next_snoop / 128))));
+        next_snoop++;
+      end
+      while (dev_q.size() < 4) begin
+        push_eviction(line_at(2, 128 + next_eviction % 128, 32'h6B00_0000 + 32'(next_eviction / 128)));
+        next_eviction++;
+      end
+      if (cycle - first == RATE_WARMUP) window_start(snoops, devices, start);
+      tick();
+    end
+    void'(window_figure("one_bank_rate", snoops, devices, start));
+    snoop_rate = int'((snoop_accepts - snoops) * 1000 / (cycle - start));
+    device_rate = int'((dev_accepts - devices) * 1000 / (cycle - start));
+    $display("one_bank_rate: %0d SnpData misses in bank 0 and %0d eviction misses in bank 2 per 1000 cycles",
+             snoop_rate, device_rate);
+    if (snoop_rate < 1000 || device_rate < 1000)
+      fail($sformatf("SnpData misses in one bank and eviction misses in another ran at %0d and %0d per 1000 cycles, not 1000 and 1000",
+                     snoop_rate, device_rate));
+    wait_quiet();
+
+    next_snoop = 0;
+    first = cycle;
+    while (cycle - first < RATE_WARMUP + RATE_WINDOW) begin
+      while (host_q.size() < 4) begin
+        void'(push_snoop(SNP_INV, line_at(1, next_snoop % 256, 32'h6C80_0000 + 32'(next_snoop / 256))));
+        next_snoop++;
+      end
+      if (cycle - first == RATE_WARMUP) window_start(snoops, devices, start);
+      tick();
+    end
+    void'(window_figure("one_bank_rate", snoops, devices, start));
+    snoop_rate = int'((snoop_accepts - snoops) * 1000 / (cycle - start));
+    $display("one_bank_rate: %0d SnpInv misses in bank 1 per 1000 cycles", snoop_rate);
+    if (snoop_rate < 1000)
+      fail($sformatf("SnpInv misses in one bank ran at %0d per 1000 cycles, not 1000", snoop_rate));
+    wait_quiet();
+    check_counters();
+    check_status();
+  endtask
+
   task automatic run_test(string name);
     case (name)
       "smoke": test_smoke();
       "workload": test_workload();
       "latency": test_latency();
-      "single_bank": test_single_bank();
+      "single_bank": begin
+        test_single_bank();
+        restart_core();
+        one_bank_rate();
+      end
       "core_reset": test_core_reset();
       "apb_reset": test_apb_reset();
       "walk": test_walk();
-      "dma": test_dma();
+      "dma": begin
+        test_dma();
+        restart_core();
+        dma_chain();
+        restart_core();
+        dma_done_hold();
+      end
       "errors": test_errors();
       "same_set": test_same_set();
       "binv_order": test_binv_order();
@@ -4186,6 +4490,9 @@ module snoop_filter_tb;
         turn_own_line();
       end
       "turn_issue": turn_issue();
+      "dma_chain": dma_chain();
+      "dma_done_hold": dma_done_hold();
+      "one_bank_rate": one_bank_rate();
       default: finish_fail($sformatf("unknown test %s", name));
     endcase
   endtask
