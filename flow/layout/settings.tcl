@@ -129,6 +129,11 @@ set fast_repair_max_transition 70
 # buffer's net at under 150 ps where OpenROAD's, which gives the final SPEF, read 151 ps.
 set limits_repair_max_transition 140
 
+# Clock slew aim of the clock net drivers' sizing on global routes at SS, in ps. The final
+# extraction read the tree's slowest net 1 ps under its global-route estimate, and 5 ps more keep
+# the 60 ps limit.
+set clock_slew_aim 55.0
+
 # PINS
 set pin_layer_horizontal M4
 set pin_layer_vertical M5
