@@ -621,7 +621,8 @@ The block takes one serialized lookup (a snoop or a walk lookup) and one device 
 cycle when they use different banks. On the same bank the serialized lookup goes first, except
 that a device lookup that has waited four cycles for its bank takes it. A serialized lookup that
 loses its bank reads two cycles later at the earliest. Against a stream of SnpCur of one bank,
-eviction misses of that bank therefore take 334 lookups per 1,000 cycles and the snoops 666.
+eviction misses of that bank therefore take one lookup in three and the snoops two (about 333 and
+667 per 1,000 cycles).
 
 A SnpInv, a walk lookup and an allocation each take an entry of the outstanding back-invalidate
 table before they read their bank. An entry frees on an acknowledgement, or when a lookup that took
