@@ -419,6 +419,94 @@ is sign-off's, on the GDS.
      - 8,436
      - 53.2%
      - 56,544 with 507 spares, 2 of them taken
+   * - L11
+     - 11a46b8
+     - GDS at 1.0 GHz, release 1.3.1's RTL and flow laid out in full; tightened trunk audit 69.0 um below M6
+     - +22.0 (flow)
+     - 0
+     - +16.3 (flow)
+     - 0
+     - not run
+     - 8,604 with taps (flow)
+     - 53.2%
+     - not counted
+   * - L12
+     - uncommitted
+     - GDS, as L11 with the M5 and M6 tracks on the phase of M3 and M4; audit 73.8 um
+     - +41.2 (flow)
+     - 0
+     - +16.3 (flow)
+     - 0
+     - not run
+     - 8,604 with taps (flow)
+     - 53.2%
+     - not counted
+   * - L13
+     - uncommitted
+     - GDS, as L11 with trunk pins clear of the M5 straps; audit 53.5 um
+     - not timed
+     - not timed
+     - not timed
+     - 0
+     - not run
+     - 8,575 with taps (flow)
+     - 53.1%
+     - not counted
+   * - L14
+     - uncommitted
+     - GDS, as L13 with short trunk nets spread to 3 um; audit 70.5 um
+     - +19.5 (flow, SS, routed repair stage)
+     - 0
+     - not timed at FF
+     - 0
+     - not run
+     - 8,571 with taps (flow)
+     - 53.1%
+     - not counted
+   * - L15
+     - uncommitted
+     - GDS, as L13 with short trunk nets spread to 1 um; audit 52.0 um
+     - +30.8 (flow, SS, routed repair stage)
+     - 0
+     - not timed at FF
+     - 0
+     - not run
+     - 8,595 with taps (flow)
+     - 53.2%
+     - not counted
+   * - L16
+     - 39a8cca
+     - GDS, release 1.4's RTL with L15's flow; 5 clock pins over 60 ps at SS (62.1 ps); audit 52.4 um
+     - +44.7 (flow)
+     - 0
+     - +16.8 (flow)
+     - 0
+     - not run
+     - 8,550 with taps (flow)
+     - 53.0%
+     - not counted
+   * - L17
+     - uncommitted
+     - GDS, as L16 with a 50 ps slew aim for the tree builder; 13 clock pins over 60 ps at SS (65.8 ps)
+     - +32.2 (flow)
+     - 0
+     - +15.3 (flow)
+     - 0
+     - not run
+     - 8,533 with taps (flow)
+     - 53.0%
+     - not counted
+   * - L18
+     - 2fd60b0
+     - GDS, as L16 with clock drivers sized on global routes at SS; no pin over a slew limit; audit 51.7 um; the layout of release 1.4
+     - +43.3 (flow)
+     - 0
+     - +16.1 (flow)
+     - 0
+     - not run
+     - see R19
+     - see R19
+     - see R19
 
 The records of the runs are in this folder, one file each, with excerpts of the last sign-off
 run's reports in signoff_excerpts.rst, its worst paths at 850 MHz in worst_paths.rst and at
@@ -428,7 +516,7 @@ grade describes as attempts 1 to 3, and the L runs are the layouts of release 1.
 drafts that run R10 describes; their cell figures are the flow's own, with the taps. Run T1 holds
 the model and bench runs of the table-turn fix, which reach no layout. The L7 to L10 runs are the
 layouts with the spare cells that run R12 describes, and E1 is the metal-only change of release
-1.3.1 on release 1.3's layout. The R runs' cell areas include the taps, and their cell counts do not.
+1.3.1 on release 1.3's layout. L11 to L18 are the trunk audit's layout trials and the layouts of release 1.4 (l11.rst). The R runs' cell areas include the taps, and their cell counts do not.
 ``signoff.csv`` holds the main figures of the last recorded whole sign-off run of each
 configuration (``snoop_filter`` at 850 MHz, ``snoop_filter_1g`` at 1.0 GHz), written by run R15,
 against which sign-off's record check holds later runs of that configuration. E1 and R14 to R18 are
