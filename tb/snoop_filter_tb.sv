@@ -711,6 +711,9 @@ module snoop_filter_tb;
         if (!line_has_dma(dma_open_line[m.id])) dma_line_open.delete(dma_open_line[m.id]);
       end
       note($sformatf("dma_done %0d", m.id));
+      if (last_dma_done_edge != 0 && cycle == last_dma_done_edge + 1)
+        fail($sformatf("dma_done taken at edges %0d and %0d, where the port takes one transfer every two cycles",
+                       last_dma_done_edge, cycle));
       dma_done_edge_of[m.id] = cycle;
       last_dma_done_edge = cycle;
       model.dma_done_accept(m.id);
@@ -725,6 +728,9 @@ module snoop_filter_tb;
         dma_line_open[m.addr] = 1;
       end
       note($sformatf("dma_req %0d %h", m.id, m.addr));
+      if (last_dma_req_edge != 0 && cycle == last_dma_req_edge + 1)
+        fail($sformatf("dma_req taken at edges %0d and %0d, where the port takes one transfer every two cycles",
+                       last_dma_req_edge, cycle));
       dma_req_edge_of[m.id] = cycle;
       model.dma_req_accept(m.id, m.addr);
       last_dma_req_edge = cycle;
