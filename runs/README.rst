@@ -507,6 +507,17 @@ is sign-off's, on the GDS.
      - see R19
      - see R19
      - see R19
+   * - R19
+     - 343eac2
+     - release 1.4: ``make signoff --record`` on L18's working build, both grades SIGNOFF PASS (29 passed), 9 of 10 project checks (trunk audit fails, listed)
+     - +42.6 at 1.0 GHz, +218.6 at 850 MHz
+     - 0
+     - +16.1
+     - 0
+     - 0
+     - 8,391
+     - 53.0%
+     - 56,173 with 507 spares
 
 The records of the runs are in this folder, one file each, with excerpts of the last sign-off
 run's reports in signoff_excerpts.rst, its worst paths at 850 MHz in worst_paths.rst and at
@@ -518,6 +529,6 @@ the model and bench runs of the table-turn fix, which reach no layout. The L7 to
 layouts with the spare cells that run R12 describes, and E1 is the metal-only change of release
 1.3.1 on release 1.3's layout. L11 to L18 are the trunk audit's layout trials and the layouts of release 1.4 (l11.rst). The R runs' cell areas include the taps, and their cell counts do not.
 ``signoff.csv`` holds the main figures of the last recorded whole sign-off run of each
-configuration (``snoop_filter`` at 850 MHz, ``snoop_filter_1g`` at 1.0 GHz), written by run R15,
+configuration (``snoop_filter`` at 850 MHz, ``snoop_filter_1g`` at 1.0 GHz), written by run R19,
 against which sign-off's record check holds later runs of that configuration. E1 and R14 to R18 are
-recorded in e1.rst.
+recorded in e1.rst, and R19 to R21 in r19.rst.
