@@ -551,6 +551,10 @@ pipe (``d1_line_wait``) and the kept-entry term, with the outline and floorplan 
 Release 1.3.1 changes the device pipe's re-check, so that it does not count the serialized lookup
 in a cycle in which the turn keeps it off the table (Bank priority and throughput), for the cycle
 that release 1.2's re-check lost. It adds no flop, and it is made in the metal layers of release 1.3's layout.
+Release 1.4 mends three faults found by driving the ports: the DMA port register's wait for an
+older lookup of its line, the completion of a registration that waits there, and the return of an
+unused write-buffer credit at S3 or D3 (Ordering rules, Credits). It adds two flops, synthesis
+gives 42,107 cells, and the block is laid out in full again on the same outline.
 With the frozen netlist routed on the first outline, cells, taps and macros take
 8,517 + 8,810 = 17,327 um2. At 53% the core of the L must be 17,327 / 0.53 = 32,692 um2. With a
 core margin m = 1.08 um and the notch at 0.6 W and 0.55 H, the core of the L is
@@ -710,52 +714,13 @@ reaches only its own island.
 Metal-only change
 ~~~~~~~~~~~~~~~~~
 
-Release 1.3.1 changes the device pipe's re-check (Bank priority and throughput) on release 1.3's
-layout, in the metal layers alone. Its base layers, pins and outline are release 1.3's, and its
-netlist is release 1.3's with two spare gates connected and three pins moved.
-
-In the base netlist the serialized lookup's table term, ``s1_pending & s1_needs_table``, is one
-AND2 (``_71499_``, net ``_40040_``) that both pipes' re-checks read, because synthesis merged
-their equal credit compares. The grant's kept condition without ``s1_needs_table``,
-``device_turn & d1_valid & !d1_op & !d1_line_wait``, is the net ``_11239_`` of an AND4. The patch
-takes the SLVT NAND2 and the NOR2 of island ``spare_2_4``, 12 to 21 um from the term's drivers and
-loads, and moves the term's three loads to a new net:
-
-=========================  ==========================================  =====================
-Cell                       Inputs                                      Output
-=========================  ==========================================  =====================
-``spare_2_4_nand2_fast``   ``s1_pending`` (``_11227_``),               ``eco_s1_table_term_n``
-                           ``s1_needs_table`` (``_11236_``)
-``spare_2_4_nor2``         ``eco_s1_table_term_n``, kept (``_11239_``)  ``eco_s1_table_term``
-=========================  ==========================================  =====================
-
-The new term is low while the turn keeps S1 off the table. The serialized pipe's re-check reads
-it too, but in such a cycle S1 does not fire, so its stall bit is set whatever the term, and its
-next state is the RTL's in every state. The patch is ``eco/patch.txt``, a list of ``connect``
-lines, each a pin and the net that it joins.
-
-The change's stage (``make eco-route``, ``eco/route.tcl``) follows the base's last stage. It
-rebuilds the base in a folder of its own from the base's file list, ``eco/base/files.f``, which
-names release 1.3's copies of the three changed RTL files in ``eco/base/rtl``, and stops unless the
-rebuilt final DEF, GDS and netlist, the kit and the tools' versions equal ``eco/base_digest.txt``
-(finding R46). It then reads the base's final database, releases the taken spares and their tie
-net from dont-touch, applies the patch, removes the wires of every touched net, routes them with an
-incremental global route and the detailed router, and writes the change's DEF, netlist and
-database. It places, moves, sizes and removes nothing, and inserts no buffer. Its settings are in
-``eco/settings.tcl``, which no base stage reads. The GDS, parasitics, views and timing of the
-change come from the base's rules run on its folder.
-
-From release 1.3.1 ``rtl/``, the bench, the models, ``design.json`` and both sign-off
-configurations describe the changed design, and sign-off judges the change's layout (finding R47).
-Its ``rtl`` check compares the change's netlist with the changed RTL, its ``equiv`` check with the
-changed RTL as synthesized, and its ``frozen`` check holds the base layers, pins, pin order,
-outline and the power layers V7 to M9 to the rebuilt base's DEF. Release 1.3 is signed off at its
-own commit.
-
-Sign-off's DRC draws a sample of the die's windows. The windows that the change's rerouted nets
-cross are listed by ``make drc-windows`` with the base's DEF and runs named, with the runs that drew
-each and their markers beside the base's, and further DRC seeds run until each is drawn (finding
-R49).
+A later logic change in the metal layers alone uses the spare cells of the layout that
+``eco/base_digest.txt`` records: release 1.4's final DEF, GDS and netlist, the kit as the flow reads
+it and the tools' versions. Its stage rebuilds that layout, stops unless the rebuild matches the
+record (finding R46), applies a list of spare cells taken and pins connected, and routes only the
+touched nets, with sign-off's ``frozen`` check holding the base layers, pins and outline to the
+rebuilt layout. Release 1.3.1 was made so on release 1.3's layout, and its stage, patch and base
+sources stand at its own commit.
 
 Clock tree
 ~~~~~~~~~~
@@ -806,6 +771,16 @@ The tree is built in these steps, each in ``flow/layout/cts.tcl``:
   wrote every trunk wire at the narrow width without the rule's spacing. At 0.16 um it hopped
   through M4 and M5 beside 137 of the trunk's vias, which the trunk audit refuses, and left nine
   spacing markers.
+- Each trunk pin leaves by a via stack to M6. Every cell with a pin on a trunk net moves by whole
+  sites until each such pin has a point 0.1 um clear of every M5 strap, where the straps' own stacks
+  to the M2 rails leave no M5 track for a stack and the router jogged on M4. The driver of a trunk
+  net to one load stands at least 1 um from it, because the router joined 100 clock gates to the
+  buffers abutting them on M2 and M3 alone. These cells are then fixed in place. The router still
+  steps between the M4 and M6 track grids inside a stack, since the two grids never meet, and the
+  trunk audit counts those steps (run record L11).
+- On the global routes, at SS, the driver of each buffered clock net whose slowest load reads over
+  55 ps takes the next larger buffer of the tree. The tree builder sizes on estimated wires, and one
+  upper net of the tree, 148 um to 13 loads behind a BUFx12f, read 62 ps at SS once routed.
 
 The skew is at most 80 ps and the insertion delay at most 350 ps at every corner, measured from
 ``clk`` to every register and SRAM clock pin on nominal delays, with the 6% aging at SS and no OCV
