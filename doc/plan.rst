@@ -553,8 +553,9 @@ in a cycle in which the turn keeps it off the table (Bank priority and throughpu
 that release 1.2's re-check lost. It adds no flop, and it is made in the metal layers of release 1.3's layout.
 Release 1.4 mends three faults found by driving the ports: the DMA port register's wait for an
 older lookup of its line, the completion of a registration that waits there, and the return of an
-unused write-buffer credit at S3 or D3 (Ordering rules, Credits). It adds two flops, synthesis
-gives 42,107 cells, and the block is laid out in full again on the same outline.
+unused write-buffer credit at S3 or D3 (Ordering rules, Credits). Synthesis gives 42,107 cells
+and 10,250 registers, one more than release 1.3.1, and the block is laid out in full again on
+the same outline.
 With the frozen netlist routed on the first outline, cells, taps and macros take
 8,517 + 8,810 = 17,327 um2. At 53% the core of the L must be 17,327 / 0.53 = 32,692 um2. With a
 core margin m = 1.08 um and the notch at 0.6 W and 0.55 H, the core of the L is
