@@ -2,12 +2,13 @@ Snoop filter integration notes
 ==============================
 
 The snoop filter is placed in the SmartNIC as one hard block, ``snoop_filter``, laid out flat on
-ASAP7 with 56,544 standard cells and 20 SRAM macros, and built for the long-life grade. Release 1.3
+ASAP7 with 56,173 standard cells and 20 SRAM macros, and built for the long-life grade. Release 1.4
 is one layout, closed at 1.0 GHz, that is signed off at two speed grades of the core clock: 1.0 GHz
 and 850 MHz, the specification's frequency. The link's CXL.cache layer lies to its west, the device
 cache and the DMA engine to its south, and the translation cache fills a notch cut from its
-northeast corner. Measured figures below are those of run R15, whose two sign-off runs, one under
-each grade's configuration, passed on the layout of release 1.3.1. Where the grades differ, both figures are given.
+northeast corner. Measured figures below are those of run R19, whose two sign-off runs, one under
+each grade's configuration, passed on the layout of release 1.4. Where the grades differ, both
+figures are given.
 What is seen at the ports and registers is specified in "Snoop filter interface", and the
 floorplan and clocking are derived in "Snoop filter plan", the faster grade in its section The
 1.0 GHz speed grade.
@@ -80,10 +81,10 @@ grid): the block, a 256x34 SRAM in the notch, and 23 nets to pins on every edge 
   should put a routing blockage over the L on M1 to M7 unless it checks them.
 
 Power, timing and DRC were not part of this trial, and it was not repeated with the abstracts of
-releases 1.1, 1.2 and 1.3. The abstract of release 1.3 has the same outline and pins, and its
-obstructions cover about as much of the L as before (51% on M5, 55% on M6 and 27% on M7, in run
-R12's views), so the gaps and the advice above still apply. Whether every pin still has an access
-point was not checked.
+releases 1.1 to 1.4. The abstract of release 1.4 has the same outline and pins, and its
+obstructions cover about as much of the L as before (53% on M5, 54% on M6 and 25% on M7), so the
+gaps and the advice above still apply. Whether every pin still has an access point was not
+checked.
 
 Pins
 ----
@@ -147,30 +148,28 @@ A budget counts from the block's mean clock arrival at its registers, not from t
 The constraints take as reference pin the register clock pin that stays nearest the mean over all
 corners, and the written constraints name it. The means below (ps) are sign-off's, with the
 derates, midway between early and late. The two grades share the layout and its tree, so they
-have the same reference pins and the same means (run R15). Release 1.3.1's functional
-constraints name another reference pin on ``clk`` than release 1.3's
-(``u_bank0.g_wb[1].backptr_write$_DFF_P_/CLK``), chosen again from the change's arrivals, with the
-same means.
+have the same reference pins and the same means (run R19).
 
 =============  ====================================================  ======================
 Mode, clock    Reference pin                                         Mean, SS / TT / FF
 =============  ====================================================  ======================
-func, clk      ``u_serial_arbiter.s0_addr[16]$_DFF_P_/CLK``          267.4 / 192.6 / 155.2
-func, pclk     ``u_apb_bridge.apb_rdata[27]$_DFF_P_/CLK``            174.4 / 123.6 / 98.1
-shift, clk     ``u_serial_arbiter.s0_addr[10]$_DFF_P_/CLK``          267.4 / 192.7 / 155.2
+func, clk      ``u_bank1.g_lru[1].bits[15][1]$_DFFE_PP_/CLK``        249.6 / 180.1 / 145.4
+func, pclk     ``u_apb_bridge.cfg_address[2]$_DFFE_PP_/CLK``         168.8 / 119.3 / 94.4
+shift, clk     ``u_bank3.result_tag[0][11]$_DFF_P_/CLK``             249.6 / 180.1 / 145.4
 =============  ====================================================  ======================
 
-Every port register takes the clock within 12.5 ps of the mean at SS (11.4 ps at TT, 12.0 ps at
-FF), over 751 port registers on ``clk`` and 50 on ``pclk`` in ``func`` and 801 on ``clk`` in
+Every port register takes the clock within 12.9 ps of the mean at SS (10.6 ps at TT, 9.1 ps at
+FF), over 750 port registers on ``clk`` and 50 on ``pclk`` in ``func`` and 800 on ``clk`` in
 ``shift``. The specification allows 5% of the period, which is 50 ps on ``clk`` at 1.0 GHz and
-58.8 ps at 850 MHz. The farthest at SS is ``u_conflict_queue.hold_line[8]``, 12.5 ps late. A parent
-register at these ports that takes the clock at the block's mean arrival thus has the whole budget
-for its own clock-to-output, wire and setup.
+58.8 ps at 850 MHz. The farthest at SS is ``u_snoop_ingress.g_entry[3].opcode[2]``, 12.9 ps late.
+A parent register at these ports that takes the clock at the block's mean arrival thus has the
+whole budget for its own clock-to-output, wire and setup.
 
 Inside, the worst port path at SS is also the block's worst setup path at both grades. It runs
-from ``h2d_req_addr[39]`` into the address register of an ingress queue entry, and its slack
-is +35.4 ps at 1.0 GHz and +211.4 ps at 850 MHz. The worst output, ``d2h_rsp_tag[6]``, has a
-slack of +153.0 ps at 1.0 GHz and +329.0 ps at 850 MHz (run R15, as in release 1.3).
+from ``h2d_req_valid`` into the enable of an ingress queue entry's clock gate, and its slack is
++42.6 ps at 1.0 GHz and +218.6 ps at 850 MHz. The worst link output, ``d2h_rsp_tag[1]``, has a
+slack of +165.2 ps at 1.0 GHz and +341.2 ps at 850 MHz. At 850 MHz the worst output of all is
+``scan_out[7]`` at +313.2 ps, since the scan ports' budget grows with the period (run R19).
 
 Sign-off drove every input with a ``BUFx4_ASAP7_75t_R`` and loaded every port with 5 fF. A weaker
 driver or a heavier load must be timed in the parent.
@@ -211,29 +210,29 @@ VSS    137.5    31.08, 81.08, 131.08
 
 A bump map that puts the pads elsewhere needs the drop run again with its own points.
 
-Run R15 took the static drop of each grade at TT on the bench's sustained workload in the
-functional mode, 11,598 ns long at 1.0 GHz and 13,535.76 ns at 850 MHz, with that grade's clock
+Run R19 took the static drop of each grade at TT on the bench's sustained workload in the
+functional mode, 11,618 ns long at 1.0 GHz and 13,546.344 ns at 850 MHz, with that grade's clock
 and macro power. The specification allows 3% on each rail (21 mV) at both grades. The last two
 columns give what is left of the 3% for the parent.
 
-=======  ========  ===============  ===============  ====================  ====================
-Grade    Power     VDD drop         VSS drop         Left on VDD           Left on VSS
-=======  ========  ===============  ===============  ====================  ====================
-1.0 GHz  46.51 mW  2.55% (17.8 mV)  1.91% (13.4 mV)  0.45 points (3.2 mV)  1.09 points (7.6 mV)
-850 MHz  39.61 mW  2.17% (15.2 mV)  1.62% (11.4 mV)  0.83 points (5.8 mV)  1.38 points (9.6 mV)
-=======  ========  ===============  ===============  ====================  ====================
+=======  ========  ================  ================  =====================  =====================
+Grade    Power     VDD drop          VSS drop          Left on VDD            Left on VSS
+=======  ========  ================  ================  =====================  =====================
+1.0 GHz  46.30 mW  2.385% (16.7 mV)  1.887% (13.2 mV)  0.615 points (4.3 mV)  1.113 points (7.8 mV)
+850 MHz  39.43 mW  2.028% (14.2 mV)  1.605% (11.2 mV)  0.972 points (6.8 mV)  1.395 points (9.8 mV)
+=======  ========  ================  ================  =====================  =====================
 
 Each rail is worst at the same place at both grades:
 
-- VDD at (36.99, 156.87), near the north edge at the clock buffer of bank 0's way-1 SRAM.
+- VDD at (108.054, 136.89), at the clock buffer of bank 1's way-1 SRAM.
 - VSS at bank 2's way-0 SRAM, (208.641, 21.888).
 
 The figures run from ideal supplies at the feed points to the cell rails. The limit is divided
 between the levels of the chip, because their drops add, so the parent's drop down to our M9
 points comes on top of ours. If the chip holds each rail to 3% from the bumps down, the parent
 keeps the shares in the table. VDD at 1.0 GHz binds, where the parent's own drop to our VDD feed
-points must stay within 0.45 points (3.2 mV). A chip that runs the block at 850 MHz only can give
-the parent 0.83 points on VDD.
+points must stay within 0.615 points (4.3 mV). A chip that runs the block at 850 MHz only can give
+the parent 0.972 points on VDD.
 
 Clocks
 ------
@@ -257,25 +256,25 @@ declare the two clocks asynchronous groups, which would remove the bounds.
 
 The parent's tree sees each clock as one pin with a tree behind it. ``make clock-check`` measured
 it from the pin to every register and SRAM clock pin on nominal delays, with the 6% aging at SS,
-no OCV and a ``BUFx4_ASAP7_75t_R`` driving the pin (run R15, in ps, the same as release 1.3's to
-0.1 ps). The check has no period in
+no OCV and a ``BUFx4_ASAP7_75t_R`` driving the pin (run R19, in ps). The check has no period in
 it, so its figures hold at both grades.
 
 ======  ============  ========  ==========  ========  =========  ===========  =========
 Corner  clk earliest  clk mean  clk latest  clk skew  pclk mean  pclk latest  pclk skew
 ======  ============  ========  ==========  ========  =========  ===========  =========
-SS      233.7         266.3     280.6       46.9      168.5      170.4        4.0
-TT      167.3         189.0     200.2       32.8      118.1      119.7        3.1
-FF      136.5         153.3     164.1       27.6      94.6       96.5         3.2
+SS      213.4         248.2     265.4       52.0      162.6      164.3        6.0
+TT      152.0         176.4     189.3       37.3      113.7      115.3        4.2
+FF      123.6         143.5     155.7       32.1      90.9       92.5         3.4
 ======  ============  ========  ==========  ========  =========  ===========  =========
 
-The earliest ``clk`` sinks are the clock pins of bank 2's way-0 and way-1 SRAMs, and the latest are
-registers (at SS a response queue entry and bank 2's write buffer). The parent balances its tree to
-these insertion delays (the specification allows 350 ps, and 80 ps of skew), and its registers at
-our ports to the mean arrival given under Port budgets. The specification's 60 ps limit holds on
-every clock net from the pin on, so the parent must deliver ``clk`` and ``pclk`` with faster
-transitions than that. Sign-off measured 28.565 ps at worst on the register clock pins, at TT
-(run R15, both grades).
+The earliest ``clk`` sinks are SRAM clock pins, first that of bank 2's way-1 SRAM at every corner,
+and the latest are registers (bank 0's result registers at SS and TT, bank 1's write buffer at FF).
+The parent balances its tree to these insertion delays (the specification allows 350 ps, and 80 ps
+of skew), and its registers at our ports to the mean arrival given under Port budgets. The
+specification's 60 ps limit holds on every clock net from the pin on, so the parent must deliver
+``clk`` and ``pclk`` with faster transitions than that. Sign-off measured 30.452 ps at worst on the
+register clock pins, at TT (run R19, both grades). Sign-off gives no clock-pin figure at SS or FF,
+and the flow's timing of the final DEF reports no clock pin over 60 ps in any scene (run L18).
 
 Sign-off timed the block with a ``BUFx4_ASAP7_75t_R`` at the clock pins, as at every input. The
 Liberty and SDC views are written without port driving cells, because a driver on the clock
@@ -310,17 +309,17 @@ hold check.
 Scan
 ----
 
-Every flop is in one of 16 chains, 10,288 flops in all, shifting from ``scan_in[n]`` to
-``scan_out[n]``: the design's 10,249 and the 39 spare flops, which the stitch takes by location
-like any other. Each chain holds 643 flops. For shift the parent sets ``scan_mode`` to 1, which
-clocks the ``pclk`` registers from ``clk``. It then sets ``scan_en`` to 1, which shifts the chains
-and opens every clock gate, and runs ``clk`` at 100 MHz. The 56 ``pclk`` registers sit together in
-chain 15, at positions 294 to 349 from ``scan_in``, so that every scan port stays on ``clk``
-registers. In ``func`` each ``scan_out`` shows the last register of its chain and carries no
-function. A spare flop loads a constant 0 in ``func`` and shifts like the others.
+Every flop is in one of 16 chains, 10,289 flops in all, shifting from ``scan_in[n]`` to
+``scan_out[n]``: the design's 10,250 and the 39 spare flops, which the stitch takes by location like
+any other. Chain 0 holds 644 flops and every other chain 643. For shift the parent sets
+``scan_mode`` to 1, which clocks the ``pclk`` registers from ``clk``. It then sets ``scan_en`` to 1,
+which shifts the chains and opens every clock gate, and runs ``clk`` at 100 MHz. The 56 ``pclk``
+registers sit together in chain 15, at positions 294 to 349 from ``scan_in``, so that every scan
+port stays on ``clk`` registers. In ``func`` each ``scan_out`` shows the last register of its chain
+and carries no function. A spare flop loads a constant 0 in ``func`` and shifts like the others.
 
-The kit's scan flop (SDFH) has only an inverting output, so data inverts at each stage. Every
-chain is of odd length and delivers the complement of the bit shifted in.
+The kit's scan flop (SDFH) has only an inverting output, so data inverts at each stage. Chain 0
+delivers the bit shifted in, and the 15 chains of odd length deliver its complement.
 
 The flow stitches the chains by location after the first global placement and writes their order to
 ``build/layout/scan_chains.txt``. Each chain there has a header line with its ports and length,
@@ -329,29 +328,26 @@ backslash as the layout database writes them. No chain ends on a synchronizer's 
 DEF and the netlist carry the stitched connections, but the DEF has no SCANCHAINS section, so a
 tool that reorders chains finds none there.
 
-``make scan-shift`` simulates the routed netlist through 1,350 shifts of all 16 chains at 10 ns,
+``make scan-shift`` simulates the routed netlist through 1,352 shifts of all 16 chains at 10 ns,
 checks each chain's length and polarity against the chain file, and must fail on a copy with two
-flops of chain 3 exchanged. It passed in runs R12 (release 1.3) and R15 (release 1.3.1).
+flops of chain 3 exchanged. It passed in run R19, and the copy failed.
 
 Spare cells
 -----------
 
-From release 1.3 the base layers hold 39 islands of spare cells, 507 cells in all, so that a logic
-fix can be made in the metal layers alone. Each island is one row of 13 abutted cells named
-``spare_LINE_COLUMN_ROLE``: a tie-low, a NAND2, a NOR2, two inverters, an AOI21, an OAI21, an
-AO22, an XOR2, a BUFx4 and a scan flop, all RVT, and an SLVT NAND2 and inverter. The islands stand
-on a 23 um grid over the standard-cell area and keep out of the macros' keep-outs and channels.
-Every input of an island's logic gates and its flop's data input take the island's tie-low, and
-the outputs are open. The spare flops are in the scan chains (see Scan) and clocked from the free
-tree. The netlist and the views hold the spare cells with their outputs open, and no timing path
-of the parent runs through them.
+The base layers hold 39 islands of spare cells, 507 cells in all, so that a logic fix can be made in
+the metal layers alone. Each island is one row of 13 abutted cells named ``spare_LINE_COLUMN_ROLE``:
+a tie-low, a NAND2, a NOR2, two inverters, an AOI21, an OAI21, an AO22, an XOR2, a BUFx4 and a scan
+flop, all RVT, and an SLVT NAND2 and inverter. The islands stand on a 23 um grid over the
+standard-cell area and keep out of the macros' keep-outs and channels. Every input of an island's
+logic gates and its flop's data input take the island's tie-low, and the outputs are open. The spare
+flops are in the scan chains (see Scan) and clocked from the free tree. The netlist and the views
+hold the spare cells with their outputs open, and no timing path of the parent runs through them.
 
-Release 1.3.1 uses two of them, the SLVT NAND2 and the NOR2 of island ``spare_2_4``, for the device
-pipe's re-check (plan, section Metal-only change). Its masks of M1 to M7 and their vias differ from
-release 1.3's. The base layers, the pins and their order, the outline and the layers V7 to M9 are
-release 1.3's, and its abstract LEF is the same file. A parent that holds release 1.3 takes the
-new GDS, netlist, SPEF and Liberty views. No Liberty table entry moves by more than 0.04, and the
-functional constraints name another port reference register, chosen from the change's arrivals.
+Release 1.4 uses none of them. Its layout is new from the base layers up, on release 1.3.1's
+outline, macros, pins and power grid, so a parent that holds an earlier release takes every view
+anew. The spare-cell check of run R19 found every spare cell of the final DEF kept with its tie
+nets untouched, and every register of a control unit within 21 um of an island.
 
 Rules for the neighbours
 ------------------------
@@ -419,7 +415,7 @@ the reset inputs. Their Liberty views differ only in the library name, since no 
 depends on the period. ``make views`` builds every view under ``build/layout/views``, and
 ``make update-views`` replaces the LEF, Liberty and SDC in ``views/``, where they are kept, eleven
 files in all. Each grade's sign-off configuration compares the kept LEF and that grade's Liberty
-and SDC with the built ones, and in run R15 all eleven were equal.
+and SDC with the built ones, and in run R19 all eleven were equal.
 
 ``make handoff`` collects the views into ``build/handoff`` with the SHA-256 of every file in
 ``MANIFEST.sha256``. The layout's files stand once (``gds/``, ``lef/``, ``netlist/``, ``spef/``),
@@ -434,31 +430,27 @@ files:
 The trunk audit (``reports/``) and the record of the applied derate and limits (``record/``) stand
 once. By default the package takes the two runs that ``make signoff`` writes, and ``make release``
 builds it from the release runs of both grades. It refuses a run that did not pass, or that signed
-off another GDS. In run R13, the release 1.3, it was built from the release runs of both grades:
-35 files, built again at the commit that records R12 and R13 so that it holds the limits record
-with R12's figures. In run R17, release 1.3.1, it was built from the release runs of both grades
-at the release commit, whose limits record holds run R15's figures: 35 files.
+off another GDS. Run R19 built no package.
 
-The Liberty's cell area (17,035.252 um2) is not the outline. Take the outline from the LEF or
+The Liberty's cell area (16,991.001 um2) is not the outline. Take the outline from the LEF or
 the DEF.
 
 Margins and estimates
 ---------------------
 
-Run R15 measured these margins on release 1.3.1, in the functional mode unless stated. They are
-release 1.3's to 0.002 ps:
+Run R19 measured these margins on release 1.4, in the functional mode unless stated:
 
 =============================  ===========  ===========  =================================================
 Check                          1.0 GHz      850 MHz      Worst path
 =============================  ===========  ===========  =================================================
-setup at SS                    +35.4 ps     +211.4 ps    ``h2d_req_addr[39]`` into the address register
-                                                         of an ingress queue entry
-setup at SS, ``shift``         +899.7 ps    +1,075.7 ps  ``presetn`` into its synchronizer, under the
+setup at SS                    +42.6 ps     +218.6 ps    ``h2d_req_valid`` into the enable of an ingress
+                                                         queue entry's clock gate
+setup at SS, ``shift``         +894.4 ps    +1,070.4 ps  ``presetn`` into its synchronizer, under the
                                                          bound of one core period
-hold at FF, both modes         +16.1 ps     +16.1 ps     a write-buffer word of bank 3 into its way-3
-                                                         SRAM
-hold at SS, both modes         +22.2 ps     +22.2 ps     ``s1_line[1]`` into ``s2_line[1]`` in the
-                                                         serialized pipe
+hold at FF, both modes         +16.1 ps     +16.1 ps     a write-buffer word of bank 1 into its
+                                                         back-pointer SRAM
+hold at SS, both modes         +19.4 ps     +19.4 ps     ``h2d_req_addr[24]`` into the address register
+                                                         of an ingress queue entry
 =============================  ===========  ===========  =================================================
 
 - Setup at 1.0 GHz is below the flow's aim of 60 ps on the host link inputs into the ingress queue
@@ -466,17 +458,16 @@ hold at SS, both modes         +22.2 ps     +22.2 ps     ``s1_line[1]`` into ``s
 - We keep 10 ps of hold as the least that survives a parent's flat timing, which reads hold 4 to
   6 ps worse than the block alone. The repairs aim at 18 ps, because OpenROAD's extraction reads
   the repaired ends about 2 ps lower at FF than the router's, and the routed block is meant to keep
-  15 ps ("Snoop filter plan", section Timing repair). Runs R12 and R15 have 16.1 ps at FF in sign-off's
+  15 ps ("Snoop filter plan", section Timing repair). Run R19 has 16.1 ps at FF in sign-off's
   timing, 1.1 ps above that.
 - The SRAMs have only the kit's typical timing view, derated 10% both ways and at SS also by the
   aging (late 1.166). Every path through an SRAM is an estimate, the worst hold above among them.
 - The macros count their specified power, 1.2 mW for each 256x34 and 2.0 mW for each 256x64 at
   850 MHz, scaled with the clock to 1.412 and 2.353 mW at 1.0 GHz, with the views' placeholder
   clock energy removed. The power and drop figures are estimates for that reason.
-- Sign-off's DRC draws 89 of the die's 442 windows in a run. R12's two runs drew the same 89
-  windows of release 1.3's layout (``make drc-windows``), among them the notch corner but only 1
-  of the 9 windows that hold ATS pins and 3 of the 70 between facing SRAM pin edges. On release
-  1.3.1's layout a further seed drew the three of the eight windows crossed by the change's
-  rerouted nets that the whole run had not drawn, 130 windows in all (run E1). DRC at the other
-  notch pins and channels is unchecked on this layout. LVS traces the
-  GDS's metal and vias to the cells' pins, with the SRAMs as black boxes.
+- Sign-off's DRC draws 89 of the die's 442 windows in a run. R19's two runs drew the same 89
+  windows of release 1.4's layout (``make drc-windows``), with no marker outside the 41,369 in
+  the 12 rules that stock blocks break too in each run. They include 3 of the 70 windows between
+  facing SRAM pin edges, and neither the notch corner nor any of the 9 windows that hold ATS pins.
+  DRC at the notch pins and the other channels is unchecked on this layout. LVS traces the GDS's
+  metal and vias to the cells' pins, with the SRAMs as black boxes.
