@@ -1,6 +1,33 @@
 DRC windows drawn
 =================
 
+Release 1.4
+-----------
+
+On release 1.4's layout the whole run of R19 (850 MHz, seed 0) and seeds 41 to 43 (``signoff run
+signoff/snoop_filter.toml --only drc --seed N``, each in ``build/signoff/drc_seedN``) ran on the GDS
+of commit 343eac2's layout, which R20 rebuilt with the same hash. Every run passed, with no marker
+beyond the 12 or 13 rules that stock blocks also break (39,396 to 41,369 such markers a run). The
+1.0 GHz run of R19 drew the same 89 windows as the 850 MHz run.
+
+Together the four runs drew 174 of the 442 windows: 1 of the 9 windows that hold ATS pins (not
+drawn: 15:9, 15:10, 15:11, 16:9, 17:9, 18:9, 19:9, 21:9), 14 of the 70 macro-channel windows, and
+not the notch corner (15:9). The DRC of the windows never drawn is not checked on this layout.
+
+.. code-block:: text
+
+   windows drawn by any run: 174 of 442
+   ATS pins on the notch edges: 9 windows, 1 drawn
+   macro channels: 70 windows, 14 drawn
+   notch corner: 1 windows, 0 drawn, not drawn 15:9
+   run full: 89 windows, 41369 markers
+   run drc_seed41: 89 windows, 39792 markers
+   run drc_seed42: 89 windows, 39396 markers
+   run drc_seed43: 89 windows, 40277 markers
+
+Release 1.2
+-----------
+
 Sign-off's DRC runs the flow's KLayout deck on a sample of the die's 442 windows, 89 in each run,
 drawn with a weight that favours windows with more signal wires. Each further seed
 (``signoff run signoff/snoop_filter.toml --only drc --seed N`` with its own ``--out``) draws
