@@ -466,8 +466,9 @@ hold at SS, both modes         +19.4 ps     +19.4 ps     ``h2d_req_addr[24]`` in
   850 MHz, scaled with the clock to 1.412 and 2.353 mW at 1.0 GHz, with the views' placeholder
   clock energy removed. The power and drop figures are estimates for that reason.
 - Sign-off's DRC draws 89 of the die's 442 windows in a run. R19's two runs drew the same 89
-  windows of release 1.4's layout (``make drc-windows``), with no marker outside the 41,369 in
-  the 12 rules that stock blocks break too in each run. They include 3 of the 70 windows between
-  facing SRAM pin edges, and neither the notch corner nor any of the 9 windows that hold ATS pins.
-  DRC at the notch pins and the other channels is unchecked on this layout. LVS traces the GDS's
+  windows of release 1.4's layout, and with seeds 41 to 43 the runs drew 174 windows
+  (``runs/drc_windows.rst``), with no marker outside the 12 or 13 rules that stock blocks break too.
+  They include 14 of the 70 windows between facing SRAM pin edges and 1 of the 9 windows that hold
+  ATS pins, but not the notch corner. DRC at the other notch pins and channels is unchecked on this
+  layout. LVS traces the GDS's
   metal and vias to the cells' pins, with the SRAMs as black boxes.
