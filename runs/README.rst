@@ -518,6 +518,17 @@ is sign-off's, on the GDS.
      - 8,391
      - 53.0%
      - 56,173 with 507 spares
+   * - R20
+     - 9c13b2d
+     - release 1.4: ``make signoff`` on a fresh clone, both grades SIGNOFF PASS (30 passed, lock and record among them), 9 of 10 project checks (trunk audit fails, listed), 47 minutes
+     - +42.6 at 1.0 GHz, +218.6 at 850 MHz
+     - 0
+     - +16.1
+     - 0
+     - 0
+     - 8,391
+     - 53.0%
+     - 56,173 with 507 spares
 
 The records of the runs are in this folder, one file each, with excerpts of the last sign-off
 run's reports in signoff_excerpts.rst, its worst paths at 850 MHz in worst_paths.rst and at

@@ -30,6 +30,29 @@ that each DMA port takes at most one transfer every two cycles, and since commit
 fails a run in which either port takes transfers at two edges in a row. That mutant then fails runs
 ``dma`` and ``random`` at the first back-to-back ``dma_done``, and the bench still passes on the RTL.
 
+R20: make signoff from a fresh clone
+------------------------------------
+
+R20 is ``make signoff`` on a fresh clone of commit 9c13b2d (the commit that holds R19's
+``runs/signoff.csv``) in ``/work``, beside the locked limits, with an empty build folder. It rebuilt
+the kit, synthesis, every layout stage, the GDS and the views, ran the whole sign-off of both
+grades and the project's checks, in 47 minutes.
+
+=====================================  ==================================================
+Step                                   Result
+=====================================  ==================================================
+850 MHz, whole sign-off                SIGNOFF PASS, 30 passed, the lock and record checks
+                                       among them; frozen, antenna, levels and faults not
+                                       applicable
+1.0 GHz, whole sign-off                SIGNOFF PASS, 30 passed; the same four not judged
+Project checks                         9 of 10, as R19: the trunk audit fails on the same
+                                       51.7 um
+Final DEF and GDS                      the same SHA-256 as R19's build (83bc24b6... and
+                                       caad418f...)
+=====================================  ==================================================
+
+``make signoff`` exits with a failure on the trunk audit, as it must while the miss stands.
+
 What moved against release 1.3.1
 --------------------------------
 
