@@ -34,7 +34,7 @@ R20: make signoff from a fresh clone
 ------------------------------------
 
 R20 is ``make signoff`` on a fresh clone of commit 9c13b2d (the commit that holds R19's
-``runs/signoff.csv``) in ``/work``, beside the locked limits, with an empty build folder. It rebuilt
+``runs/signoff.csv``) with an empty build folder. It rebuilt
 the kit, synthesis, every layout stage, the GDS and the views, ran the whole sign-off of both
 grades and the project's checks, in 47 minutes.
 
