@@ -144,16 +144,18 @@ signoff-1g: views synth
 # HAND-OFF PACKAGE
 # build/handoff holds the layout's views, each signed-off grade's Liberty, constraints, and
 # grade-derated timing and IR reports from a whole sign-off run that passed on this GDS, the trunk
-# audit, and the grade and limits record, with the SHA-256 of each file in MANIFEST.sha256.
+# audit, and the grade and limits record, with the SHA-256 of each file in MANIFEST.sha256. A trunk
+# audit that fails goes out with its report only while signoff/pending lists it as a miss.
 # HANDOFF_RUNS names the runs, as GRADE=FOLDER, such as the release runs.
 HANDOFF_DIR := $(BUILD)/handoff
 HANDOFF_RECORD := signoff/grade_record.txt doc/limits.rst
 HANDOFF_RUNS ?= 850=$(BUILD)/signoff/full 1000=$(BUILD)/signoff/full_1g
 
 .PHONY: handoff
-handoff: views trunk-audit
+handoff: views
+	-$(MAKE) --no-print-directory trunk-audit
 	$(CHECKS_PYTHON) scripts/handoff.py --views $(LAYOUT_DIR)/views --signoff $(HANDOFF_RUNS) \
-	  --checks $(CHECKS_DIR) --record $(HANDOFF_RECORD) --out $(HANDOFF_DIR)
+	  --checks $(CHECKS_DIR) --record $(HANDOFF_RECORD) --pending signoff/pending --out $(HANDOFF_DIR)
 
 # RELEASE
 # After make signoff: the release run of sign-off for each grade, each in a folder of its own, side

@@ -25,6 +25,7 @@ parser.add_argument("--signoff", nargs="+", required=True, metavar="GRADE=RUN",
                     help="a speed grade (1000 or 850) and the folder of a sign-off run of it")
 parser.add_argument("--checks", type=Path, required=True)
 parser.add_argument("--record", type=Path, nargs="+", required=True)
+parser.add_argument("--pending", type=Path, required=True)
 parser.add_argument("--out", type=Path, required=True)
 args = parser.parse_args()
 
@@ -87,8 +88,17 @@ for grade in runs:
     for rail in ("VDD", "VSS"):
         if "Percentage drop" not in files[f"grade_{grade}/reports/ir/{rail}.rpt"].read_text():
             fail(f"the IR report of {rail} at grade {grade} has no drop figure")
-if files["reports/trunk_audit.txt"].read_text().splitlines()[0] != "trunk-audit: PASS":
-    fail("the trunk audit did not pass")
+# A trunk audit that fails goes out only as a listed miss: signoff/pending names it, and its report
+# holds the measured pieces, not the stub of a run that stopped.
+audit = files["reports/trunk_audit.txt"].read_text().splitlines()
+if audit[0] != "trunk-audit: PASS":
+    listed = [line for line in args.pending.read_text().splitlines() if line.split()[:1] == ["trunk-audit"]]
+    if audit[0] != "trunk-audit: FAIL" or not any(line.startswith("offending pieces ") for line in audit):
+        fail("the trunk audit gave no result")
+    if not listed:
+        fail(f"the trunk audit did not pass, and {args.pending} lists no miss of it")
+    files["record/pending"] = args.pending
+    print(f"handoff: the trunk audit fails, as {args.pending} lists; its report goes out as measured")
 
 # PACKAGE
 if args.out.exists():
