@@ -529,6 +529,17 @@ is sign-off's, on the GDS.
      - 8,391
      - 53.0%
      - 56,173 with 507 spares
+   * - R21
+     - 8ec03f6, hand-off at 6e34cef
+     - release 1.4: ``make release`` on R20's build, both release runs SIGNOFF PASS (30 passed, lock and record among them, mutants 30 of 30); hand-off package of 36 files with the audit's miss
+     - +42.6 at 1.0 GHz, +218.6 at 850 MHz
+     - 0
+     - +16.1
+     - 0
+     - 0
+     - 8,391
+     - 53.0%
+     - 56,173 with 507 spares
 
 The records of the runs are in this folder, one file each, with excerpts of the last sign-off
 run's reports in signoff_excerpts.rst, its worst paths at 850 MHz in worst_paths.rst and at

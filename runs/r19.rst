@@ -53,6 +53,20 @@ Final DEF and GDS                      the same SHA-256 as R19's build (83bc24b6
 
 ``make signoff`` exits with a failure on the trunk audit, as it must while the miss stands.
 
+R21: make release on R20's build
+--------------------------------
+
+R21 is ``make release`` on R20's build after the clone was brought to commit 8ec03f6, whose bench
+holds the DMA ports to one transfer every two cycles; no layout stage was rebuilt. Both release runs
+(``--release``) gave SIGNOFF PASS with 30 checks passed, the lock and record checks among them,
+nothing open in sign-off's terms, in 40 minutes. Their mutant check caught 30 of 30 mutants and 18
+of 20 in control logic: the survivor of R19 that held ``dma_done_ready`` high is caught, and the two
+that no port shows remain. ``make release`` then stopped at the hand-off package, which refused the
+failing trunk audit. Since commit 6e34cef the package takes a failing audit's report, with the
+pending list, only while ``signoff/pending`` lists the miss, and refuses an audit that stopped
+without a result or a miss that is not listed (both tried on copies). ``make handoff`` with R21's
+release runs then built the package of 36 files.
+
 What moved against release 1.3.1
 --------------------------------
 
