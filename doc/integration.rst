@@ -432,7 +432,8 @@ once. By default the package takes the two runs that ``make signoff`` writes, an
 builds it from the release runs of both grades. It refuses a run that did not pass, or that signed
 off another GDS. The trunk audit of release 1.4 fails (51.7 um of trunk wire below M6 outside the
 via stacks), so its report goes out as measured, with ``signoff/pending`` in ``record/``, which lists
-the miss. Built from run R21's release runs, the package holds 36 files.
+the miss. Built from the release runs of run R21, and again of run R22 from a fresh clone, the
+package holds 36 files.
 
 The Liberty's cell area (16,991.001 um2) is not the outline. Take the outline from the LEF or
 the DEF.

@@ -540,6 +540,17 @@ is sign-off's, on the GDS.
      - 8,391
      - 53.0%
      - 56,173 with 507 spares
+   * - R22
+     - cfffd64 (design files of 6e34cef)
+     - release 1.4: ``make signoff`` then ``make release`` on a fresh clone, the same DEF and GDS, all four runs SIGNOFF PASS (30 passed each; mutants 30 of 30), 9 of 10 project checks (trunk audit fails, listed), hand-off package of 36 files, 44 and 36 minutes
+     - +42.6 at 1.0 GHz, +218.6 at 850 MHz
+     - 0
+     - +16.1
+     - 0
+     - 0
+     - 8,391
+     - 53.0%
+     - 56,173 with 507 spares
 
 The records of the runs are in this folder, one file each, with excerpts of the last sign-off
 run's reports in signoff_excerpts.rst, its worst paths at 850 MHz in worst_paths.rst and at
@@ -553,4 +564,4 @@ layouts with the spare cells that run R12 describes, and E1 is the metal-only ch
 ``signoff.csv`` holds the main figures of the last recorded whole sign-off run of each
 configuration (``snoop_filter`` at 850 MHz, ``snoop_filter_1g`` at 1.0 GHz), written by run R19,
 against which sign-off's record check holds later runs of that configuration. E1 and R14 to R18 are
-recorded in e1.rst, and R19 to R21 in r19.rst.
+recorded in e1.rst, and R19 to R22 in r19.rst.

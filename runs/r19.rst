@@ -1,4 +1,4 @@
-R19 to R21: release 1.4 signed off at both grades
+R19 to R22: release 1.4 signed off at both grades
 =================================================
 
 Release 1.4 is the RTL of release 1.3.1 with three faults mended, laid out in full by the flow of
@@ -66,6 +66,40 @@ failing trunk audit. Since commit 6e34cef the package takes a failing audit's re
 pending list, only while ``signoff/pending`` lists the miss, and refuses an audit that stopped
 without a result or a miss that is not listed (both tried on copies). ``make handoff`` with R21's
 release runs then built the package of 36 files.
+
+R22: make signoff and make release from a fresh clone
+-----------------------------------------------------
+
+R22 is ``make signoff`` and then ``make release`` on a fresh clone of commit cfffd64 with an empty
+build folder. Its design files are those of the release commit 6e34cef; the commits after it change
+only documents and run records. ``make signoff`` rebuilt the kit, synthesis, every layout stage, the
+GDS and the views, ran the whole sign-off of both grades and the project's checks, in 44 minutes;
+``make release`` on that build then ran both release runs and built the hand-off package, in 36
+minutes.
+
+=====================================  ==================================================
+Step                                   Result
+=====================================  ==================================================
+Final DEF and GDS                      the same SHA-256 as R19's and R20's (83bc24b6...
+                                       and caad418f...)
+850 MHz, whole sign-off                SIGNOFF PASS, 30 passed, the lock and record checks
+                                       among them; frozen, antenna, levels and faults not
+                                       applicable
+1.0 GHz, whole sign-off                SIGNOFF PASS, 30 passed; the same four not judged
+Project checks                         9 of 10: the trunk audit fails on the same 51.7 um
+                                       in 2,877 pieces
+850 MHz and 1.0 GHz, release runs      SIGNOFF PASS, 30 passed each, nothing open in
+                                       sign-off's terms; mutants 30 of 30 and 18 of 20 in
+                                       control logic, the two survivors of the README
+Hand-off package                       36 files, the audit's failing report and
+                                       ``signoff/pending`` among them
+=====================================  ==================================================
+
+Every figure that the four runs' reports record equals R19's in ``runs/signoff.csv``, read from
+each ``report.json``: setup +218.6 ps at 850 MHz and +42.6 ps at 1.0 GHz, hold +16.1 ps, power
+39.43 and 46.30 mW, 42,107 synthesized cells, 8,391.37 um2 of cells and 425,961 um of wire.
+``make signoff`` exits with a failure on the trunk audit, as it must while the miss stands, and
+``make release`` passes. Excerpts of R22's release runs are in ``signoff_excerpts.rst``.
 
 What moved against release 1.3.1
 --------------------------------
