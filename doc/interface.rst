@@ -506,9 +506,11 @@ the id, and never waits on a later ``dma_req``. A ``dma_done`` and a ``dma_req``
 at the same edge act in that order, so the id is registered again for the new line.
 
 An accepted ``dma_req`` is registered at once unless an older lookup of its line holds it back. It
-then waits, with ``dma_req_ready`` low, while a snoop or walk lookup of its line that the block took
-before it is still being looked up, and while a back-invalidate of its line decided before it is
-waiting or outstanding. A ``dma_done`` of its id accepted while it waits ends it without registering
+then waits, with ``dma_req_ready`` low, while a snoop or walk lookup of its line that was at S1 or
+later when the ``dma_req`` was accepted is still being looked up, and while a back-invalidate of
+its line decided before it is waiting or outstanding. A snoop or walk lookup of its line that has
+not yet entered the serialized pipe (it waits in the snoop queue, or for its turn) does not hold it
+back, and waits for the registration too. A ``dma_done`` of its id accepted while it waits ends it without registering
 it and without counting an error, and both DMA ports open again. A DMA finishes without waiting on the host link.
 If the device cache accepts a back-invalidate of the line while the DMA's ``dma_req`` waits or
 its id is registered, which a back-invalidate decided before the ``dma_req`` can do, the DMA engine
@@ -575,9 +577,11 @@ its ``dma_req`` to the acceptance of its ``dma_done``.
        on it. The directory ends consistent with the order that the block chose.
    * - Snoop of L, DMA of L registered before the snoop is accepted
      - The snoop is answered only after the DMA's ``dma_done`` is accepted. Later snoops wait behind it.
-       A ``dma_req`` of L accepted while the snoop waits is held until the snoop has been looked up,
-       so the snoop waits only for the DMAs of L registered before it. A walk lookup of L acts
-       the same.
+       A ``dma_req`` of L accepted while the snoop waits at S1 or later is held until the snoop
+       has been looked up. One accepted while the snoop has not yet entered the serialized pipe
+       (it waits in the snoop queue, or for its turn) is registered at once, and the snoop waits
+       for it too. The snoop therefore waits only for the DMAs of L registered before it entered the
+       serialized pipe. A walk lookup of L acts the same.
    * - Snoop of L accepted before a ``dma_req`` of L
      - Free. The snoop may be answered before or after the DMA completes.
    * - ``dma_req`` of L while a back-invalidate of L is waiting or outstanding
@@ -777,14 +781,15 @@ Writes to RO registers are ignored and complete with OKAY. Each error is counted
 cycle in which the block acts on the request, and the counter stops at 0xFFFF. An error in the
 cycle in which ``count_clear`` takes effect is not counted.
 
-An APB access that reaches the core takes at least four ``pclk`` cycles, because the request
+An APB access that the core completes takes at least four ``pclk`` cycles, because the request
 and the acknowledge each cross between the clocks through two flops. An access that the bridge
 refuses, because the core is in reset, clearing or not yet ready, completes with PSLVERR in the
 access phase right after its setup, two cycles in all. The bridge starts an access on ``apb_sel`` in the setup
 phase and raises ``apb_ready`` only in a later cycle, which is always an access phase, so it does
 not read ``apb_enable``. A read returns the value that the core held when it
 acknowledged. If the core is reset during an access, the access ends either with the true value
-and OKAY, if the core had acknowledged, or with PSLVERR and zero data.
+and OKAY, if the core had acknowledged, or with PSLVERR and zero data after at least three
+cycles.
 
 Scan
 ----

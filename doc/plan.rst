@@ -237,9 +237,9 @@ and a pipeline model.
   an older serialized lookup of its line is at S1 to S4, stalled or not, or while its line has a
   back-invalidate in that table decided before it. The register counts in the hazard check of every
   lookup that enters S1 after the ``dma_req``, while the older lookup at S1 does not see it, or the
-  two would wait on each other. A lookup stalled behind a DMA of its line therefore waits for that
-  DMA alone, however many DMAs of the line follow. When both arrive together, the serialized lookup
-  goes first.
+  two would wait on each other. A lookup stalled behind a DMA of its line therefore waits only for
+  the DMAs of its line registered before it entered the serialized pipe. When both arrive together,
+  the serialized lookup goes first.
 - A ``dma_done`` acts in the cycle after its acceptance. One whose id is that of a registration
   waiting in the port register, accepted after that ``dma_req``, ends the registration without an
   entry and without an error, because the registration may wait for a back-invalidate that waits
