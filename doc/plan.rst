@@ -720,8 +720,8 @@ A later logic change in the metal layers alone uses the spare cells of the layou
 it and the tools' versions. Its stage rebuilds that layout, stops unless the rebuild matches the
 record (finding R46), applies a list of spare cells taken and pins connected, and routes only the
 touched nets, with sign-off's ``frozen`` check holding the base layers, pins and outline to the
-rebuilt layout. Release 1.3.1 was made so on release 1.3's layout, and its stage, patch and base
-sources stand at its own commit.
+rebuilt layout. Release 1.3.1 was made so on release 1.3's layout; its stage, patch and base
+sources are kept in the tree, outside the build, and run at its own commit.
 
 Clock tree
 ~~~~~~~~~~
