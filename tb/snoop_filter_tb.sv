@@ -18,12 +18,15 @@ module snoop_filter_tb;
   logic rst_n = 1'b0;
   logic presetn = 1'b0;
 
+  bit clocks_stopped;                    // both clocks fall and stay low, for a change of scan_mode
+  bit scan_phase;                        // the shift phase of the scan ports, judged at those ports only
+
   initial begin
     if (!$value$plusargs("period_ns=%f", clk_period)) clk_period = 1.176;
-    forever #(clk_period / 2.0) clk = ~clk;
+    forever #(clk_period / 2.0) if (!clocks_stopped || clk) clk = ~clk;
   end
 
-  initial forever #5 pclk = ~pclk;
+  initial forever #5 if (!clocks_stopped || pclk) pclk = ~pclk;
 
   // PORTS
   logic h2d_req_valid = 0;
@@ -526,6 +529,8 @@ module snoop_filter_tb;
       $display("P %0d %b%b%b%b%b %b%h%h %b%h%h %b %h%b%b", cycle, h2d_req_ready, dc_req_ready, dma_req_ready,
                dma_done_ready, ats_inv_ready, d2h_rsp_valid, d2h_rsp_opcode, d2h_rsp_tag, dc_binv_valid, dc_binv_addr,
                dc_binv_id, ats_cpl_valid, apb_rdata, apb_ready, apb_slverr);
+    // The shift phase is judged at the scan ports alone.
+    if (scan_phase) return;
 
     // CORE RESET AND CLEAR
     if (rst_n !== 1'b1) begin
@@ -1737,6 +1742,7 @@ module snoop_filter_tb;
   endtask
 
   task automatic power_up();
+    longint first = cycle;
     rst_n = 0;
     presetn = 0;
     #23.3;
@@ -1747,7 +1753,105 @@ module snoop_filter_tb;
     // The bridge learns that the clear is over through two pclk flops.
     #40;
     tick(4);
-    start_at(0);
+    start_at(first);
+  endtask
+
+  // SCAN PORTS
+  // The interface gives scan_out as low in the RTL, and in the layout as the ends of 16 chains,
+  // balanced within one flop, that each shift one bit a clk cycle from scan_in[n] in shift mode. The
+  // core_reset run begins, before its power-up and with both resets low, with a shift phase as the
+  // interface orders it: scan_mode set to 1 while the clocks are stopped, then scan_en set to 1 and
+  // SCAN_EDGES edges of clk at 100 MHz with a pseudo-random pattern on scan_in, then both back to 0
+  // the same way. Each scan_out bit must either be low at every edge (the RTL, whose chains are not
+  // yet joined) or repeat its scan_in bit a fixed number of edges later, true or inverted (a stitched
+  // netlist). All 16 must be of one kind, and stitched chains may differ in length by one flop at most.
+  localparam int SCAN_EDGES = 2000;
+  localparam int SCAN_LONGEST = 1200;    // longest chain looked for, leaving 800 edges to compare
+  localparam real SCAN_PERIOD = 10.0;    // ns, the shift clock
+
+  task automatic scan_ports();
+    bit [15:0] pattern[SCAN_EDGES];
+    logic [15:0] seen[SCAN_EDGES];
+    bit [31:0] lfsr = 32'h5CA1_1E55;
+    real functional_period;
+    int low_chains;
+    int lengths[$];
+    int shortest;
+    int longest;
+
+    scan_phase = 1;
+    clocks_stopped = 1;
+    #20;
+    functional_period = clk_period;
+    clk_period = SCAN_PERIOD;
+    scan_mode = 1;
+    #20;
+    clocks_stopped = 0;
+    for (int k = 0; k < SCAN_EDGES; k++) begin
+      lfsr ^= lfsr << 13;
+      lfsr ^= lfsr >> 17;
+      lfsr ^= lfsr << 5;
+      pattern[k] = lfsr[23:8];
+    end
+    for (int k = 0; k < SCAN_EDGES; k++) begin
+      @(negedge clk);
+      seen[k] = scan_out;
+      scan_en = 1;
+      scan_in = pattern[k];
+    end
+    @(negedge clk);
+    scan_en = 0;
+    scan_in = 0;
+    tick(2);
+    clocks_stopped = 1;
+    #20;
+    scan_mode = 0;
+    clk_period = functional_period;
+    #20;
+    clocks_stopped = 0;
+    scan_phase = 0;
+
+    for (int n = 0; n < 16; n++) begin
+      bit low = 1;
+      int length = 0;
+      for (int k = 0; k < SCAN_EDGES; k++) begin
+        if ($isunknown(seen[k][n])) begin
+          fail($sformatf("scan_out[%0d] unknown at shift edge %0d", n, k));
+          break;
+        end
+        if (seen[k][n] !== 1'b0) low = 0;
+      end
+      if (low) begin
+        low_chains++;
+        continue;
+      end
+      for (int d = 1; d <= SCAN_LONGEST && length == 0; d++) begin
+        for (int invert = 0; invert < 2 && length == 0; invert++) begin
+          bit same = 1;
+          for (int k = d; k < SCAN_EDGES && same; k++)
+            if (seen[k][n] !== (pattern[k - d][n] ^ 1'(invert))) same = 0;
+          if (same) length = d;
+        end
+      end
+      if (length == 0)
+        fail($sformatf("scan_out[%0d] is neither low nor scan_in[%0d] delayed by up to %0d edges", n, n, SCAN_LONGEST));
+      else
+        lengths.push_back(length);
+    end
+    if (low_chains != 0 && low_chains != 16)
+      fail($sformatf("%0d scan_out bits stay low in shift and the others do not", low_chains));
+    if (lengths.size() != 0) begin
+      shortest = lengths[0];
+      longest = lengths[0];
+      foreach (lengths[i]) begin
+        if (lengths[i] < shortest) shortest = lengths[i];
+        if (lengths[i] > longest) longest = lengths[i];
+      end
+      if (longest - shortest > 1) fail($sformatf("scan chains of %0d to %0d flops", shortest, longest));
+      $display("scan ports: %0d chains shift, of %0d to %0d flops", lengths.size(), shortest, longest);
+    end else begin
+      $display("scan ports: %0d of 16 scan_out bits low in shift", low_chains);
+    end
   endtask
 
   // ---------------------------------------------------------------------------------------------
@@ -4515,6 +4619,7 @@ module snoop_filter_tb;
       set_lookup_edge[s] = -1000;
     end
     make_pages();
+    if (test_name == "core_reset") scan_ports();
     power_up();
     run_test(test_name);
     finish_run();
