@@ -371,6 +371,14 @@ The kit's scan flop has only an inverting output. Data therefore inverts at each
 shift simulation allows for it. Every clock gate's test enable is ``scan_en``, which opens every gate
 during shift.
 
+The bench's run ``core_reset`` begins, under both resets, with a shift phase at the ports: the
+clocks stop, ``scan_mode`` rises, the clocks restart at 100 MHz, ``scan_en`` rises, and 2,000 edges
+of a pseudo-random pattern go into ``scan_in``; then both inputs return to 0 the same way before the
+power-up. Each ``scan_out`` bit must either stay low at every edge, as in the RTL and the
+synthesized netlist, or repeat its ``scan_in`` bit a fixed number of edges later, true or inverted,
+as in the stitched netlist. All 16 bits must be of one kind, and stitched chains may differ in
+length by one flop at most. Sign-off's gate simulation runs it on both netlists.
+
 Crossings
 ~~~~~~~~~
 

@@ -558,7 +558,8 @@ run's reports in signoff_excerpts.rst, its worst paths at 850 MHz in worst_paths
 layouts at 1.0 GHz from uncommitted states of the flow, which the plan's section The 1.0 GHz speed
 grade describes as attempts 1 to 3, and the L runs are the layouts of release 1.2's RTL and its
 drafts that run R10 describes; their cell figures are the flow's own, with the taps. Run T1 holds
-the model and bench runs of the table-turn fix, which reach no layout. The L7 to L10 runs are the
+the model and bench runs of the table-turn fix, which reach no layout, and run T2 the bench and
+gate-simulation runs of the bench's scan-port check. The L7 to L10 runs are the
 layouts with the spare cells that run R12 describes, and E1 is the metal-only change of release
 1.3.1 on release 1.3's layout. L11 to L18 are the trunk audit's layout trials and the layouts of release 1.4 (l11.rst). The R runs' cell areas include the taps, and their cell counts do not.
 ``signoff.csv`` holds the main figures of the last recorded whole sign-off run of each
